@@ -4,6 +4,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and worked from the requirements and the plan alone.
 Each finding below came with a failing case, and the plan was fixed before the RTL was written.
+A second reading of the plan, made after the RTL existed, gave findings R14 to R16.
 The last column names the test or run that covers the finding; a finding whose test is not written yet says so.
 
 .. list-table::
@@ -53,7 +54,7 @@ The last column names the test or run that covers the finding; a finding whose t
    * - R8
      - After reset the frame store held nothing from this block, so frame 0 underflowed on every pixel or blended stale memory.
      - medium
-     - After reset, enabling, a size change or an abandoned frame, ``prev_tready`` stays low for one frame and the matte is the blur output.
+     - After reset, enabling, a size change or an abandoned frame, one frame is not blended and its matte is the blur output. How the frame store is brought back in step is finding R14.
      - bench runs ``first_frame`` and ``size_change``
    * - R9
      - With input in cycles 0, 2 and 3, a line-buffer enable one register late took A, skipped B and took C, so every later pixel sat one column early.
@@ -80,3 +81,18 @@ The last column names the test or run that covers the finding; a finding whose t
      - medium
      - The AXI4-Lite and clock gaps moved between the gain and offset columns, about 130 um from the middle.
      - floorplan check in CI (pin sides); port skew at most 0.08 ns at ss in run full-1
+   * - R14
+     - The frame store is a FIFO of the block's own matte. While a frame was not blended, ``prev_tready`` stayed low, so after a resize the old frame stayed at the head and every later blend used the wrong frame. After a disable and enable every blend used a matte one frame too old.
+     - high
+     - The block counts what the store holds. Three cycles after the start of a frame that is not blended, everything held is marked stale and discarded during that frame, so the next frame blends with this one. The store is emptied by ``rst_n``.
+     - bench run ``size_change`` (its second part), with the bench's frame store fed from the block's own matte
+   * - R15
+     - After one underflow the missed pixel was still next in the store, so every later position blended with its left neighbour's pixel, across frames, and each further underflow added to the offset.
+     - high
+     - The missed pixel counts as stale. Positions that ask while a stale pixel remains discard what they take and are not blended, and the stale pixel is discarded in the next cycle without a request.
+     - bench run ``key_mismatch`` (its second part, with withheld previous-frame pixels)
+   * - R16
+     - With lines back to back, a short line's padding met the next line's first pixel. The pixel was dropped, so that line ended short as well and the error repeated down the frame.
+     - medium
+     - A pixel offered while a line above the last is padded abandons the frame, is recorded as a stray, and the input waits for the next frame start.
+     - bench run ``line_errors``

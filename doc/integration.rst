@@ -20,7 +20,7 @@ Resets
 
 ``rst_n`` and ``ctl_rst_n`` are active low and may be asynchronous to the clocks at the pins, since each passes a two-flop synchronizer inside.
 Either may be asserted alone.
-A reset of the core alone loses any frame in progress, and the frame store's stream must then be restarted as well, because the block asks for a previous-frame pixel only for blended frames and does not resynchronize to ``prev_tuser``.
+A reset of the core alone loses any frame in progress and clears the block's count of what the frame store holds, so the frame store must be emptied by the same reset.
 A reset of the control domain alone lets the core finish and drain its frame, and the block then takes no frame until software enables it again.
 
 Streams
@@ -30,9 +30,12 @@ The video inputs have no TREADY, and the block takes a pixel in every cycle in w
 The guide and key sources must be in lock step.
 The matte output has no TREADY either, and its receiver must take a pixel in every cycle in which ``mout_tvalid`` is high.
 
-The frame store returns the previous frame's matte on the ``prev_`` stream in raster order, with ``prev_tuser`` on each frame's first pixel and ``prev_tlast`` on each line's last.
-It must have the pixel ready when ``prev_tready`` rises, because a missing pixel is reported as an underflow and is not asked for again.
-After the block's reset, a size change or an abandoned frame the block does not ask for previous pixels for one frame, so the frame store can start from the matte that the block sends in that frame.
+The frame store is a FIFO that must take every matte transfer of the block and return the pixels in order on the ``prev_`` stream, with ``prev_tuser`` on each frame's first pixel and ``prev_tlast`` on each line's last.
+It must be emptied by the block's core reset, and it must hold two frames, since during a frame that is not blended the old contents are discarded while the new matte comes in.
+It should have the pixel ready when ``prev_tready`` rises.
+A missing pixel is an underflow, so its position is not blended, and the block discards that pixel when it arrives, in the next cycle in which it asks for no pixel.
+After the block's reset, an enable, a size change or an abandoned frame, the block blends nothing for one frame and discards everything the store held before it, so the store needs no control of its own.
+With no frame store attached, ``prev_tvalid`` must be tied low and ``CTRL.BLEND`` left clear. ``prev_tready`` may then stay high.
 
 For the stated latency the source must send each frame's lines without gaps inside them and leave at least ``3T + 32`` idle cycles of vertical blanking, where ``T`` is the line period in cycles.
 

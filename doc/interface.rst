@@ -167,13 +167,20 @@ Idle cycles inside a line delay the pixels behind them but never change their va
 Previous-frame stream
 ---------------------
 
-In a blended frame the block raises ``prev_tready`` once for each matte pixel, in raster order, a few cycles ahead of that pixel's blend stage.
-A cycle with ``prev_tready`` and ``prev_tvalid`` both high is a transfer, and its data is the previous matte at that position.
-A cycle with ``prev_tready`` high and ``prev_tvalid`` low is an underflow.
-That position takes its matte unblended, ``STATUS.PREV_UNDERFLOW`` is set, and the block does not ask again for the missing pixel, so the frame store's next pixel is taken for the next position.
+The frame store is a FIFO that takes every matte transfer and returns it on the ``prev_`` stream, one frame later.
+In a blended frame the block raises ``prev_tready`` for each matte pixel, in raster order, exactly three cycles before that pixel's transfer is valid on ``mout``.
+A cycle with ``prev_tready`` and ``prev_tvalid`` both high is a transfer.
+Its data is the previous matte at that position, unless the block still has stale pixels to discard (see below).
+A cycle in which a position asks with ``prev_tready`` and ``prev_tvalid`` is low is an underflow.
+That position takes its matte unblended, ``STATUS.PREV_UNDERFLOW`` is set, and the missed pixel is counted as stale, so that it is discarded when it comes.
 ``prev_tuser`` must be high on the transfer for a frame's first pixel and low on the others, and ``prev_tlast`` high on the transfer for each line's last pixel and low on the others.
-Any other value sets ``STATUS.PREV_ALIGN``, and the data is used as it stands.
-In a frame that is not blended ``prev_tready`` stays low.
+Any other value on a transfer that the blend uses sets ``STATUS.PREV_ALIGN``, and the data is used as it stands.
+
+The block counts the pixels that the store holds and those at its head that are stale.
+Stale pixels are taken with ``prev_tready`` in cycles in which no position asks, and discarded.
+A position that asks while stale pixels remain takes a pixel as well, discards it and gives its matte unblended.
+Early in a frame that is not blended (four cycles after its first pixel is offered), everything the store holds is counted as stale, so the next frame blends with this frame's matte whatever the store held before.
+The exact rules, cycle by cycle, are in the specification's Frame store section.
 
 Stream errors
 -------------
@@ -186,7 +193,13 @@ Stream errors
      - What the matte stream shows
    * - short line: TLAST on column ``x`` below ``W-1``
      - ``SHORT_LINE``
-     - the line has ``W`` pixels, columns ``x+1`` to ``W-1`` computed from copies of column ``x``. The pad positions occupy the ``W-1-x`` cycles after the short line's last pixel, and pixels offered in those cycles are dropped (a TUSER among them starts a frame as below)
+     - the line has ``W`` pixels, columns ``x+1`` to ``W-1`` computed from copies of column ``x``. The pad positions occupy the ``W-1-x`` cycles after the short line's last pixel (a TUSER among them starts a frame as below)
+   * - pixel that starts no frame, offered while a short line is padded, in a line above the frame's last
+     - ``STRAY``
+     - the frame is abandoned: the pad of that cycle is its last position, its transfers so far are a prefix of its matte and none follows. Later pixels are strays until the next TUSER, and the next frame is not blended
+   * - pixel that starts no frame, offered while the frame's last line is padded
+     - ``STRAY``
+     - the pixel is dropped and the frame goes on to its drain
    * - long line: no TLAST on column ``W-1``
      - ``LONG_LINE``
      - the line ends at column ``W-1``. Pixels after it are dropped up to and including the next one with TLAST, unless one has TUSER
@@ -208,7 +221,7 @@ Stream errors
 
 Every input-side event sets its status bit at the clock edge that ends the cycle after the pixel was offered.
 ``LONG_LINE`` is recorded on the pixel of column ``W-1`` that lacks TLAST, and the pixels dropped after it never count as stray.
-``PREV_ALIGN`` is checked only on transfers, so an underflow position checks nothing.
+``PREV_ALIGN`` is checked only on transfers that the blend uses, so an underflow position or a discarded pixel checks nothing.
 The status lives in the core domain, so a control reset alone keeps it.
 While the refiner is disabled, pixels are dropped without a status bit, and a TUSER neither starts nor abandons a frame.
 A frame in progress when ``CTRL.ENABLE`` is cleared is finished and drained, because the core uses its shadow copy until the next frame start.
@@ -382,7 +395,7 @@ Where requests meet
    * - frame start during a drain
      - As an early frame start: ``EARLY_SOF``, the old frame stops, the new frame is taken and is not blended.
    * - ``prev_tuser`` out of step
-     - ``PREV_ALIGN`` is set and the data is used; the block does not resynchronize, so the frame store must be reset with the block.
+     - ``PREV_ALIGN`` is set and the data is used. The block does not resynchronize to ``prev_tuser``, since it counts pixels, so the frame store must be emptied whenever ``rst_n`` resets the block.
    * - TUSER and TLAST on the same pixel
      - The frame starts, the TLAST is an early one and the line is padded (``SHORT_LINE``).
    * - write of ``FRAME_SIZE`` while a frame is in progress

@@ -96,7 +96,9 @@ In every other cycle it is low, and every pipeline stage holds its contents.
 An idle cycle inside a line therefore holds the whole pipeline.
 
 Each stage's registers sit behind a clock gate whose enable is a registered copy of the pixel enable.
-A copy is delayed by exactly as many cycles as the data that enters the registers it gates, so a position moves one stage a cycle and an idle cycle travels down the pipeline as a hold.
+Every register stage has a copy of its own, and the copy for stage ``k`` is the pixel enable delayed by exactly ``k`` cycles.
+A position made in cycle ``c`` is therefore taken by stage ``k`` at the end of cycle ``c + k``, and an idle cycle travels down the pipeline as a hold of one stage at a time.
+One copy for a whole unit would not do, since an idle cycle would then hold every stage of the unit at once and the last stage would take the same value twice.
 A unit with no register stage of its own (the line-buffer manager) uses its consumer's copy.
 No enable net crosses more than one unit.
 
@@ -262,8 +264,34 @@ The RTL forms the same value as ``((256 - WT) * v + WT * s + 128) >> 8``, for th
 
 A frame is blended when ``CTRL.BLEND`` is set and the previous frame was complete, was itself enabled and had the same frame size.
 The first frame after a reset, after the refiner is enabled, after a change of frame size or after an abandoned frame is not blended.
-In a frame that is not blended, ``prev_tready`` stays low and ``m = s``.
-A previous-frame pixel that is not there when the blend needs it (``prev_tvalid`` low while ``prev_tready`` is high) is an underflow: that position gives ``m = s``, the status records it and the stream is not stalled.
+In a frame that is not blended, ``m = s``.
+
+Frame store
+-----------
+
+The frame store is a FIFO outside the block.
+It takes every matte transfer of the block and returns the pixels in the same order on the ``prev_`` stream, and it is emptied whenever ``rst_n`` resets the block.
+A blended position must take exactly the pixel that the block sent for the same position one frame earlier, so the block keeps two counts of 23 bits each, both cleared by ``rst_n``:
+
+* ``held``, the pixels that the store holds (every matte transfer adds one and every ``prev_`` transfer takes one away),
+* ``stale``, the pixels at the head of the store that come before the pixel the next blended position needs.
+
+A blended position asks for its pixel with ``prev_tready`` exactly three cycles before its matte transfer is valid on ``mout``.
+The pixel is used only when ``stale`` is zero in that cycle.
+Otherwise the pixel taken is discarded, the position gives ``m = s``, and ``stale`` keeps its value, because the position's own pixel is still in the store.
+A previous-frame pixel that is not there when a position asks for it (``prev_tvalid`` low while ``prev_tready`` is high) is an underflow.
+That position gives ``m = s``, the status records it, and ``stale`` goes up by one, since the missed pixel is still to come.
+
+Stale pixels are discarded in cycles without a request.
+``prev_tready`` is registered, so it is raised for a discard in cycle ``c + 1`` when, in cycle ``c``, ``stale`` was at least two, or was one while ``prev_tready`` was not high for a discard.
+That way the block never asks for more stale pixels than there are.
+Each pixel taken in such a cycle is discarded and takes one away from ``stale``.
+
+For a frame that is not blended, ``stale`` is set to ``held`` at the clock edge that ends the fourth cycle after the one in which the frame's first pixel is offered at the input ports, so everything that the store holds from earlier frames is discarded during that frame.
+By then no transfer of an abandoned frame can follow, and the frame's own matte has not begun.
+The store then starts the next frame with this frame's first matte pixel, whatever was left in it by a change of size, a disable, an abandoned frame or an underflow.
+After an underflow in a blended frame the positions of the rest of that run of requests are not blended, and the missed pixel is discarded in the next cycle without a request, normally the line's horizontal blanking.
+Alignment is restored from there on.
 
 Errors
 ======
@@ -271,7 +299,8 @@ Errors
 The programmed frame size is authoritative.
 The stream input checks TUSER and TLAST against its counters, repairs the stream so that the line buffers never lose alignment, and records each case in the sticky status (``doc/interface.rst`` gives the bits and the exact output of each case).
 
-* A short line (TLAST before column ``W-1``) is padded to ``W`` positions by repeating its last pixel, one pad position in each of the following cycles. Input in those cycles is dropped, except a frame start.
+* A short line (TLAST before column ``W-1``) is padded to ``W`` positions by repeating its last pixel, one pad position in each of the following cycles. A frame start in those cycles is taken as described below.
+* A pixel without a frame start that arrives while a short line is padded cannot be taken, since the input has no back-pressure. In a line above the frame's last it is the next line's first pixel, so the frame is abandoned, whether the refiner is enabled or not. The pixel is dropped and recorded as a stray (only while the refiner is enabled), and the pad position of that cycle is the last position made. Positions already made go on down the pipeline and leave at their own time, blended as their frame was, so the frame's transfers are a prefix of its matte. Every later pixel is a stray until the next frame start, and the next frame is not blended. In the frame's last line such a pixel is dropped as a stray and the frame goes on to its drain.
 * A long line (no TLAST on column ``W-1``) ends at column ``W-1``. Further pixels are dropped up to and including the next one with TLAST, or until a frame start.
 * A frame start (TUSER) that arrives before the frame is complete, including during the drain, abandons the rest of the old frame. No transfer of the old frame is made later than two cycles after the new start is taken, and those made are a prefix of its matte. The next frame is not blended.
 * A pixel that arrives while no frame is open (after a frame's last line, or after enabling, before TUSER) is dropped.
@@ -315,6 +344,8 @@ Either reset may be asserted alone, in mid-traffic.
 * ``ctl_rst_n`` alone resets the control registers, so the refiner is disabled. The core finishes and drains its frame with the shadow copies it has, then takes no further frame start.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``kmr_clock_gate``) hold each group of pipeline registers while the pixel enable is low.
+A synchronous reset needs a clock edge, so every functional clock gate is also open while its domain's synchronized reset is asserted.
+The valid flags of the pipeline are then cleared by ``rst_n`` even when no position is moving, and no old position leaves after the reset.
 
 ==========  ==========================================  ================================  ====================================
 Mode        Clocks                                      Held                              Purpose

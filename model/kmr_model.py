@@ -8,6 +8,11 @@ FLUSH_POSITIONS = 31
 PERIOD_LIMIT = 65535
 WRITE_DELAY = 8
 SYNC_DELAY = 2
+TRANSFER_DELAY = 28
+REQUEST_LEAD = 3
+# "three cycles after the start" read from the pins and from the port registers
+STORE_LOAD_DELAYS = (3, 4)
+ABANDON_GRACE = 2
 
 # status bits
 KEY_MISMATCH = 1 << 0
@@ -58,7 +63,13 @@ CONTROL_RESET = 1 << 27
 ENTRY_USER = 1 << 10
 ENTRY_LAST = 1 << 11
 ENTRY_MARK = 1 << 12
-PREV_GAP = 1 << 12
+ENTRY_ASKS = 1 << 13
+ENTRY_CYCLE_SHIFT = 16
+
+# frame store instructions
+STORE_WITHHOLD = 1
+STORE_FLIP_USER = 2
+STORE_FLIP_LAST = 3
 
 
 def clamp(value, low, high):
@@ -334,6 +345,8 @@ class Frame:
     drain_start: int = 0
     completion: int = 0
     rows_taken: int = 0
+    positions: list = field(default_factory=list)
+    position_index: dict = field(default_factory=dict)
 
     @property
     def width(self):
@@ -400,6 +413,8 @@ class StreamInput:
         self.enable_low_seen = True
         self.disabled_start_seen = True
         self.last_completion = None
+        self.flush_left = 0
+        self.made = False
         self.cycle = 0
 
     # inputs and resets
@@ -481,6 +496,7 @@ class StreamInput:
         self.row = 0
         self.column = 0
         self.pad_left = 0
+        self.flush_left = 0
         self.long_drop = False
         self.history_complete = False
         self.enable_low_seen = False
@@ -490,16 +506,41 @@ class StreamInput:
     def interrupted(self, frame, cycle, fate):
         frame.fate = fate
         frame.end = cycle
-        if frame.blended and frame.rows_taken > 3:
+        if frame.blended and frame.rows_taken > 3 and fate != "reset":
             self.ambiguous("blended frame interrupted after its matte began")
         if self.mode == "drain" and abs(frame.completion - cycle) <= 8:
             self.ambiguous("frame interrupted within 8 cycles of its completion")
         self.current = None
         self.mode = "idle"
         self.pad_left = 0
+        self.flush_left = 0
 
-    def abandon(self, cycle):
-        self.interrupted(self.current, cycle, "abandoned")
+    def abandon(self, cycle, fate="abandoned"):
+        self.interrupted(self.current, cycle, fate)
+
+    # positions
+
+    def position(self, cycle, row=None, column=None):
+        frame = self.current
+        if row is not None:
+            frame.position_index[(row, column)] = len(frame.positions)
+        frame.positions.append(cycle)
+        self.made = True
+
+    def fill(self, cycle):
+        frame = self.current
+        if self.mode == "drain":
+            for line in range(1, 4):
+                begin = frame.line_starts[-1] + line * frame.period
+                if begin <= cycle < begin + frame.width:
+                    self.position(cycle, frame.height - 1 + line, cycle - begin)
+                    self.flush_left = 0
+                    if cycle == begin + frame.width - 1:
+                        self.flush_left = FLUSH_POSITIONS
+                    return
+        if self.flush_left > 0:
+            self.position(cycle)
+            self.flush_left -= 1
 
     def complete(self):
         frame = self.current
@@ -517,6 +558,8 @@ class StreamInput:
         if self.column == 0:
             frame.line_starts.append(cycle)
             frame.rows_taken = self.row + 1
+            self.flush_left = 0
+        self.position(cycle, self.row, self.column)
         frame.guide[self.row][self.column] = guide
         frame.key[self.row][self.column] = key
 
@@ -536,6 +579,7 @@ class StreamInput:
     def pad(self, cycle):
         frame = self.current
         guide, key = self.pad_value
+        self.position(cycle, self.row, self.column)
         frame.guide[self.row][self.column] = guide
         frame.key[self.row][self.column] = key
         self.pad_left -= 1
@@ -548,6 +592,7 @@ class StreamInput:
         frame = self.current
         self.row += 1
         self.column = 0
+        self.flush_left = FLUSH_POSITIONS
         if self.row < frame.height:
             return
 
@@ -570,6 +615,7 @@ class StreamInput:
             self.ambiguous("core reset within 8 cycles of a completion")
         self.mode = "idle"
         self.pad_left = 0
+        self.flush_left = 0
         self.long_drop = False
         self.history_complete = False
         self.history_size = None
@@ -592,6 +638,12 @@ class StreamInput:
         return self
 
     def step(self, cycle):
+        self.made = False
+        self.step_inputs(cycle)
+        if self.current is not None and not self.made and not self.core_reset(cycle):
+            self.fill(cycle)
+
+    def step_inputs(self, cycle):
         self.advance_registers(cycle, self.control_reset(cycle))
         enable = self.values[CTRL] & 1
         if not enable:
@@ -630,11 +682,20 @@ class StreamInput:
             self.ambiguous("frame start near a change of ENABLE")
 
         # pad positions
+        # A pixel offered while a short line is padded cannot be taken. Above
+        # the last row it is the next line's first pixel, so the frame stops.
         if self.pad_left > 0:
             if starts:
                 self.start_frame(cycle, pixel)
-            else:
-                self.pad(cycle)
+                return
+            last_row = self.row == self.current.height - 1
+            self.pad(cycle)
+            if valid:
+                if not enable:
+                    self.ambiguous("pixel during padding while disabled")
+                self.event(STRAY)
+                if not last_row:
+                    self.abandon(cycle, "collision")
             return
 
         if not valid:
@@ -669,26 +730,14 @@ class StreamInput:
 
 # Expected results
 
-def default_frame_store(frame, previous_matte):
-    entries = []
-    for row, line in enumerate(previous_matte):
-        for column, value in enumerate(line):
-            word = value
-            if row == 0 and column == 0:
-                word |= ENTRY_USER
-            if column == len(line) - 1:
-                word |= ENTRY_LAST
-            entries.append(word)
-    return entries
-
-
 @dataclass
 class Outcome:
     transfers: list
     status: int
-    ready_cycles: int
+    ready_cycles: tuple
+    prev_transfers: tuple
+    store_entries: list
     frames: list
-    prev: list
     ambiguities: list
     end_cycle: int
     mattes: list
@@ -698,26 +747,241 @@ def filled(plane):
     return [[0 if value is None else value for value in line] for line in plane]
 
 
-def blend_frame(frame, states, prev, pointer, events, completion_edge):
-    width = frame.width
-    matte = []
+def entry_flags(row, column, width):
+    word = 0
+    if row == 0 and column == 0:
+        word |= ENTRY_USER
+    if column == width - 1:
+        word |= ENTRY_LAST
+    return word
+
+
+def transfer_cycle(frame, row, column):
+    # matte (x, r) leaves with the third position after the one of (x, r + 3)
+    index = frame.position_index.get((row + 3, column))
+    if index is None or index + 3 >= len(frame.positions):
+        return None
+    return frame.positions[index + 3] + TRANSFER_DELAY
+
+
+@dataclass
+class Schedule:
+    frame: Frame
+    base: int
+    states: list
+    cycles: dict
+    certain: set
+    optional: set
+    requests: dict
+
+
+def schedule_frame(frame, base, options):
+    states = refine(filled(frame.guide), filled(frame.key), frame.shadow, options.entries)
+    cycles = {}
+    certain = set()
+    optional = set()
+    requests = {}
     for row in range(frame.height):
-        line = []
-        for column in range(width):
-            state = states[row][column]
-            entry = prev[pointer] if pointer < len(prev) else PREV_GAP
-            pointer += 1
-            if entry & PREV_GAP:
-                events.append((completion_edge, PREV_UNDERFLOW, completion_edge))
-                line.append(state)
+        for column in range(frame.width):
+            cycle = transfer_cycle(frame, row, column)
+            if cycle is None:
                 continue
-            user = bool(entry & ENTRY_USER)
-            last = bool(entry & ENTRY_LAST)
-            if user != (row == 0 and column == 0) or last != (column == width - 1):
-                events.append((completion_edge, PREV_ALIGN, completion_edge))
-            line.append(temporal_blend(state, entry & 0x3FF, frame.shadow.wt))
-        matte.append(line)
-    return matte, pointer
+            cycles[(row, column)] = cycle
+            if frame.fate in ("complete", "collision"):
+                certain.add((row, column))
+            elif frame.fate == "reset":
+                if cycle <= frame.end:
+                    certain.add((row, column))
+            elif cycle <= frame.end:
+                certain.add((row, column))
+            elif cycle <= frame.end + ABANDON_GRACE:
+                optional.add((row, column))
+            if frame.blended:
+                request = cycle - REQUEST_LEAD
+                if frame.fate == "reset" and request > frame.end:
+                    continue
+                requests[request] = (row, column)
+    if frame.fate == "complete":
+        assert len(certain) == frame.width * frame.height, frame.index
+    return Schedule(frame, base, states, cycles, certain, optional, requests)
+
+
+def simulate_store(stream, schedules, store, load_delay, include_optional, trace=None):
+    """The block's frame store counts and the testbench's FIFO, cycle by cycle."""
+    mattes = [[list(line) for line in item.states] for item in schedules]
+    pushes = {}
+    requests = {}
+    for number, item in enumerate(schedules):
+        chosen = set(item.certain)
+        if include_optional:
+            chosen |= item.optional
+        for place in chosen:
+            cycle = item.cycles[place]
+            assert cycle not in pushes, ("two transfers in one cycle", cycle)
+            pushes[cycle] = (number, place)
+        for cycle, place in item.requests.items():
+            assert cycle not in requests, ("two requests in one cycle", cycle)
+            requests[cycle] = (number, place)
+
+    loads = set()
+    for item in schedules:
+        if not item.frame.blended:
+            loads.add(item.frame.start + load_delay)
+
+    withheld = {index for kind, index in store if kind == STORE_WITHHOLD}
+    flips = {}
+    for kind, index in store:
+        if kind == STORE_FLIP_USER:
+            flips[index] = flips.get(index, 0) ^ ENTRY_USER
+        if kind == STORE_FLIP_LAST:
+            flips[index] = flips.get(index, 0) ^ ENTRY_LAST
+
+    events = []
+    fifo = []
+    head = 0
+    held = 0
+    stale = 0
+    stale_before = 0
+    discard_before = False
+    ready_cycles = 0
+    prev_transfers = 0
+    last = max([stream.end_cycle] + list(pushes) + list(requests)) + 8
+
+    for cycle in range(last):
+        in_reset = stream.core_reset(cycle)
+        quiet = in_reset and stream.core_reset(cycle - 1)
+        if in_reset:
+            fifo = []
+            head = 0
+
+        request = requests.get(cycle)
+        if quiet:
+            request = None
+        # prev_tready is registered, so a discard follows the count of the cycle before
+        discard = request is None and (stale_before >= 2 or (stale_before == 1 and not discard_before))
+        if quiet:
+            discard = False
+        ready = request is not None or discard
+        entry = fifo[head] if head < len(fifo) else None
+        valid = entry is not None and entry[0] not in withheld
+        taken = ready and valid
+        if trace is not None and (ready or cycle in pushes):
+            trace.append((cycle, request is not None, discard, valid, held, stale))
+        if ready:
+            ready_cycles += 1
+            if entry is not None and entry[0] in withheld:
+                withheld.discard(entry[0])
+
+        # the position that asks
+        up = 0
+        down = 0
+        if request is not None:
+            number, (row, column) = request
+            item = schedules[number]
+            state = item.states[row][column]
+            if not valid:
+                events.append((cycle + 2, PREV_UNDERFLOW, cycle))
+                up = 1
+            elif stale == 0:
+                word = entry[1] ^ flips.get(entry[0], 0)
+                expected_flags = entry_flags(row, column, item.frame.width)
+                if (word & (ENTRY_USER | ENTRY_LAST)) != expected_flags:
+                    events.append((cycle + 2, PREV_ALIGN, cycle))
+                state = temporal_blend(state, word & 0x3FF, item.frame.shadow.wt)
+            mattes[number][row][column] = state
+        elif discard and valid:
+            down = 1
+
+        if taken:
+            head += 1
+            prev_transfers += 1
+
+        # matte transfer into the store
+        push = pushes.get(cycle)
+        if push is not None and not in_reset:
+            number, (row, column) = push
+            item = schedules[number]
+            index = item.base + row * item.frame.width + column
+            fifo.append((index, mattes[number][row][column] | entry_flags(row, column, item.frame.width)))
+
+        held_next = held + (push is not None) - taken
+        if cycle in loads:
+            stale_next = held_next
+        else:
+            stale_next = stale + up - down
+        if in_reset:
+            held_next = 0
+            stale_next = 0
+            discard = False
+        assert held_next >= 0 and stale_next >= 0, cycle
+        stale_before = 0 if in_reset else stale
+        held = held_next
+        stale = stale_next
+        discard_before = discard
+
+    assert held == len(fifo) - head, (held, len(fifo) - head)
+    entries = [index for index, word in fifo[head:]]
+    return mattes, events, ready_cycles, prev_transfers, entries
+
+
+def expected(stimulus, writes, clears=(), store=(), options=None, drain=None):
+    options = options or Options()
+    stream = StreamInput(stimulus, writes, clears, options).run()
+    end_cycle = stream.end_cycle if drain is None else len(stimulus) + drain
+    events = list(stream.events)
+
+    schedules = []
+    base = 0
+    for frame in stream.frames:
+        schedules.append(schedule_frame(frame, base, options))
+        base += frame.width * frame.height
+
+    # Counts may depend on readings the cases cannot avoid, so they are ranges.
+    runs = []
+    for delay in STORE_LOAD_DELAYS:
+        for include in (False, True):
+            runs.append(simulate_store(stream, schedules, store, delay, include))
+    mattes, store_events, ready, taken, entries = runs[0]
+    for other in runs[1:]:
+        if other[0] != mattes or other[1] != store_events or other[4] != entries:
+            stream.ambiguities.append("frame store outcome depends on a timing reading")
+            break
+    events.extend(store_events)
+    ready_range = (min(run[2] for run in runs), max(run[2] for run in runs))
+    taken_range = (min(run[3] for run in runs), max(run[3] for run in runs))
+
+    transfers = []
+    for item, matte in zip(schedules, mattes):
+        frame = item.frame
+        complete = frame.fate == "complete"
+        for row, line in enumerate(matte):
+            for column, value in enumerate(line):
+                word = value | entry_flags(row, column, frame.width)
+                if not complete:
+                    word |= ENTRY_MARK
+                if frame.blended:
+                    word |= ENTRY_ASKS
+                place = (row, column)
+                if place in item.certain or place in item.optional:
+                    word |= item.cycles[place] << ENTRY_CYCLE_SHIFT
+                transfers.append(word)
+
+        for handshake, mask in clears:
+            if frame.blended and frame.start <= handshake + 1 <= frame.end + 8:
+                stream.ambiguities.append("clear during a blended frame")
+
+    status = final_status(stream, events, clears, end_cycle)
+    return Outcome(
+        transfers=transfers,
+        status=status,
+        ready_cycles=ready_range,
+        prev_transfers=taken_range,
+        store_entries=entries,
+        frames=stream.frames,
+        ambiguities=stream.ambiguities,
+        end_cycle=stream.end_cycle,
+        mattes=mattes,
+    )
 
 
 def final_status(stream, events, clears, end_cycle, until=None):
@@ -749,60 +1013,3 @@ def final_status(stream, events, clears, end_cycle, until=None):
         status &= ~clear_edges.get(edge, 0)
         status |= sets.get(edge, 0)
     return status
-
-
-def expected(stimulus, writes, prev=None, clears=(), frame_store=None, options=None, drain=None):
-    options = options or Options()
-    stream = StreamInput(stimulus, writes, clears, options).run()
-    end_cycle = stream.end_cycle if drain is None else len(stimulus) + drain
-    events = list(stream.events)
-
-    building = prev is None
-    prev = [] if building else list(prev)
-    pointer = 0
-    ready_cycles = 0
-    transfers = []
-    mattes = []
-    previous_matte = None
-
-    for frame in stream.frames:
-        states = refine(filled(frame.guide), filled(frame.key), frame.shadow, options.entries)
-        matte = states
-        complete = frame.fate == "complete"
-
-        if frame.blended and complete:
-            if building:
-                store = frame_store or default_frame_store
-                prev.extend(store(frame, previous_matte))
-            matte, pointer = blend_frame(frame, states, prev, pointer, events, frame.completion)
-            ready_cycles += frame.width * frame.height
-            for handshake, mask in clears:
-                if frame.start <= handshake + 1 <= frame.completion + 8:
-                    stream.ambiguities.append("clear during a blended frame")
-
-        mark = 0 if complete else ENTRY_MARK
-        for row, line in enumerate(matte):
-            for column, value in enumerate(line):
-                word = value | mark
-                if row == 0 and column == 0:
-                    word |= ENTRY_USER
-                if column == frame.width - 1:
-                    word |= ENTRY_LAST
-                transfers.append(word)
-        mattes.append(matte)
-        if complete:
-            previous_matte = matte
-
-    if building and pointer != len(prev):
-        stream.ambiguities.append("previous-frame entries left over")
-    status = final_status(stream, events, clears, end_cycle)
-    return Outcome(
-        transfers=transfers,
-        status=status,
-        ready_cycles=ready_cycles,
-        frames=stream.frames,
-        prev=prev,
-        ambiguities=stream.ambiguities,
-        end_cycle=stream.end_cycle,
-        mattes=mattes,
-    )

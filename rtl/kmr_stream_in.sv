@@ -105,6 +105,8 @@ module kmr_stream_in
   logic line_end;
   logic short_line;
   logic long_line;
+  logic pad_drop;
+  logic collision;
 
   assign start = guide_valid_q & guide_user_q & enable;
   assign pad = pad_q & ~start;
@@ -123,6 +125,12 @@ module kmr_stream_in
   // W is at least 8, so the first pixel of a frame never ends its line
   assign short_line = guide_last_q & (start | (take & ~last_column));
   assign long_line = take & last_column & ~guide_last_q;
+
+  // A pixel offered during padding cannot be taken. Above the last row it is
+  // the next line's first pixel, so the frame is abandoned rather than let
+  // every later line start one column late.
+  assign pad_drop = guide_valid_q & pad_q & ~start;
+  assign collision = pad_drop & ~last_row;
 
   always_comb begin
     flags_out = '0;
@@ -225,6 +233,15 @@ module kmr_stream_in
         active_q <= 1'b0;
         final_q <= 1'b0;
       end
+
+      // frame abandoned by a pixel during padding
+      if (collision) begin
+        active_q <= 1'b0;
+        accept_q <= 1'b0;
+        skip_q <= 1'b0;
+        pad_q <= 1'b0;
+        flush_q <= 5'd0;
+      end
     end
   end
 
@@ -311,7 +328,7 @@ module kmr_stream_in
     events[STATUS_SHORT_LINE] = short_line;
     events[STATUS_LONG_LINE] = long_line;
     events[STATUS_EARLY_SOF] = start & active_q;
-    events[STATUS_STRAY] = guide_valid_q & ~guide_user_q & enable & ~accept_q & ~skip_q & ~pad_q;
+    events[STATUS_STRAY] = (guide_valid_q & ~guide_user_q & enable & ~accept_q & ~skip_q & ~pad_q) | (pad_drop & enable);
   end
 
 endmodule

@@ -2,7 +2,10 @@
 // The request for a previous-frame pixel is registered one cycle ahead from
 // the blur's early enable, so prev_tready is high in the cycle in which the
 // position reaches stage 1. The port registers take the pixel at the end of
-// that cycle, and stage 2 blends it, or passes the blur output on an underflow.
+// that cycle, and stage 2 blends it, or passes the blur output when the pixel
+// is missing or stale. Two counts follow the frame store: the pixels it holds
+// and the stale ones at its head, which are discarded in cycles without a
+// request.
 module kmr_temporal (
   input  logic clk,
   input  logic rst_n,
@@ -18,6 +21,8 @@ module kmr_temporal (
   input  logic prev_tvalid,
   input  logic prev_tuser,
   input  logic prev_tlast,
+  input  logic frame_load,
+  input  logic matte_sent,
   output logic prev_tready,
   output logic en_out,
   output logic [kmr_pkg::FLAG_WIDTH-1:0] flags_out,
@@ -41,25 +46,80 @@ module kmr_temporal (
 
   assign en_out = enable_q[1];
 
-  // request and port registers
+  // frame store counts
   logic request;
-  logic [9:0] prev_data_q;
-  logic prev_valid_q;
-  logic prev_user_q;
-  logic prev_last_q;
+  logic request_q;
+  logic discard_q;
+  logic [2:0] load_q;
+  logic [22:0] held_q;
+  logic [22:0] stale_q;
+  logic [22:0] held_next;
+  logic prev_taken;
+  logic stale_clear;
+  logic stale_up;
+  logic stale_down;
+  logic discard_next;
 
   assign request = en_next && blend && flags_next[FLAG_PIX] && !flags_next[FLAG_BEYOND];
+  assign prev_taken = prev_tready && prev_tvalid;
+  assign stale_clear = (stale_q == 23'd0);
+  assign stale_up = request_q && !prev_tvalid;
+  assign stale_down = discard_q && prev_tvalid;
+
+  always_comb begin
+    held_next = held_q;
+    if (matte_sent && !prev_taken) begin
+      held_next = held_q + 23'd1;
+    end else if (!matte_sent && prev_taken) begin
+      held_next = held_q - 23'd1;
+    end
+  end
+
+  // A discard is asked for only while the stale pixels outnumber the
+  // discards already asked for, since prev_tready is registered.
+  assign discard_next = !request && ((stale_q > 23'd1) || (!stale_clear && !discard_q));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_q <= '0;
+      held_q <= '0;
+      stale_q <= '0;
+    end else begin
+      load_q <= {load_q[1:0], frame_load};
+      held_q <= held_next;
+      if (load_q[2] && !blend) begin
+        stale_q <= held_next;
+      end else if (stale_up) begin
+        stale_q <= stale_q + 23'd1;
+      end else if (stale_down) begin
+        stale_q <= stale_q - 23'd1;
+      end
+    end
+  end
+
+  // request and port registers
+  logic [9:0] prev_data_q;
+  logic prev_valid_q;
+  logic prev_used_q;
+  logic prev_user_q;
+  logic prev_last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prev_tready <= 1'b0;
+      request_q <= 1'b0;
+      discard_q <= 1'b0;
       prev_valid_q <= 1'b0;
+      prev_used_q <= 1'b0;
       prev_user_q <= 1'b0;
       prev_last_q <= 1'b0;
       prev_data_q <= '0;
     end else begin
-      prev_tready <= request;
+      prev_tready <= request || discard_next;
+      request_q <= request;
+      discard_q <= discard_next;
       prev_valid_q <= prev_tvalid;
+      prev_used_q <= request_q && prev_tvalid && stale_clear;
       prev_user_q <= prev_tuser;
       prev_last_q <= prev_tlast;
       prev_data_q <= prev_tdata;
@@ -102,7 +162,7 @@ module kmr_temporal (
     end else begin
       state_q <= state;
       partial_q <= 18'(wt * state) + 18'd128;
-      requested_q <= prev_tready;
+      requested_q <= request_q;
       flags_hold_q <= flags_in;
     end
   end
@@ -115,7 +175,7 @@ module kmr_temporal (
   logic expected_user;
   logic expected_last;
 
-  assign taken = requested_q && prev_valid_q;
+  assign taken = requested_q && prev_used_q;
   assign retain = 9'd256 - wt;
   assign blended_sum = 19'(retain * prev_data_q) + {1'b0, partial_q};
 

@@ -416,6 +416,8 @@ module kmr_top
     .prev_tvalid (prev_tvalid),
     .prev_tuser  (prev_tuser),
     .prev_tlast  (prev_tlast),
+    .frame_load  (load),
+    .matte_sent  (mout_tvalid),
     .prev_tready (prev_tready),
     .en_out      (temporal_en),
     .flags_out   (temporal_flags),

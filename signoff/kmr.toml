@@ -55,6 +55,7 @@ reason = "test mode bypasses the reset synchronizers; the tester holds both rese
 
 # The chip's ring feeds the grid at both ends of every met5 strap, on the west
 # and east edges. Points lie 1 um inside the die on each strap's centre line.
+# The lists are generated from the power grid by flow/power_sources.tcl.
 [power]
 sources.VDD = [
   ["met5", 1.00, 1691.84],

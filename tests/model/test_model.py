@@ -47,6 +47,24 @@ def pad_to(words, cycle):
     words.extend([0] * (cycle - len(words)))
 
 
+def transfer_cycle(word):
+    return word >> model.ENTRY_CYCLE_SHIFT
+
+
+def next_start(words, writes, margin=12):
+    frame = model.StreamInput(words, writes).run().frames[-1]
+    end = frame.completion if frame.fate == "complete" else frame.end + 64
+    pad_to(words, end + 1 + margin)
+
+
+def blended_with(outcome, frame, previous):
+    states = model.refine(model.filled(frame.guide), model.filled(frame.key), frame.shadow)
+    return [
+        [model.temporal_blend(state, old, frame.shadow.wt) for state, old in zip(line, old_line)]
+        for line, old_line in zip(states, outcome.mattes[previous])
+    ]
+
+
 class Arithmetic(unittest.TestCase):
 
     def test_reciprocal_end_points(self):
@@ -191,17 +209,25 @@ class StreamTiming(unittest.TestCase):
         self.assertEqual(first.fate, "complete")
         self.assertFalse(first.blended)
         self.assertTrue(second.blended)
-        self.assertEqual(outcome.ready_cycles, 32)
+        self.assertEqual(outcome.ready_cycles, (32, 32))
+        self.assertEqual(outcome.prev_transfers, (32, 32))
         self.assertEqual(outcome.status, 0)
-        self.assertEqual(outcome.prev[0], outcome.mattes[0][0][0] | model.ENTRY_USER)
-        self.assertEqual(len(outcome.prev), 32)
+        self.assertEqual(outcome.store_entries, list(range(32, 64)))
+        self.assertEqual(outcome.transfers[0] & 0x3C00, model.ENTRY_USER)
+        self.assertEqual(outcome.transfers[7] & 0x3C00, model.ENTRY_LAST)
+        self.assertEqual(outcome.transfers[32] & 0x3C00, model.ENTRY_USER | model.ENTRY_ASKS)
 
-        # an empty frame store underflows on every position
-        starved = model.expected(words, setup_writes(8, 4), prev=[])
+        # 3T + 31 after the input, the last one as the frame completes
+        self.assertEqual(transfer_cycle(outcome.transfers[0]), 100 + 3 * 8 + 31)
+        self.assertEqual(transfer_cycle(outcome.transfers[31]), completion)
+
+        # one missing pixel with lines back to back: the rest of the frame is not blended
+        starved = model.expected(words, setup_writes(8, 4), store=[(model.STORE_WITHHOLD, 0)])
+        states = model.refine(model.filled(second.guide), model.filled(second.key), second.shadow)
         self.assertEqual(starved.status, model.PREV_UNDERFLOW)
-        self.assertEqual(starved.mattes[1], model.refine(model.filled(second.guide), model.filled(second.key), second.shadow))
-        self.assertEqual(outcome.transfers[0] & 0x1C00, model.ENTRY_USER)
-        self.assertEqual(outcome.transfers[7] & 0x1C00, model.ENTRY_LAST)
+        self.assertEqual(starved.mattes[1], states)
+        self.assertEqual(starved.prev_transfers, (32, 32))
+        self.assertEqual(starved.store_entries, list(range(32, 64)))
 
     def test_early_frame_start(self):
         words = start_words()
@@ -227,7 +253,7 @@ class StreamTiming(unittest.TestCase):
         short[-1] |= model.GUIDE_LAST | model.KEY_LAST
         long = frame[36:44] + [pixel(1), pixel(2), pixel(3, last=True)]
         long[7] &= ~(model.GUIDE_LAST | model.KEY_LAST)
-        words += frame[:18] + short + [pixel(999)] + [0] * 14 + long + [0] * 10 + frame[54:]
+        words += frame[:18] + short + [0] * 15 + long + [0] * 10 + frame[54:]
         outcome = model.expected(words, setup_writes(8, 4))
         self.assertEqual(outcome.status, model.SHORT_LINE | model.LONG_LINE)
         frame_guide = model.filled(outcome.frames[0].guide)
@@ -279,6 +305,167 @@ class StreamTiming(unittest.TestCase):
         self.assertEqual(outcome.frames[0].end, 122)
         self.assertFalse(outcome.frames[1].blended)
         self.assertEqual(len(outcome.transfers), 64)
+
+    def test_single_idle_cycle(self):
+        # an idle cycle after column 4 of row 3 delays the positions behind it by one
+        plain = start_words()
+        pad_to(plain, 100)
+        plain += frame_words(8, 4, line_gap=40)
+        held = start_words()
+        pad_to(held, 100)
+        frame = frame_words(8, 4, line_gap=40)
+        held += frame[:3 * 48 + 5] + [0] + frame[3 * 48 + 5:]
+        first = model.expected(plain, setup_writes(8, 4))
+        second = model.expected(held, setup_writes(8, 4))
+        self.assertEqual([word & 0x3FFF for word in first.transfers], [word & 0x3FFF for word in second.transfers])
+        cycles = [transfer_cycle(word) for word in first.transfers[:8]]
+        later = [transfer_cycle(word) for word in second.transfers[:8]]
+
+        # matte (x, 0) leaves with the third position after (x, 3)
+        self.assertEqual(later, [cycle + (column >= 2) for column, cycle in enumerate(cycles)])
+        self.assertEqual(cycles[0], 100 + 3 * 48 + 3 + model.TRANSFER_DELAY)
+
+
+class FrameStore(unittest.TestCase):
+
+    def test_stale_store_after_enable(self):
+        words = start_words()
+        pad_to(words, 100)
+        writes = setup_writes(8, 4)
+        words += frame_words(8, 4)
+        next_start(words, writes)
+        words += frame_words(8, 4, value=300)
+        next_start(words, writes)
+        writes.append((len(words), model.CTRL, 0))
+        writes.append((len(words) + 40, model.CTRL, 3))
+        pad_to(words, len(words) + 80)
+        words += frame_words(8, 4, value=600)
+        next_start(words, writes)
+        words += frame_words(8, 4, value=700)
+        outcome = model.expected(words, writes)
+        self.assertEqual([frame.blended for frame in outcome.frames], [False, True, False, True])
+
+        # frame 2 discards frame 1, so frame 3 blends with frame 2
+        self.assertEqual(outcome.mattes[3], blended_with(outcome, outcome.frames[3], 2))
+        self.assertEqual(outcome.ready_cycles, (96, 96))
+        self.assertEqual(outcome.prev_transfers, (96, 96))
+        self.assertEqual(outcome.store_entries, list(range(96, 128)))
+
+    def test_underflow_realigns(self):
+        words = start_words()
+        pad_to(words, 100)
+        writes = setup_writes(8, 4)
+        words += frame_words(8, 4, line_gap=32)
+        next_start(words, writes)
+        words += frame_words(8, 4, value=300, line_gap=32)
+        next_start(words, writes)
+        words += frame_words(8, 4, value=400, line_gap=32)
+        store = [(model.STORE_WITHHOLD, 8 + 3)]
+        outcome = model.expected(words, writes, store=store)
+        states = model.refine(model.filled(outcome.frames[1].guide), model.filled(outcome.frames[1].key), outcome.frames[1].shadow)
+        blended = blended_with(outcome, outcome.frames[1], 0)
+
+        # row 1 from column 3 on is not blended, row 2 is
+        self.assertEqual(outcome.mattes[1][1], blended[1][:3] + states[1][3:])
+        self.assertEqual(outcome.mattes[1][2], blended[2])
+        self.assertEqual(outcome.mattes[2], blended_with(outcome, outcome.frames[2], 1))
+        self.assertEqual(outcome.status, model.PREV_UNDERFLOW)
+
+        # the missed pixel goes in the cycle after the row's last request
+        self.assertEqual(outcome.ready_cycles, (65, 65))
+        trace = []
+        stream = model.StreamInput(words, writes).run()
+        schedules = []
+        base = 0
+        for frame in stream.frames:
+            schedules.append(model.schedule_frame(frame, base, model.Options()))
+            base += frame.width * frame.height
+        model.simulate_store(stream, schedules, store, 4, False, trace)
+        row_end = transfer_cycle(outcome.transfers[32 + 15]) - model.REQUEST_LEAD
+        discards = [cycle for cycle, request, discard, *rest in trace if discard]
+        self.assertEqual(discards, [row_end + 1])
+
+    def test_discard_waits_for_a_withheld_pixel(self):
+        # the stale pixel is missing, so the discards alternate until it comes
+        words = start_words()
+        pad_to(words, 100)
+        writes = setup_writes(8, 4)
+        words += frame_words(8, 4, line_gap=32)
+        next_start(words, writes)
+        words += frame_words(8, 4, value=300, line_gap=32)
+        store = [(model.STORE_WITHHOLD, 8 + 3), (model.STORE_WITHHOLD, 8 + 7)]
+        outcome = model.expected(words, writes, store=store)
+        self.assertEqual(outcome.prev_transfers, (32, 32))
+        self.assertEqual(outcome.ready_cycles, (34, 34))
+
+    def test_core_reset_empties_store(self):
+        words = start_words()
+        pad_to(words, 100)
+        writes = setup_writes(8, 8)
+        words += frame_words(8, 8, line_gap=8)
+        next_start(words, writes)
+
+        # blended frame stopped in row 6, with requests in flight
+        words += frame_words(8, 8, value=300, line_gap=8)[:16 * 6 + 4]
+        words += [model.CORE_RESET] * 8
+        pad_to(words, len(words) + 20)
+        words += frame_words(8, 8, value=400, line_gap=8)
+        next_start(words, writes)
+        words += frame_words(8, 8, value=500, line_gap=8)
+        outcome = model.expected(words, writes)
+        self.assertEqual([frame.fate for frame in outcome.frames], ["complete", "reset", "complete", "complete"])
+        self.assertEqual([frame.blended for frame in outcome.frames], [False, True, False, True])
+        self.assertEqual(outcome.mattes[3], blended_with(outcome, outcome.frames[3], 2))
+        self.assertEqual(outcome.store_entries, list(range(192, 256)))
+
+        # frame 1 sends nothing after the reset
+        reset = outcome.frames[1].end
+        sent = [transfer_cycle(word) for word in outcome.transfers[64:128] if transfer_cycle(word)]
+        self.assertTrue(sent and max(sent) <= reset)
+
+
+class ShortLines(unittest.TestCase):
+
+    def test_collision_abandons_frame(self):
+        # row 4 of 6 ends at column 3 and row 5 follows at once
+        words = start_words()
+        pad_to(words, 100)
+        writes = setup_writes(8, 6)
+        frame = frame_words(8, 6)
+        short = frame[32:36]
+        short[-1] |= model.GUIDE_LAST | model.KEY_LAST
+        words += frame[:32] + short + frame[40:]
+        collision = 100 + 36
+        next_start(words, writes)
+        words += frame_words(8, 6, value=300)
+        next_start(words, writes)
+        words += frame_words(8, 6, value=400)
+        outcome = model.expected(words, writes)
+        first = outcome.frames[0]
+        self.assertEqual((first.fate, first.end), ("collision", collision))
+        self.assertEqual(first.positions[-1], collision)
+        self.assertEqual([frame.blended for frame in outcome.frames], [False, False, True])
+        self.assertEqual(outcome.status, model.SHORT_LINE | model.STRAY)
+
+        # transfers of the positions made up to the pad, then none
+        sent = [transfer_cycle(word) for word in outcome.transfers[:48] if transfer_cycle(word)]
+        self.assertEqual(len(sent), 8 + 2)
+        self.assertEqual(max(sent), collision + model.TRANSFER_DELAY)
+        self.assertTrue(all(word & model.ENTRY_MARK for word in outcome.transfers[:48]))
+        self.assertEqual(outcome.mattes[2], blended_with(outcome, outcome.frames[2], 1))
+
+    def test_pixel_during_last_row_padding(self):
+        words = start_words()
+        pad_to(words, 100)
+        writes = setup_writes(8, 4)
+        frame = frame_words(8, 4)
+        short = frame[24:27]
+        short[-1] |= model.GUIDE_LAST | model.KEY_LAST
+        words += frame[:24] + short + [0, 0, pixel(5)]
+        outcome = model.expected(words, writes)
+        self.assertEqual(outcome.frames[0].fate, "complete")
+        self.assertEqual(outcome.status, model.SHORT_LINE | model.STRAY)
+        self.assertEqual(model.filled(outcome.frames[0].guide)[3], [500, 501, 502] + [502] * 5)
 
     def test_clear_meets_error(self):
         words = start_words()

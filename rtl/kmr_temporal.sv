@@ -50,34 +50,61 @@ module kmr_temporal (
   logic request;
   logic request_q;
   logic discard_q;
-  logic [2:0] load_q;
+  logic [3:0] load_q;
+  logic sent_q;
+  logic taken_q;
+  logic stale_up_q;
+  logic stale_down_q;
   logic [22:0] held_q;
   logic [22:0] stale_q;
-  logic [22:0] held_next;
-  logic prev_taken;
+  logic [22:0] held_now;
+  logic [22:0] stale_now;
   logic stale_clear;
-  logic stale_up;
-  logic stale_down;
   logic discard_next;
 
   assign request = en_next && blend && flags_next[FLAG_PIX] && !flags_next[FLAG_BEYOND];
-  assign prev_taken = prev_tready && prev_tvalid;
-  assign stale_clear = (stale_q == 23'd0);
-  assign stale_up = request_q && !prev_tvalid;
-  assign stale_down = discard_q && prev_tvalid;
 
-  always_comb begin
-    held_next = held_q;
-    if (matte_sent && !prev_taken) begin
-      held_next = held_q + 23'd1;
-    end else if (!matte_sent && prev_taken) begin
-      held_next = held_q - 23'd1;
+  // The prev_ inputs only set these event registers, so that the counts
+  // stay off the port's 5.6 ns budget. held_q and stale_q therefore lag by
+  // one cycle, and held_now and stale_now are the counts of this cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_q <= 1'b0;
+      taken_q <= 1'b0;
+      stale_up_q <= 1'b0;
+      stale_down_q <= 1'b0;
+    end else begin
+      sent_q <= matte_sent;
+      taken_q <= prev_tready && prev_tvalid;
+      stale_up_q <= request_q && !prev_tvalid;
+      stale_down_q <= discard_q && prev_tvalid;
     end
   end
 
+  always_comb begin
+    held_now = held_q;
+    if (sent_q && !taken_q) begin
+      held_now = held_q + 23'd1;
+    end else if (!sent_q && taken_q) begin
+      held_now = held_q - 23'd1;
+    end
+
+    if (load_q[3] && !blend) begin
+      stale_now = held_now;
+    end else if (stale_up_q) begin
+      stale_now = stale_q + 23'd1;
+    end else if (stale_down_q) begin
+      stale_now = stale_q - 23'd1;
+    end else begin
+      stale_now = stale_q;
+    end
+  end
+
+  assign stale_clear = (stale_now == 23'd0);
+
   // A discard is asked for only while the stale pixels outnumber the
   // discards already asked for, since prev_tready is registered.
-  assign discard_next = !request && ((stale_q > 23'd1) || (!stale_clear && !discard_q));
+  assign discard_next = !request && ((stale_now > 23'd1) || (!stale_clear && !discard_q));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,15 +112,9 @@ module kmr_temporal (
       held_q <= '0;
       stale_q <= '0;
     end else begin
-      load_q <= {load_q[1:0], frame_load};
-      held_q <= held_next;
-      if (load_q[2] && !blend) begin
-        stale_q <= held_next;
-      end else if (stale_up) begin
-        stale_q <= stale_q + 23'd1;
-      end else if (stale_down) begin
-        stale_q <= stale_q - 23'd1;
-      end
+      load_q <= {load_q[2:0], frame_load};
+      held_q <= held_now;
+      stale_q <= stale_now;
     end
   end
 

@@ -12,12 +12,13 @@ export BACKEND_START
 # wall time and peak memory at the end of each log
 BACKEND_TIME := /usr/bin/time -f 'elapsed %e s, peak %M kB'
 
-.PHONY: backend cts route_global route route-png backend-clean
+.PHONY: backend cts route_global route route_repair route-png backend-clean
 
 backend: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_summary.rpt
 cts: $(FLOW_BUILD)/cts.odb
 route_global: $(FLOW_BUILD)/route_global.odb
 route: $(FLOW_BUILD)/route_detail.odb
+route_repair: $(FLOW_BUILD)/route_repair.odb
 route-png: $(FLOW_BUILD)/final.png
 
 $(FLOW_BUILD)/cts.odb: $(call sources,flow/cts.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(BACKEND_START)
@@ -30,8 +31,13 @@ $(FLOW_BUILD)/route_detail.odb: export FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/route_detail.odb: $(call sources,flow/route_detail.tcl) $(FLOW_COMMON) $(FLOW_BUILD)/route_global.odb
 	$(BACKEND_TIME) $(OPENROAD) flow/route_detail.tcl > $(FLOW_BUILD)/route_detail.log 2>&1 || (tail -20 $(FLOW_BUILD)/route_detail.log; exit 1)
 
+# slew and capacitance on the extracted wires, then routing again
+$(FLOW_BUILD)/route_repair.odb: export FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/route_repair.odb: $(call sources,flow/route_repair.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/route_detail.odb
+	$(BACKEND_TIME) $(OPENROAD) flow/route_repair.tcl > $(FLOW_BUILD)/route_repair.log 2>&1 || (tail -20 $(FLOW_BUILD)/route_repair.log; exit 1)
+
 # final.odb and final.def, then the extracted parasitics
-$(FLOW_BUILD)/final.odb: $(call sources,flow/finish.tcl) $(FLOW_COMMON) $(FLOW_BUILD)/route_detail.odb
+$(FLOW_BUILD)/final.odb: $(call sources,flow/finish.tcl) $(FLOW_COMMON) $(FLOW_BUILD)/route_repair.odb
 	$(BACKEND_TIME) $(OPENROAD) flow/finish.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
@@ -54,4 +60,4 @@ $(FLOW_BUILD)/final.png: $(call sources,flow/route_image.tcl) $(FLOW_BUILD)/fina
 	test -s $@
 
 backend-clean:
-	rm -f $(FLOW_BUILD)/cts.* $(FLOW_BUILD)/route_global.* $(FLOW_BUILD)/route_detail.* $(FLOW_BUILD)/final.*
+	rm -f $(FLOW_BUILD)/cts.* $(FLOW_BUILD)/route_global.* $(FLOW_BUILD)/route_detail.* $(FLOW_BUILD)/route_repair.* $(FLOW_BUILD)/final.*

@@ -26,6 +26,43 @@ report_checks -path_delay min -corner slow -group_path_count 10 -digits 3 > $rep
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/final_hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 
+# Insertion delay and skew over every register and SRAM clock pin at both
+# corners. Sign-off's clock figures count the registers of one level only.
+set clock_lines {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  foreach corner {slow fast} {
+    set times {}
+    foreach corners [dict values $pins] {
+      lappend times [expr {[dict get $corners $corner] * 1e9}]
+    }
+    set times [lsort -real $times]
+    lappend clock_lines [format "%-8s insertion at %s  %.3f to %.3f ns, skew %.3f ns over %d clock pins" \
+      $clock [dict get {slow ss fast ff} $corner] [lindex $times 0] [lindex $times end] \
+      [expr {[lindex $times end] - [lindex $times 0]}] [llength $times]]
+  }
+}
+
+# utilization: standard cells, taps and SRAMs over the core, fill left out
+proc um2 {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    dict set areas macros [expr {[dict get $areas macros] + [um2 $master]}]
+  } elseif {[string match *tapvpwrvgnd* $name]} {
+    dict set areas taps [expr {[dict get $areas taps] + [um2 $master]}]
+  } elseif {![string match *__fill_* $name]} {
+    dict set areas cells [expr {[dict get $areas cells] + [um2 $master]}]
+  }
+}
+set used [tcl::mathop::+ {*}[dict values $areas]]
+
 set file [open $reports/final_summary.rpt w]
 puts $file [format "setup WNS at ss        %8.3f ns" [sta::worst_slack -corner slow -max]]
 puts $file [format "setup TNS at ss        %8.3f ns" [sta::total_negative_slack -corner slow -max]]
@@ -37,5 +74,11 @@ puts $file [format "blur loop slack at ss  %8.3f ns (%d registers)" $loop_slack 
 puts $file [format "clk mean arrival       %8.3f ns at ss, %.3f ns at ff" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 puts $file [format "ctl_clk mean arrival   %8.3f ns at ss, %.3f ns at ff" [mean_clock_arrival ctl_clk slow] [mean_clock_arrival ctl_clk fast]]
 puts $file [format "antenna violations     %8d nets" [check_antennas]]
+foreach line $clock_lines {
+  puts $file $line
+}
+puts $file [format "standard cells %.0f um2, taps %.0f um2, SRAMs %.0f um2, core %.0f um2" \
+  [dict get $areas cells] [dict get $areas taps] [dict get $areas macros] $core_area]
+puts $file [format "utilization            %8.1f %%" [expr {100 * $used / $core_area}]]
 close $file
 puts [exec cat $reports/final_summary.rpt]

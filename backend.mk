@@ -31,15 +31,13 @@ $(FLOW_BUILD)/route_detail.odb: export FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/route_detail.odb: $(call sources,flow/route_detail.tcl) $(FLOW_COMMON) $(FLOW_BUILD)/route_global.odb
 	$(BACKEND_TIME) $(OPENROAD) flow/route_detail.tcl > $(FLOW_BUILD)/route_detail.log 2>&1 || (tail -20 $(FLOW_BUILD)/route_detail.log; exit 1)
 
-# Slew and capacitance on the extracted wires, then routing again. The stage
-# is kept out of the chain to final.odb, since in run full-4 its long-wire
-# buffering cost 2.1 ns of setup (runs/full.rst).
+# slew and capacitance on the extracted wires, then routing again
 $(FLOW_BUILD)/route_repair.odb: export FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/route_repair.odb: $(call sources,flow/route_repair.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/route_detail.odb
 	$(BACKEND_TIME) $(OPENROAD) flow/route_repair.tcl > $(FLOW_BUILD)/route_repair.log 2>&1 || (tail -20 $(FLOW_BUILD)/route_repair.log; exit 1)
 
 # final.odb and final.def, then the extracted parasitics
-$(FLOW_BUILD)/final.odb: $(call sources,flow/finish.tcl) $(FLOW_COMMON) $(FLOW_BUILD)/route_detail.odb
+$(FLOW_BUILD)/final.odb: $(call sources,flow/finish.tcl) $(FLOW_COMMON) $(FLOW_BUILD)/route_repair.odb
 	$(BACKEND_TIME) $(OPENROAD) flow/finish.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb

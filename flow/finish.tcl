@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage route_detail
+read_stage route_repair
 
 set reports $build/reports
 file mkdir $reports

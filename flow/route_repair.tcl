@@ -65,94 +65,6 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Clock nets whose extracted slew is over the mark get a second driver of
-# the same size beside the first, which takes the loads of the far half. The
-# last level of the clock tree drives its leaf buffers across 800 by 600 um,
-# up to 0.4 pF on one clkbuf_16, and a few gated leaf nets span 400 um.
-# Since the new driver is in parallel, no branch gains a stage. A leaf net
-# gets it at the centre of its far half, where the wire itself is slow.
-proc pin_xy {pin} {
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  return [list $x $y]
-}
-
-proc worst_slew {pins} {
-  set worst 0.0
-  foreach pin $pins {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
-
-proc share_clock_net {net leaf} {
-  set block [ord::get_db_block]
-  set driver [get_pins -of_objects $net -filter direction==output]
-  set inst [sta::sta_to_db_inst [$driver instance]]
-  lassign [pin_xy $driver] driver_x driver_y
-
-  # far half along the longer side of the loads' box
-  set points {}
-  foreach pin [get_pins -of_objects $net -filter direction==input] {
-    lappend points [list [sta::sta_to_db_pin $pin] {*}[pin_xy $pin]]
-  }
-  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set points [lsort -integer -index $axis $points]
-  set middle [expr {[llength $points] / 2}]
-  set low [lrange $points 0 [expr {$middle - 1}]]
-  set high [lrange $points $middle end]
-  set centre [expr {$axis == 1 ? $driver_x : $driver_y}]
-  set low_mean [expr {[tcl::mathop::+ {*}[lmap point $low {lindex $point $axis}]] / double([llength $low])}]
-  set high_mean [expr {[tcl::mathop::+ {*}[lmap point $high {lindex $point $axis}]] / double([llength $high])}]
-  set far [expr {abs($low_mean - $centre) > abs($high_mean - $centre) ? $low : $high}]
-
-  set name [$inst getName]_share
-  set twin [odb::dbInst_create $block [$inst getMaster] $name]
-  set shared [odb::dbNet_create $block [$inst getName]_shared]
-  $shared setSigType CLOCK
-  [$twin findITerm A] connect [[$inst findITerm A] getNet]
-  [$twin findITerm X] connect $shared
-  foreach point $far {
-    set pin [lindex $point 0]
-    $pin disconnect
-    $pin connect $shared
-  }
-  if {$leaf} {
-    set x [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / [llength $far]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 2}]] / [llength $far]}]
-  } else {
-    set x $driver_x
-    set y $driver_y
-  }
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
-  puts [format "%s shares %d of %d loads with %s" [$inst getName] [llength $far] [llength $points] $name]
-}
-
-# Marks at ss on the platform's rules, which read the tree's slews as
-# sign-off does: 0.47 ns into a buffer against the 0.5 ns limit, and 0.2 ns
-# at a register, about 130 ps at tt against 150. Trunks within the limit
-# keep the delays that the levelling at the tree stage balanced.
-set slow {}
-foreach driver [get_pins -of_objects [get_cells {clkbuf_* clock_delay*}] -filter direction==output] {
-  set net [$driver net]
-  set loads [get_pins -of_objects $net -filter direction==input]
-  set leaf 1
-  foreach pin $loads {
-    if {[string match {clkbuf_*} [get_name [$pin instance]]] || [string match {clock_delay*} [get_name [$pin instance]]]} {
-      set leaf 0
-    }
-  }
-  set worst [worst_slew $loads]
-  set input [worst_slew [get_pins -of_objects [$driver instance] -filter direction==input]]
-  if {$worst > 0.47 || ($leaf && $worst > 0.2 && $input < 0.3)} {
-    lappend slow [list $net $leaf]
-  }
-}
-foreach entry $slow {
-  share_clock_net {*}$entry
-}
 
 # Nets that the repair changes have no extracted parasitics. Without an
 # estimate for them the resizer sized its new buffers for no wire at all
@@ -162,9 +74,11 @@ foreach entry $slow {
 est::set_parasitics_src placement
 
 # Slew and capacitance with a margin, since extraction at sign-off reads
-# about 7% more slew than the platform's rules and the rerouted nets can
-# detour again (20% left four pins at 0.52 ns). Clock nets are left alone.
-repair_design -slew_margin 30 -cap_margin 20
+# about 7% more slew than the platform's rules. Clock nets are left alone.
+# The weakest buffers are barred: with them the long-wire repair strung up
+# to 19 clkbuf_1 cells behind one gate (run full-4).
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
+repair_design -slew_margin 20 -cap_margin 20
 
 set added {}
 foreach inst [$block getInsts] {

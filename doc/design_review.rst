@@ -65,12 +65,12 @@ The last column names the test or run that covers the finding; a finding whose t
      - Comparisons and a forcing mux after the new state cost about 3.0 ns at ss, and a plain 3:2 tree left only about 1.5 ns in the base loop, so the clip snap did not fit the 2.0 ns reserve.
      - high
      - The snap's thresholds are formed outside the loop and its comparisons run on the carry-save sum beside the final adder, joining the clamp's select. The base loop is built with Booth recoding and 4:2 compressors and keeps 2.0 ns at ss.
-     - loop slack in every run record under ``runs/``; +2.220 ns routed and extracted in run full-2; the clip-snap sign-off not run yet
+     - loop slack in every run record under ``runs/``; +2.220 ns routed and extracted in run full-2, +2.479 ns with the frame-store counts in run full-5; the clip-snap sign-off not run yet
    * - R11
      - ``clk1`` and ``addr1[1:0]`` sit on the top edge facing the die boundary, ``csb1`` and ``addr1[6:2]`` on the right edge and ``addr1[8:7]`` on the bottom, and the guide column's left-edge pins faced the west boundary with no gap.
      - medium
      - A placement-blocked routing strip of about 10 um between each macro row and the core edge, and 60 um west of the guide column.
-     - floorplan check in CI (keep-outs, orientation); the ties routed with no router violation and LVS passing in run full-1
+     - floorplan check in CI (keep-outs, orientation); the ties routed with no router violation and LVS passing in runs full-1, full-3 and full-5
    * - R12
      - If the chip's divider stayed in the path, ``ctl_clk`` shifted at half rate and a chain crossing domains through a lockup latch lost its contents.
      - medium
@@ -80,7 +80,7 @@ The last column names the test or run that covers the finding; a finding whose t
      - A pin gap between the key and gain columns put the clock root about 600 um west of centre and lengthened the east branch by 29%.
      - medium
      - The AXI4-Lite and clock gaps moved between the gain and offset columns, about 130 um from the middle.
-     - floorplan check in CI (pin sides); port skew at most 0.08 ns at ss in run full-1
+     - floorplan check in CI (pin sides); port skew at most 0.08 ns at ss in run full-1 and 0.105 ns in run full-5
    * - R14
      - The frame store is a FIFO of the block's own matte. While a frame was not blended, ``prev_tready`` stayed low, so after a resize the old frame stayed at the head and every later blend used the wrong frame. After a disable and enable every blend used a matte one frame too old.
      - high

@@ -59,3 +59,5 @@ The 256-entry column is the flow's synthesis of the RTL before the last restruct
 The table's own effect is the coefficient row, 318 cells.
 After flattening and clean-up the 512-entry netlist has 33,177 cells, 10% below the planned 37,000.
 The design stays at that size: the estimate was made before the arithmetic was fixed, and we neither pad the design nor cut its function.
+
+With the frame-store counts of the temporal unit (ab7822b) synthesis gives 33,824 cells, 9% under the planned 37,000 (run full-6).

@@ -91,6 +91,46 @@ Area is standard cells without taps or fill.
      - 0
      - about 365,000
      - +2.220
+   * - full-3
+     - 6b8e9ca, clean checkout, derived outline
+     - routed, GDS, sign-off
+     - +0.490 (sign-off)
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 369,270
+     - +2.049
+   * - full-4
+     - ab7822b, post-route repair at a 30% margin
+     - routed, GDS, sign-off without drc and lvs
+     - -2.086 (sign-off)
+     - -27.87
+     - -0.020
+     - 0
+     - 0
+     - 393,756
+     - +1.875
+   * - full-5
+     - ab7822b, no post-route repair
+     - routed, GDS, sign-off
+     - +0.190 (sign-off)
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 381,190
+     - +2.479
+   * - full-6
+     - ab7822b, post-route repair of d43a12c
+     - routed, GDS, sign-off
+     - +0.199 (sign-off)
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 383,860
+     - +2.479
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.

@@ -12,6 +12,8 @@
     "rtl/kmr_coef.sv",
     "rtl/kmr_apply.sv",
     "rtl/kmr_morph.sv",
+    "rtl/kmr_blur_adder.sv",
+    "rtl/kmr_blur_clamp.sv",
     "rtl/kmr_blur.sv",
     "rtl/kmr_temporal.sv",
     "rtl/kmr_stream_out.sv",

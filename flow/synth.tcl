@@ -51,7 +51,7 @@ puts $file "set_driving_cell sky130_fd_sc_hd__buf_2"
 puts $file "set_load 0.01"
 close $file
 abc -liberty $cells_lib {*}$dont_use_args -constr $constraints -D $::env(FLOW_ABC_DELAY_PS) \
-  -script {+strash;dch;map,{D};buffer;upsize,{D};dnsize,{D};stime,-p}
+  -script {+strash;dch;map,{D};cleanup;buffer;upsize,{D};dnsize,{D};stime,-p}
 
 setundef -zero
 opt_clean -purge

@@ -2,7 +2,7 @@
 // The weight stage forms 256 - w and w*x + 128, so that the state stage only
 // evaluates ((256 - w)*s + w*x + 128) >> 8 with its clamp. The product is a
 // radix-4 Booth array on s with the precomputed term as one more row, reduced
-// by two levels of 4:2 compressors and a parallel-prefix adder.
+// by two levels of 4:2 compressors and a parallel-prefix adder in its own module.
 module kmr_blur (
   input  logic clk,
   input  logic rst_n,
@@ -200,38 +200,26 @@ module kmr_blur (
   assign {first_carry, first_sum} = compress(term[0], term[1], term[2], term[3]);
   assign {loop_carry, loop_sum} = compress(term[4], term[5], first_sum, first_carry);
 
-  // Sklansky prefix adder
-  localparam int LEVELS = $clog2(SUM_WIDTH);
-
-  logic [SUM_WIDTH-1:0] generate_level [0:LEVELS];
-  logic [SUM_WIDTH-1:0] propagate_level [0:LEVELS];
+  // Final adder and clamp stay modules of their own through synthesis, so that
+  // the carry-save sum and the clamp's select keep nets that a later change
+  // to the loop can be connected to in the routed netlist.
   logic [SUM_WIDTH-1:0] total;
-
-  assign generate_level[0] = loop_sum & loop_carry;
-  assign propagate_level[0] = loop_sum ^ loop_carry;
-
-  for (genvar level = 0; level < LEVELS; level++) begin : g_prefix
-    for (genvar bit_index = 0; bit_index < SUM_WIDTH; bit_index++) begin : g_bit
-      localparam int SOURCE = ((bit_index >> level) << level) - 1;
-      if (((bit_index >> level) & 1) == 1) begin : g_merge
-        assign generate_level[level+1][bit_index] = generate_level[level][bit_index]
-            | (propagate_level[level][bit_index] & generate_level[level][SOURCE]);
-        assign propagate_level[level+1][bit_index] = propagate_level[level][bit_index]
-            & propagate_level[level][SOURCE];
-      end else begin : g_pass
-        assign generate_level[level+1][bit_index] = generate_level[level][bit_index];
-        assign propagate_level[level+1][bit_index] = propagate_level[level][bit_index];
-      end
-    end
-  end
-
-  assign total = propagate_level[0] ^ {generate_level[LEVELS][SUM_WIDTH-2:0], 1'b0};
-
-  // clamp and state
   logic [9:0] state_d;
   logic [FLAG_WIDTH-1:0] flags_state_q;
 
-  assign state_d = total[SUM_WIDTH-1] ? 10'd1023 : total[17:8];
+  kmr_blur_adder #(
+    .WIDTH (SUM_WIDTH)
+  ) u_adder (
+    .sum   (loop_sum),
+    .carry (loop_carry),
+    .total (total)
+  );
+
+  kmr_blur_clamp u_clamp (
+    .overflow (total[SUM_WIDTH-1]),
+    .value    (total[17:8]),
+    .state    (state_d)
+  );
 
   always_ff @(posedge state_clk) begin
     if (!rst_n) begin

@@ -19,7 +19,7 @@ run_lemma() {
   local dir="$work/$name"
   mkdir -p "$dir"
   cat > "$dir/lemma.ys" <<YS
-read_slang --top kmr_blur_miter $root/rtl/kmr_pkg.sv $here/sky130_clock_gate_cell.sv $root/rtl/kmr_clock_gate.sv $root/rtl/kmr_blur_plain.sv $closed $here/kmr_blur_miter.sv
+read_slang --top kmr_blur_miter $root/rtl/kmr_pkg.sv $here/sky130_clock_gate_cell.sv $root/rtl/kmr_clock_gate.sv $root/rtl/kmr_blur_plain.sv $root/rtl/kmr_blur_adder.sv $root/rtl/kmr_blur_clamp.sv $closed $here/kmr_blur_miter.sv
 hierarchy -top kmr_blur_miter
 proc
 flatten
@@ -74,9 +74,9 @@ depth 1
 smtbmc yices
 
 [script]
-compare: read_slang --top kmr_blur_miter -G PART=0 kmr_pkg.sv sky130_clock_gate_cell.sv kmr_clock_gate.sv kmr_blur_plain.sv kmr_blur.sv kmr_blur_miter.sv
-load: read_slang --top kmr_blur_miter -G PART=1 kmr_pkg.sv sky130_clock_gate_cell.sv kmr_clock_gate.sv kmr_blur_plain.sv kmr_blur.sv kmr_blur_miter.sv
-hold: read_slang --top kmr_blur_miter -G PART=2 kmr_pkg.sv sky130_clock_gate_cell.sv kmr_clock_gate.sv kmr_blur_plain.sv kmr_blur.sv kmr_blur_miter.sv
+compare: read_slang --top kmr_blur_miter -G PART=0 kmr_pkg.sv sky130_clock_gate_cell.sv kmr_clock_gate.sv kmr_blur_plain.sv kmr_blur_adder.sv kmr_blur_clamp.sv kmr_blur.sv kmr_blur_miter.sv
+load: read_slang --top kmr_blur_miter -G PART=1 kmr_pkg.sv sky130_clock_gate_cell.sv kmr_clock_gate.sv kmr_blur_plain.sv kmr_blur_adder.sv kmr_blur_clamp.sv kmr_blur.sv kmr_blur_miter.sv
+hold: read_slang --top kmr_blur_miter -G PART=2 kmr_pkg.sv sky130_clock_gate_cell.sv kmr_clock_gate.sv kmr_blur_plain.sv kmr_blur_adder.sv kmr_blur_clamp.sv kmr_blur.sv kmr_blur_miter.sv
 prep -top kmr_blur_miter
 flatten
 formalff -declockgate
@@ -92,6 +92,8 @@ $root/rtl/kmr_pkg.sv
 $here/sky130_clock_gate_cell.sv
 $root/rtl/kmr_clock_gate.sv
 $root/rtl/kmr_blur_plain.sv
+$root/rtl/kmr_blur_adder.sv
+$root/rtl/kmr_blur_clamp.sv
 kmr_blur.sv $closed
 $here/kmr_blur_miter.sv
 SBY

@@ -26,6 +26,7 @@ cases:
 
 proof:
 	bash tests/proof/run_proof.sh
+	bash tests/proof/run_gate_reset.sh
 
 function:
 	signoff run signoff/kmr.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

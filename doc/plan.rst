@@ -344,7 +344,9 @@ Either reset may be asserted alone, in mid-traffic.
 * ``ctl_rst_n`` alone resets the control registers, so the refiner is disabled. The core finishes and drains its frame with the shadow copies it has, then takes no further frame start.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``kmr_clock_gate``) hold each group of pipeline registers while the pixel enable is low.
-A synchronous reset needs a clock edge, so every functional clock gate is also open while its domain's synchronized reset is asserted.
+A synchronous reset needs a clock edge, so every clock gate in front of a register with a synchronous reset is also open while its domain's synchronized reset is asserted.
+Gates in front of data registers without a reset (the line buffers' word assembly and the SRAM wrappers' address, write data and hold registers) stay closed during reset.
+The rule is proved on the elaborated RTL by ``make proof``, which also shows it failing on copies with one reset term removed or one data register given a reset.
 The valid flags of the pipeline are then cleared by ``rst_n`` even when no position is moving, and no old position leaves after the reset.
 
 ==========  ==========================================  ================================  ====================================

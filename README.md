@@ -35,12 +35,11 @@ Figures below name their run; the run records are in `runs/`.
 | Clock slew at tt | at most 150 ps | 7 of 3,767 pins over, worst 160.1 ps | full-6, pending |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical open, clocks and record failed as above | full-6 |
 
-Closed: the specification, interface and review table; the reference model and its cases; the RTL of every unit with the blur loop proved equal to its plain form; the bench (twelve runs, including the frame-store, underflow, short-line collision, reset and single idle cycle cases); constraints for both modes; the flow to GDS on the derived outline with a post-route repair stage; scan chains with their shift simulation; the four-state check; the outline derivation; a clean-checkout `make signoff`.
+Closed: the specification, interface and review table; the reference model and its cases; the RTL of every unit with the blur loop proved equal to its plain form; a proof that every clock gate in front of a reset register opens during reset (a port-level bench cannot see that term); the bench (twelve runs, including the frame-store, underflow, short-line collision, reset and single idle cycle cases); constraints for both modes; the flow to GDS on the derived outline with a post-route repair stage; scan chains with their shift simulation; the four-state check; the outline derivation; a clean-checkout `make signoff`.
 
 Open:
 - Slew on the clock trunk (leaf buffer inputs up to 0.691 ns at ss), 14 data pins in the coefficient unit up to 0.552 ns, and clock slew at tt on 7 pins (`signoff/pending`). The trunk needs work in the clock tree stage; parallel drivers added after routing cost hold and were dropped (run full-6's record).
 - Two mutants survive that change only which SRAM of a line buffer holds row 0 (`runs/mutants.rst`).
-- The reset term in the clock gate enables cannot be seen at the ports: a copy without it passes every bench run, since each stage's enable copy is itself reset and no old position can move.
 - The clip-snap ECO and the hand-off views are not built yet.
 - The block is placed flat, so flat timing across a hierarchy does not apply.
 

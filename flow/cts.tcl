@@ -63,11 +63,30 @@ foreach port {clk ctl_clk} {
 
 # One tree for each clock, with the clock gates as its sinks beside the free
 # registers. The builder's separate tree for the gates, balanced by its own
-# delay estimate, spread the registers over 2 ns at ss. The branches are
-# levelled below instead.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+# delay estimate, spread the registers over 2 ns at ss, so the branches are
+# levelled below instead. Sink clustering is left off: with it, the H-tree's
+# last level drove up to twelve leaf buffers across 1,000 x 900 um, 0.95 ns at
+# ss on the placement estimate (0.69 ns routed in run full-6); without it the
+# worst tree input was 0.49 ns.
+clock_tree_synthesis -repair_clock_nets -no_insertion_delay \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16
+
+# The root buffer sits among the sinks, about 900 um from the port buffer at
+# the pin, so the wire between them gets a buffer half way.
+foreach port {clk ctl_clk} {
+  set port_buffer [lindex [[[$block findBTerm $port] getNet] getITerms] 0]
+  set root [[[$port_buffer getInst] findITerm X] getNet]
+  set loads [lmap pin [$root getITerms] {if {[$pin isOutputSignal]} continue; set pin}]
+  lassign [$port_buffer getAvgXY] found x0 y0
+  lassign [[lindex $loads 0] getAvgXY] found x1 y1
+  if {[llength $loads] == 1 && [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] > 400} {
+    set pin [lindex $loads 0]
+    insert_buffer -load_pins [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
+      -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]] \
+      -buffer_name ${port}_trunk -net_name ${port}_trunk
+  }
+}
 
 # The clock port that reaches a net through the tree's buffers alone, empty
 # behind a clock gate.
@@ -126,11 +145,17 @@ set ::clock_tree_built 1
 read_constraints
 clock_report "as built"
 
+proc sta_pin {pin} {
+  return [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+}
+
+# Both clocks are synchronous, and the small ctl_clk tree arrives about 3 ns
+# before clk at ss, so ctl_clk gets one string of delay cells at its root.
 # Branches behind a clock gate arrive about 1 ns after the free registers,
-# and the small ctl_clk tree over 3 ns before clk. Since the two clocks are
-# synchronous, both are levelled together: the registers of each leaf net
-# that arrives early get buffers until they reach the latest quarter. Clock
-# gates on the same net stay where they are, since their branches are late.
+# so each early leaf net then gets delay cells in front of its driver until
+# it reaches the latest quarter of the arrivals. Where the driver also feeds
+# clock gates, whose branches are late, the registers and SRAMs get a driver
+# of their own first.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -139,27 +164,56 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-set leaves {}
-set arrivals {}
+set sinks [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "name == clk0"]
 foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
-  if {[string match *dlclkp* [get_property [$pin instance] ref_name]]} continue
-  dict lappend leaves [get_full_name [$pin net]] $pin
-  lappend arrivals [get_property $pin arrival_max_rise]
-}
-set arrivals [lsort -real $arrivals]
-set target [lindex $arrivals [expr {int(0.75 * [llength $arrivals])}]]
-set tolerance 0.15
-set most_buffers 16
-set inserted 0
-dict for {name pins} $leaves {
-  set count 0
-  while {[mean_arrival $pins] < $target - $tolerance && [incr count] <= $most_buffers} {
-    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-      -buffer_name clock_delay -net_name delayed_clock
-    incr inserted
+  if {![string match *dlclkp* [get_property [$pin instance] ref_name]]} {
+    lappend sinks $pin
   }
 }
-puts [format "levelled %d leaf nets to %.3f ns at ss with %d buffers" [dict size $leaves] $target $inserted]
+set arrivals [lsort -real [lmap pin $sinks {get_property $pin arrival_max_rise}]]
+set target [lindex $arrivals [expr {int(0.75 * [llength $arrivals])}]]
+set tolerance 0.1
+
+set control_sinks [all_registers -clock [get_clocks ctl_clk] -edge_triggered -clock_pins]
+set control_port [[$block findBTerm ctl_clk] getNet]
+set control_root [[[[lindex [$control_port getITerms] 0] getInst] findITerm X] getNet]
+set control_loads [lmap pin [$control_root getITerms] {if {[$pin isOutputSignal]} continue; sta_pin $pin}]
+set root_delays 0
+while {[mean_arrival $control_sinks] < $target - 0.45 && $root_delays < 12} {
+  insert_buffer -load_pins $control_loads -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 \
+    -buffer_name ctl_clk_delay -net_name ctl_clk_delayed
+  incr root_delays
+}
+
+set leaves {}
+foreach pin $sinks {
+  dict lappend leaves [get_full_name [$pin net]] $pin
+}
+set leaf_delays 0
+dict for {name pins} $leaves {
+  if {[mean_arrival $pins] > $target - $tolerance} continue
+  set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+  if {[llength $loads] > [llength $pins]} {
+    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clock_delay -net_name delayed_clock
+    incr leaf_delays
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+  set input [get_pins -of_objects [$driver instance] -filter "direction == input && name != GATE && name != SCE"]
+  set count 0
+  while {[set gap [expr {$target - [mean_arrival $pins]}]] > $tolerance && [incr count] <= 8} {
+    if {$gap > 0.9} {
+      set cell sky130_fd_sc_hd__clkdlybuf4s50_2
+    } elseif {$gap > 0.45} {
+      set cell sky130_fd_sc_hd__clkdlybuf4s25_2
+    } else {
+      set cell sky130_fd_sc_hd__clkbuf_4
+    }
+    insert_buffer -load_pins $input -buffer_cell $cell -buffer_name clock_delay -net_name delayed_clock
+    incr leaf_delays
+  }
+}
+puts [format "levelled to %.3f ns at ss: %d delay cells at the ctl_clk root, %d on %d leaf nets" \
+  $target $root_delays $leaf_delays [dict size $leaves]]
 
 # insert_buffer can give a new net the name of a new buffer, which a netlist
 # reader rejects, so such nets are renamed.

@@ -36,15 +36,15 @@ $(FLOW_BUILD)/route_repair.odb: export FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/route_repair.odb: $(call sources,flow/route_repair.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/route_detail.odb
 	$(BACKEND_TIME) $(OPENROAD) flow/route_repair.tcl > $(FLOW_BUILD)/route_repair.log 2>&1 || (tail -20 $(FLOW_BUILD)/route_repair.log; exit 1)
 
-# final.odb and final.def, then the extracted parasitics
+# final.odb and final.def, then the extracted parasitics at both corners
 $(FLOW_BUILD)/final.odb: $(call sources,flow/finish.tcl) $(FLOW_COMMON) $(FLOW_BUILD)/route_repair.odb
 	$(BACKEND_TIME) $(OPENROAD) flow/finish.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
 
-$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.slow.spef $(FLOW_BUILD)/final.fast.spef: $(FLOW_BUILD)/final.odb
 	test -s $@
 
 # timing at ss and ff on the extracted parasitics, in a session of its own
-$(FLOW_BUILD)/reports/final_summary.rpt: $(call sources,flow/final_report.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/final.spef
+$(FLOW_BUILD)/reports/final_summary.rpt: $(call sources,flow/final_report.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/final.slow.spef $(FLOW_BUILD)/final.fast.spef
 	$(BACKEND_TIME) $(OPENROAD) flow/final_report.tcl > $(FLOW_BUILD)/final.report.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.report.log; exit 1)
 
 $(FLOW_BUILD)/final.gds: $(call sources,flow/stream.py) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/kit/$(FLOW_SRAM).lef

@@ -15,6 +15,24 @@ read_liberty -corner fast $kit_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_liberty -corner slow $build/kit/$sram_master.lib
 read_liberty -corner fast $build/kit/$sram_master.lib
 
+# The kit's extraction rules, maximum RC for the slow corner and minimum for
+# the fast one, as sign-off extracts. The platform's single nominal set read
+# about 7% less slew at ss and hid the last slew misses from the repair.
+set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+proc extract_corners {name} {
+  foreach {corner rules} {slow max fast min} {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::rcx_rules.$rules.calibre
+    write_spef $::build/$name.$corner.spef
+  }
+}
+
+proc read_corners {name} {
+  read_spef -corner slow $::build/$name.slow.spef
+  read_spef -corner fast $::build/$name.fast.spef
+}
+
 proc read_stage {name} {
   read_db $::build/$name.odb
   source $::platform/setRC.tcl

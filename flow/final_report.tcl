@@ -4,9 +4,8 @@ read_stage final
 set reports $build/reports
 file mkdir $reports
 
-# parasitics that finish.tcl extracted, at both corners
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
+# parasitics that finish.tcl extracted
+read_corners final
 
 # The constraints count port budgets from the mean register arrival, which
 # needs the wires, so they follow the parasitics.

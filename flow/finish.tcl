@@ -15,7 +15,4 @@ write_def $build/final.def
 
 check_antennas -report_file $reports/final_antennas.rpt
 
-# parasitics from the platform's extraction rules
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+extract_corners final

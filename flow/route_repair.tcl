@@ -16,8 +16,7 @@ proc report_stage {title report} {
   puts "$title: $violations slew and capacitance violations"
 }
 
-# Parasitics from the platform's extraction rules, read at both corners.
-# Detours around crowded logic made routed nets longer than the global
+# Parasitics at both corners. Detours around crowded logic made routed nets longer than the global
 # route's estimate, so the repair before routing missed their slew.
 # Extraction rewrites the router's patches as wires that the router then
 # rejects (DRT-1010), so the wiring of each net is copied ahead of it and
@@ -33,11 +32,8 @@ proc extract {name} {
     lappend copies $net $copy
   }
 
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  read_spef -corner slow $::build/$name.spef
-  read_spef -corner fast $::build/$name.spef
+  extract_corners $name
+  read_corners $name
 
   foreach {net copy} $copies {
     if {[$net getWire] ne "NULL"} {
@@ -73,8 +69,8 @@ global_route -start_incremental
 # extracted parasitics of every net.
 est::set_parasitics_src placement
 
-# Slew and capacitance with a margin, since extraction at sign-off reads
-# about 7% more slew than the platform's rules. Clock nets are left alone.
+# Slew and capacitance with a margin for the nets that are routed again.
+# Clock nets are left alone.
 # The weakest buffers are barred: with them the long-wire repair strung up
 # to 19 clkbuf_1 cells behind one gate (run full-4).
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]

@@ -6,6 +6,7 @@ export TMPDIR := /tmp
 include flow.mk
 include scan.mk
 -include backend.mk
+include views.mk
 
 SIGNOFF_OUT ?= build/signoff
 

@@ -388,7 +388,11 @@ These figures were estimates until the first full pass, after which the outline 
 
 The SRAMs stand in two rows, along the north edge (R0) and the south edge (MX), so that the port-0 edge of every macro faces the central channel of about 850 um.
 They are ordered by the data flow, one column for each signal: guide, key, gain, offset and shrink/grow input from west to east, with the two rows of a signal in the same column.
-The moment unit lies in the channel between the guide and key columns, the coefficient unit between key and gain, the apply unit between gain and offset, and the shrink/grow, blur and temporal units east of the last column.
+The units are placed by their connections, not by fences.
+The moment unit settles under the key column, the coefficient unit under the gain column, the apply unit under the offset column, and the shrink/grow, blur and temporal units under the shrink/grow column, each about one column east of where the data flow alone would put the first units and one column west of the last.
+Fencing them into those data-flow regions (moment between guide and key, coefficient between key and gain, apply between gain and offset, the last three east of the last column) nearly doubled the wire length and left the slow corner 10.6 ns short at global placement, and a fence on the last three alone still cost 0.88 ns and 4% of wire length (run place-4).
+The east region therefore stays empty, and the temporal unit reaches the east pins over about 900 um of buffered wire, well inside the 5.3 ns and 7.3 ns port budgets.
+Each placement report lists the units' boxes and centres against the columns, with the longest nets.
 A gap of about 180 um between the gain and offset columns takes the AXI4-Lite pins and the control registers in the north row, and ``clk``, ``rst_n`` and the test ports in the south row, so the clock root lies about 130 um from the middle of the die.
 Columns are 60 um apart, and 60 um are left west of the guide column, so that the left-edge pins of every macro can be reached.
 The tied port-1 pins on each macro's outer edge are reached through a placement-blocked routing strip of about 10 um between each macro row and the core edge.

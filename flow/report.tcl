@@ -81,6 +81,85 @@ foreach key [dict keys $blur_bins] {
 }
 set blur_mean [expr {$blur_area / ([dict size $blur_bins] * $bin * $bin)}]
 
+# Each unit's placed box (5% to 95% of its cells in x and in y) and centre,
+# and where the centre lies among the SRAM columns
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_lb_(\w+)\.u_ram_a\.} [$inst getName] -> signal]} {
+    set box [$inst getBBox]
+    lappend columns [list [um [$box xMin]] [um [$box xMax]] $signal]
+  }
+}
+set columns [lsort -real -index 0 $columns]
+
+proc column_place {x columns} {
+  set west "west edge"
+  foreach column $columns {
+    lassign $column left right signal
+    if {$x < $left} {
+      return "between $west and $signal"
+    }
+    if {$x <= $right} {
+      return "within $signal"
+    }
+    set west $signal
+  }
+  return "east of $west"
+}
+
+set positions {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set unit [lindex [split [$inst getName] .] 0]
+  if {$unit eq [$inst getName]} {
+    set unit top
+  }
+  set box [$inst getBBox]
+  dict lappend positions $unit [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set file [open $reports/units.rpt w]
+puts $file [format "%-14s %6s  %-13s  %-27s  %s" unit cells centre "box (5% to 95%)" "centre among the SRAM columns"]
+foreach unit [lsort [dict keys $positions]] {
+  set points [dict get $positions $unit]
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set count [llength $points]
+  set low [expr {int(0.05 * $count)}]
+  set high [expr {int(0.95 * $count)}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / $count}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / $count}]
+  puts $file [format "%-14s %6d  (%4.0f, %4.0f)   (%4.0f, %4.0f)-(%4.0f, %4.0f)   %s" $unit $count $x $y \
+    [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high] [column_place $x $columns]]
+}
+
+# ten longest signal nets by half perimeter
+set lengths {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach port [$net getBTerms] {
+    set box [$port getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} continue
+  lappend lengths [list [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]] [$net getName]]
+}
+puts $file "\nlongest signal nets (half perimeter, um)"
+foreach entry [lrange [lsort -real -decreasing -index 0 $lengths] 0 9] {
+  puts $file [format "  %7.0f  %s" {*}$entry]
+}
+close $file
+
 set file [open $reports/summary.rpt w]
 puts $file [format "setup WNS at ss        %8.3f ns" [sta::worst_slack -corner slow -max]]
 puts $file [format "setup TNS at ss        %8.3f ns" [sta::total_negative_slack -corner slow -max]]
@@ -98,4 +177,5 @@ foreach unit [lsort [dict keys $units]] {
 }
 close $file
 puts [exec cat $reports/summary.rpt]
+puts [exec cat $reports/units.rpt]
 report_design_area

@@ -71,6 +71,46 @@ Area is standard cells without taps or fill.
      - 325,420
      - +2.310
 
+   * - place-6
+     - 29dd9cf
+     - global placement, free, density 0.5
+     - +0.171
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - not measured
+   * - place-7
+     - 29dd9cf
+     - global placement, plan fences
+     - -10.608
+     - -526.6
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - not measured
+   * - place-8
+     - 29dd9cf
+     - global placement, east fence
+     - -0.712
+     - -8.4
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - not measured
+   * - place-9
+     - 29dd9cf
+     - global placement, free, density 0.35
+     - -0.004
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - not measured
    * - full-1
      - 78bc540 placement, back end of the working tree
      - routed, GDS, sign-off

@@ -62,6 +62,15 @@ foreach inst [$block getInsts] {
 }
 set used [tcl::mathop::+ {*}[dict values $areas]]
 
+# clock network cells by master: tree buffers, delay cells and clock gates
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sky130_fd_sc_hd__(clkbuf_\d+|clkdlybuf\w+|sdlclkp_\d+)$} $master -> short]} {
+    dict incr clock_cells $short
+  }
+}
+
 set file [open $reports/final_summary.rpt w]
 puts $file [format "setup WNS at ss        %8.3f ns" [sta::worst_slack -corner slow -max]]
 puts $file [format "setup TNS at ss        %8.3f ns" [sta::total_negative_slack -corner slow -max]]
@@ -79,5 +88,6 @@ foreach line $clock_lines {
 puts $file [format "standard cells %.0f um2, taps %.0f um2, SRAMs %.0f um2, core %.0f um2" \
   [dict get $areas cells] [dict get $areas taps] [dict get $areas macros] $core_area]
 puts $file [format "utilization            %8.1f %%" [expr {100 * $used / $core_area}]]
+puts $file "clock network cells    [lsort -stride 2 $clock_cells]"
 close $file
 puts [exec cat $reports/final_summary.rpt]

@@ -149,6 +149,50 @@ proc sta_pin {pin} {
   return [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
 }
 
+# Without sink clustering a few leaf nets reach registers far from the rest,
+# such as the reset synchronizers at the south edge (0.42 ns at ss). The
+# sinks of a leaf net that see more than 0.28 ns at ss, about 150 ps at tt,
+# get a buffer for each group of them within 150 um, ahead of the levelling.
+set sinks [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "name == clk0"]
+foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
+  if {![string match *dlclkp* [get_property [$pin instance] ref_name]]} {
+    lappend sinks $pin
+  }
+}
+set slow_sinks {}
+foreach pin $sinks {
+  if {[get_property $pin slew_max] > 0.28} {
+    dict lappend slow_sinks [get_full_name [$pin net]] $pin
+  }
+}
+set leaf_buffers 0
+dict for {name pins} $slow_sinks {
+  set groups {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set index 0
+    foreach group $groups {
+      lassign $group seed_x seed_y members
+      if {[um [expr {abs($x - $seed_x) + abs($y - $seed_y)}]] < 150} break
+      incr index
+    }
+    if {$index == [llength $groups]} {
+      lappend groups [list $x $y {}]
+    }
+    lset groups $index 2 [concat [lindex $groups $index 2] [list [list $pin $x $y]]]
+  }
+  foreach group $groups {
+    set members [lindex $group 2]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    insert_buffer -load_pins [lmap member $members {lindex $member 0}] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+      -location [list [um $x] [um $y]] -buffer_name clock_leaf -net_name clock_leaf
+    incr leaf_buffers
+  }
+}
+puts "$leaf_buffers buffers among the sinks over 0.28 ns at ss of [dict size $slow_sinks] leaf nets"
+estimate_parasitics -placement
+
 # Both clocks are synchronous, and the small ctl_clk tree arrives about 3 ns
 # before clk at ss, so ctl_clk gets one string of delay cells at its root.
 # Branches behind a clock gate arrive about 1 ns after the free registers,

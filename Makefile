@@ -13,7 +13,7 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: ci signoff model-test cases proof function bench tb
 
 # test command of every landing
-ci: model-test proof function xcheck xcheck-bad flow-ci flow-check-bad
+ci: model-test proof function eco-ci xcheck xcheck-bad flow-ci flow-check-bad
 
 # the whole build to GDS, the sign-off run and the project's own checks
 signoff: model-test proof xcheck xcheck-bad backend route-png scan-sim scan-sim-bad
@@ -25,7 +25,7 @@ model-test:
 cases:
 	python3 tests/cases/gen_cases.py
 
-proof:
+proof: eco-proof
 	bash tests/proof/run_proof.sh
 	bash tests/proof/run_gate_reset.sh
 
@@ -34,3 +34,39 @@ function:
 
 tb:
 	bash tb/run.sh
+
+# Clip-snap revision: the base sources with eco/*.patch applied, in a copy.
+# The base files stay as they are, so the base still rebuilds unchanged.
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SIGNOFF_FLAGS ?=
+
+.PHONY: eco-src eco-model-test eco-ci eco-function eco-proof
+
+eco-src:
+	@test -n "$(ECO_PATCHES)" || { echo "no patches in eco/"; exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
+	    || { echo "$$patch does not apply to the base sources"; exit 1; }; \
+	done
+	python3 $(ECO_SRC)/tests/cases/gen_cases.py > $(ECO_BUILD)/cases.log
+	python3 eco/design_json.py $(ECO_SRC) > $(ECO_BUILD)/kmr_eco.json
+
+eco-model-test: eco-src
+	python3 $(ECO_SRC)/tests/model/test_model.py
+
+# what CI runs for the revision
+eco-ci: eco-model-test
+	signoff run signoff/kmr_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco-ci $(ECO_SIGNOFF_FLAGS)
+
+eco-function: eco-src
+	signoff run signoff/kmr_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco-function $(ECO_SIGNOFF_FLAGS)
+
+eco-proof: eco-src
+	PROOF_DIR=$(abspath $(ECO_BUILD))/proof bash $(ECO_SRC)/tests/proof/run_proof.sh
+	PROOF_DIR=$(abspath $(ECO_BUILD))/proof bash $(ECO_SRC)/tests/proof/run_gate_reset.sh

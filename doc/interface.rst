@@ -298,6 +298,13 @@ Byte strobes are honoured, reserved bits read as zero, and the registers take ef
      - RW
      - 32
      - weight added per code of gradient, in sixteenths
+   * -
+     -
+     - 27:24
+     - ``SNAP``
+     - RW
+     - 0
+     - clip-snap distance in steps of four codes (clip-snap revision only; the base revision reads zero and ignores the write)
    * - 0x10
      - ``TEMPORAL``
      - 8:0

@@ -252,6 +252,7 @@ The closing RTL computes the same recursion as ``s(c) = clamp(((256 - w) * s(c-1
 Adding ``256 * s`` inside the shift leaves the floor unchanged, so both forms are equal for ``w`` from 0 to 256 (``s`` being 0 to 1,023, the clamp never acts in either).
 The plain form is kept as ``kmr_blur_plain`` and the two modules are proved equal (see Verification).
 Neither adds a cycle, interleaves lines or moves a register across the state.
+In the clip-snap revision the clamped state is snapped before the state register takes it (see Clip-snap revision).
 
 Temporal
 --------
@@ -446,6 +447,112 @@ IR drop                  3% of 1.8 V on each rail, with 6 mW for each SRAM
 
 The port budgets are the clock period less the outside delay and the setup uncertainty.
 The blur loop keeps 2.0 ns so that the clip-snap change can join the clamp's select without closing the loop again.
+
+Clip-snap revision
+==================
+
+The clip-snap revision forces a blur state that lies within a programmable distance of fully clear (0) or fully opaque (1,023) to that limit before it feeds back, so that grain near the extremes stops creeping through the recursion.
+Both revisions ship.
+The revision is made as an ECO of the routed base, so floorplan, macros, power grid and clock tree stay as they are, at most 250 cells are added or moved, and the new flops join existing clock leaves and scan chains.
+
+Function
+--------
+
+The 4-bit ``SNAP`` field (``BLUR`` bits 27:24, reset value 0) is shadowed at frame start like the other blur parameters.
+The distance is ``D = 4 * SNAP``, from 0 to 60 codes.
+After the clamp of the Blur section, the new state ``s`` is replaced by
+
+* 0 where ``s <= D``,
+* 1,023 where ``s >= 1023 - D``,
+* ``s`` itself otherwise.
+
+Both boundaries are inclusive.
+Since ``D`` is at most 60, the two ranges never meet, so the order of the two tests does not matter, and because the clamp comes first, a step that overflows is clamped to 1,023 and stays there.
+The snapped value is what the state register takes, so it feeds the next column's step and is the state that the temporal blend uses.
+With ``SNAP = 0`` the rule changes nothing (only ``s = 0`` and ``s = 1023`` meet a threshold), and the revision gives exactly the base revision's matte.
+The base revision has no ``SNAP`` field: its bits read as zero and a write to them is ignored.
+
+As an example, take ``SNAP = 2`` (``D = 8``, thresholds 8 and 1,015), ``W_BASE = 64``, ``W_GAIN = 0`` and a line that starts at 1,020 and then stays at 1,000:
+
+======  =====  =====  ============  ======================  ==============
+Column  ``x``  ``w``  Base ``s``    Revision, before snap   Revision ``s``
+======  =====  =====  ============  ======================  ==============
+0       1020   256    1020          1020                    1023
+1       1000   64     1015          1017                    1023
+2       1000   64     1011          1017                    1023
+3       1000   64     1008          1017                    1023
+======  =====  =====  ============  ======================  ==============
+
+In column 1 the revision computes ``1023 + ((64 * (1000 - 1023) + 128) >> 8) = 1023 - 6 = 1017``, which is at least 1,015, so the state goes back to 1,023, while the base state drifts toward the input.
+
+Implementation
+--------------
+
+The closing form's new state is bits 17:8 of ``T = (256 - w) * s + w * x + 128``, and ``T`` stays below 2^18.
+So the state is at most ``D`` exactly when ``T < (D + 1) * 256``, and at least ``1023 - D`` exactly when ``T >= (1023 - D) * 256``.
+Both thresholds depend on the field alone and are wired from the shadow register with inverters at most, so no logic that changes with the state is added ahead of the loop.
+
+``kmr_blur_snap`` compares the loop's carry-save pair (``loop_sum``, ``loop_carry``) with each threshold.
+One row of full adders adds the negated threshold, and a Sklansky tree forms only the carry into bit 18, the sign of the difference, without the sum itself.
+The two flags join the clamp's select in ``kmr_blur_clamp``, which becomes ``state = snap_low ? 0 : (overflow | snap_high) ? 1023 : value``.
+The final adder and the rest of the loop are unchanged, and ``kmr_blur`` only gains the ``snap`` port and the ``kmr_blur_snap`` instance.
+The field adds four register bits to ``kmr_csr`` (on ``ctl_clk``) and four to ``kmr_shadow`` (on ``clk``), joined in ``kmr_top``.
+``kmr_blur_plain`` applies the rule above to its clamped value, and the loop proof covers the snap.
+
+A trial synthesis of the changed modules with the flow's mapping settings (sky130hd, ss corner, no wires) gives these estimates:
+
+=============================  ==========================
+Part                           Cells added (estimate)
+=============================  ==========================
+``kmr_blur_snap``              159
+``kmr_blur_clamp``             22 (replacing 10)
+``kmr_csr``                    35
+``kmr_shadow``                 17
+**total**                      **about 233**
+=============================  ==========================
+
+The ``kmr_csr`` and ``kmr_shadow`` figures are whole-module differences after resynthesis, while the ECO itself needs four flops, four load multiplexers and the read-back in each.
+ABC puts the comparisons at 3.27 ns and the final adder at 3.20 ns from the carry-save pair, so the flags reach the clamp about when the adder's top bit does.
+
+Build and verification
+----------------------
+
+The revision's changes to the RTL, the model, the bench and the loop proof are patches in ``eco/``, made against the base files.
+``make eco-src`` copies ``rtl/``, ``model/``, ``tb/``, ``tests/`` and ``design.json`` to ``build/eco/src``, applies the patches in order (a patch that does not apply exactly stops the build), regenerates the case files from the patched generator, and writes the revision's design JSON with paths from the repository root.
+The base files are never edited, so the base rebuilds unchanged.
+The sign-off configuration ``signoff/kmr_eco.toml`` reads that JSON and includes the same locked limits as the base.
+
+============  ===============================================================================================
+Patch         Contents
+============  ===============================================================================================
+01-rtl        ``SNAP`` in ``kmr_csr``, ``kmr_shadow`` and ``kmr_top``, ``kmr_blur_snap``, the clamp's select, ``kmr_blur``, ``kmr_blur_plain``, ``design.json``
+02-model      the field and the snap in the reference model, and its self-test items
+03-bench      case generator and the bench's register mask
+04-proof      the field in the loop proof, and a negative check on a snap boundary
+============  ===============================================================================================
+
+=======================  ===================================================================
+Target                   Work
+=======================  ===================================================================
+``make eco-src``         the patched copy, its case files and design JSON
+``make eco-model-test``  the model's self-test on the copy
+``make eco-ci``          the model's self-test, then ``lock``, ``design`` and ``bench``
+``make eco-function``    ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
+``make eco-proof``       the loop proof and the clock-gate reset proof on the copy
+=======================  ===================================================================
+
+The revision's bench keeps the base's twelve runs and adds its cases to two of them.
+The ``params`` run gains five 16x8 frames.
+Two have a flat guide and a key that ramps by one code every two columns, with ``w = 256`` so that each state before the snap is the ramp's own value, and they put states on each threshold and on the codes next to it, inside and outside, at ``SNAP = 1`` and again at ``SNAP = 15``.
+The third has grain near both limits at ``SNAP = 4``, with lines whose states stay within 40 codes of a limit and are partly snapped.
+The last two (``SNAP = 15`` and 1) have keys that hover at both thresholds with ``w`` below 256, so that the sum before the shift lands a few units either side of a threshold and the low-order carries of both comparisons decide the result.
+The change from ``SNAP = 1`` to 15 is written after the last pixel of the first ramp frame, while its last rows are still in the blur, so those rows show that the old field holds until the next frame start.
+The tall frame that follows writes ``SNAP = 0`` again.
+The ``workload`` run uses ``SNAP = 6``.
+The generator checks that these frames reach every threshold and the codes beside it, and that the late rows would differ under the new field.
+The register suite's read-back of ``BLUR`` covers bits 27:24.
+
+The loop lemma enumerates the field as well, 2^33 combinations in all, and a fourth altered copy, with the low threshold at ``D * 256`` so that a state of exactly ``D`` is kept, must fail the proof.
 
 Verification
 ============

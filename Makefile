@@ -9,6 +9,7 @@ include scan.mk
 include views.mk
 
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci signoff model-test cases proof function bench tb
 
@@ -17,7 +18,7 @@ ci: model-test proof function eco-ci xcheck xcheck-bad flow-ci flow-check-bad
 
 # the whole build to GDS, the sign-off run and the project's own checks
 signoff: model-test proof xcheck xcheck-bad backend route-png scan-sim scan-sim-bad
-	signoff run signoff/kmr.toml -j 12
+	signoff run signoff/kmr.toml -j 12 $(SIGNOFF_FLAGS)
 
 model-test:
 	python3 tests/model/test_model.py

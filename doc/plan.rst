@@ -403,6 +403,16 @@ Signals route on met1 to met4.
 The power grid uses met1 rails, met4 straps and met5 straps that cross the SRAMs and reach their met4 supply pins.
 The block's supply pins are the met5 straps' ends at the west and east edges, where the chip's ring joins them, and the IR drop is judged with that feed.
 
+Clock tree
+----------
+
+Both clock pins lie in the control gap, ``clk`` on the south edge and ``ctl_clk`` on the north edge, each with a strong buffer right behind the pin and a second one half way to the root of its tree.
+The ``clk`` tree is an H-tree over the free registers and the 76 clock gates, built without sink clustering, so that no level drives leaf buffers spread over several hundred microns.
+Each gate drives its own branch, and the ten SRAM clock pins join the leaf net of the nearest free register of their clock.
+Sinks that still lie far from their leaf driver (the reset synchronizers at the south edge, for example) get a buffer among them.
+Branches behind a gate arrive about one gate delay after the free registers, and the small ``ctl_clk`` tree about 3 ns before ``clk``, so ``ctl_clk`` takes four delay cells at its root and each early leaf net takes delay cells in front of its own driver until it reaches the latest quarter of the arrivals.
+Every clock pin then sees at most about 0.35 ns of slew at ss and 150 ps at tt, and the registers on one clock spread over about 0.7 ns at ss (run full-7).
+
 Outline
 -------
 

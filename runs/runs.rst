@@ -5,6 +5,7 @@ Runs
 Each row is one run of the flow on the full design.
 Slack is at ss_100C_1v60 with 0.4 ns setup uncertainty and 5% derates (10% on the SRAMs), hold at ff_n40C_1v95; clocks are ideal before the tree and wires are estimated from placement, and the SRAMs have a typical view only, so every figure here is an estimate.
 The loop column is the worst setup slack from the blur state register back to itself.
+Up to full-6 the flow extracted routed parasitics with the platform's nominal rules; from full-7 on it uses the kit's maximum-RC rules at ss, as sign-off does, and full-6's database read that way gives +2.369 ns on the loop (against +2.479 ns).
 Area is standard cells without taps or fill.
 
 .. list-table::
@@ -171,6 +172,17 @@ Area is standard cells without taps or fill.
      - 0
      - 383,860
      - +2.479
+
+   * - full-7
+     - 29dd9cf, flow of 560b67a
+     - routed, GDS, sign-off
+     - +0.329 (sign-off)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 366,774
+     - +2.014
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.

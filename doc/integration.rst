@@ -5,6 +5,20 @@ Integration notes
 Incahuasi-KMR is a hard block for the chip's top level, delivered as GDS with a LEF abstract, Liberty timing views, a netlist, SPEF and the SDC it was signed off with.
 These notes list what the chip must provide around it.
 
+Pins
+====
+
+=====  ====  ==================================================================================
+Side   Pins  Ports
+=====  ====  ==================================================================================
+West   26    ``vin_guide_*``, ``vin_key_*``, facing the front end
+East   27    ``mout_*``, ``prev_*``, facing the frame store
+North  96    ``s_axil_*``, ``ctl_clk``, ``ctl_rst_n``, in the gap between the gain and offset SRAM columns
+South  20    ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``, in the same gap
+=====  ====  ==================================================================================
+
+Signal pins are on met2 and met3, and the supply pins are described under Power.
+
 Clocks
 ======
 
@@ -39,6 +53,25 @@ With no frame store attached, ``prev_tvalid`` must be tied low and ``CTRL.BLEND`
 
 For the stated latency the source must send each frame's lines without gaps inside them and leave at least ``3T + 32`` idle cycles of vertical blanking, where ``T`` is the line period in cycles.
 
+Scan
+====
+
+The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, shifted with ``scan_en`` and ``test_mode`` high.
+Chains 0 to 6 hold the ``clk`` registers (521 or 522 flops each) and chain 7 the 112 ``ctl_clk`` registers, so no chain crosses between the two clocks.
+In test mode the reset synchronizers are bypassed, and the tester must hold ``rst_n`` and ``ctl_rst_n`` high while it shifts.
+Both clocks must carry the tester's shift clock in phase (see Clocks); the scan shift simulation of the routed netlist passes with ``ctl_clk`` equal to ``clk`` and with ``ctl_clk`` at half rate.
+The SRAMs are not in the chains.
+
+Revisions
+=========
+
+Two revisions ship with the same outline, pins, power grid and clock tree.
+The base revision (sign-off level ``kmr``) is the refiner as specified.
+The clip-snap revision (level ``kmr_eco``) adds the ``SNAP`` field in bits 27:24 of the ``BLUR`` register (see the interface description), which forces a blur state within ``4 * SNAP`` codes of 0 or 1,023 to that limit.
+With ``SNAP`` at its reset value of 0 both revisions give the same matte, and the base revision reads those bits as zero, so software can tell the revisions apart by writing the field and reading it back.
+The revision adds eight registers (four on ``ctl_clk``, four on ``clk``) to the existing chains, and the ports are the same.
+Use the clip-snap revision once its look is approved and it is signed off; until then the base revision is the one to integrate.
+
 Port timing
 ===========
 
@@ -58,12 +91,14 @@ Power
 =====
 
 The block's supply pins are the ends of its met5 straps at the west and east edges, where the chip's ring or grid joins them.
-The supplies are ``VPWR`` and ``VGND`` for the cells, joined to the SRAMs' ``vccd1`` and ``vssd1``.
+The supply pins are ``VDD`` and ``VSS``, joined inside to the cells' ``VPWR`` and ``VGND`` and to the SRAMs' ``vccd1`` and ``vssd1``.
 The block's static IR drop is judged with that feed against 3% of 1.8 V on each rail, which the chip must share out with its own grid, since the two drops add.
+With the SRAM estimate below, the block's own drop was 9.1 mV (0.51%) in run full-7, which leaves the chip about 2.5% of each rail.
 The SRAMs' power is an estimate of 6 mW each, because the macros have no characterized power.
 
 Timing views
 ============
 
-The SRAMs have only a typical Liberty view, so every figure that rests on the SRAM timing is an estimate.
+``make views`` writes, for each revision, the GDS, a LEF abstract, a Liberty model at ss, tt and ff (each written with only its own corner loaded, so the fast model keeps the fast clock-to-output), the netlist with and without supply pins, SPEF at each corner and the SDC of each mode, and reads each view back.
+The SRAMs have only a typical Liberty view, so every figure that rests on the SRAM timing is an estimate, in the block's models as in its sign-off.
 The sign-off timing applies a 10% derate to those instances on top of the 5% OCV on everything else.

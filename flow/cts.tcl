@@ -139,6 +139,24 @@ dict for {pin port} $sram_clocks {
   puts [format "%s/clk0 on %s beside %s, %.1f um apart" [[$pin getInst] getName] [$net getName] [[$best getInst] getName] [um $best_distance]]
 }
 
+# The blur state registers launch and capture the loop. The tree split them
+# over several leaf nets whose arrivals differed by 0.44 ns at ss, all of it
+# taken from the loop (runs full-7 and full-8), so they share one leaf net.
+set loop_pins {}
+foreach inst [$block getInsts] {
+  if {[string match {u_blur.state_q\\\[*} [$inst getName]]} {
+    lappend loop_pins [$inst findITerm CLK]
+  }
+}
+set loop_net [[lindex $loop_pins 0] getNet]
+foreach pin $loop_pins {
+  if {[$pin getNet] ne $loop_net} {
+    $pin disconnect
+    $pin connect $loop_net
+  }
+}
+puts "[llength $loop_pins] blur state registers on [$loop_net getName]"
+
 # propagated clocks on the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -151,8 +169,10 @@ proc sta_pin {pin} {
 
 # Without sink clustering a few leaf nets reach registers far from the rest,
 # such as the reset synchronizers at the south edge (0.42 ns at ss). The
-# sinks of a leaf net that see more than 0.28 ns at ss, about 150 ps at tt,
-# get a buffer for each group of them within 150 um, ahead of the levelling.
+# sinks of a leaf net that see more than 0.18 ns at ss on the placement
+# estimate get a buffer for each group of them within 150 um, ahead of the
+# levelling. Routed, such a pin read 0.77 times its estimate at tt (0.250 ns
+# estimated, 192.9 ps at tt in run full-8), so 0.18 ns keeps it within 150 ps.
 set sinks [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "name == clk0"]
 foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
   if {![string match *dlclkp* [get_property [$pin instance] ref_name]]} {
@@ -161,7 +181,7 @@ foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
 }
 set slow_sinks {}
 foreach pin $sinks {
-  if {[get_property $pin slew_max] > 0.28} {
+  if {[get_property $pin slew_max] > 0.18} {
     dict lappend slow_sinks [get_full_name [$pin net]] $pin
   }
 }
@@ -190,7 +210,7 @@ dict for {name pins} $slow_sinks {
     incr leaf_buffers
   }
 }
-puts "$leaf_buffers buffers among the sinks over 0.28 ns at ss of [dict size $slow_sinks] leaf nets"
+puts "$leaf_buffers buffers among the sinks over 0.18 ns at ss of [dict size $slow_sinks] leaf nets"
 estimate_parasitics -placement
 
 # Both clocks are synchronous, and the small ctl_clk tree arrives about 3 ns

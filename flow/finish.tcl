@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage route_repair
+read_stage route_fix
 
 set reports $build/reports
 file mkdir $reports

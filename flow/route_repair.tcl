@@ -1,5 +1,11 @@
 source flow/common.tcl
-read_stage route_detail
+
+# The stage runs twice: once on the detailed route and once more on its own
+# result, since rerouting the repaired nets can make some of them long again
+# (16 pins up to 0.61 ns at ss after one round in run full-8).
+set from $::env(REPAIR_FROM)
+set to $::env(REPAIR_TO)
+read_stage $from
 set ::clock_tree_built 1
 read_constraints
 
@@ -14,6 +20,7 @@ proc report_stage {title report} {
   set violations [regexp -all {VIOLATED} [read $channel]]
   close $channel
   puts "$title: $violations slew and capacitance violations"
+  set ::violations $violations
 }
 
 # Parasitics at both corners. Detours around crowded logic made routed nets longer than the global
@@ -43,8 +50,15 @@ proc extract {name} {
   }
 }
 
-extract route_repair.before
-report_stage "routed" $reports/route_repair_before.rpt
+extract $to.before
+report_stage "routed" $reports/${to}_before.rpt
+
+# nothing to repair
+if {$violations == 0 && [sta::worst_slack -corner fast -min] >= 0.05 && [sta::worst_slack -corner slow -min] >= 0.05} {
+  puts "nothing to repair"
+  write_stage $to
+  exit
+}
 
 # cells and pins as routed
 set block [ord::get_db_block]
@@ -135,18 +149,18 @@ foreach net [$block getNets] {
 }
 puts "[dict size $moved] cells new, resized or moved, $rerouted nets to route again"
 
-global_route -end_incremental -verbose -congestion_report_file $reports/route_repair_congestion.rpt
-detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
+global_route -end_incremental -verbose -congestion_report_file $reports/${to}_congestion.rpt
+detailed_route -output_drc $reports/${to}_drc.rpt -verbose 1
 
 # Rerouted long nets can break the antenna rule again.
 set round 0
 while {[check_antennas] && [incr round] <= 3} {
   repair_antennas sky130_fd_sc_hd__diode_2
-  detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${to}_drc.rpt -verbose 1
 }
-check_antennas -report_file $reports/route_repair_antennas.rpt
+check_antennas -report_file $reports/${to}_antennas.rpt
 
-write_stage route_repair
+write_stage $to
 
-extract route_repair.after
-report_stage "repaired" $reports/route_repair_after.rpt
+extract $to.after
+report_stage "repaired" $reports/${to}_after.rpt

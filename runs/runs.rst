@@ -183,6 +183,16 @@ Area is standard cells without taps or fill.
      - 0
      - 366,774
      - +2.014
+   * - full-8
+     - eb76877, clean checkout
+     - routed, GDS, sign-off
+     - +0.490 (sign-off)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 363,701
+     - +1.864
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.

@@ -53,3 +53,5 @@ DRC, LVS                               clean
 =====================================  ===================================
 
 The SRAM timing is typical-only at every corner.
+
+After the run, ``make views FLOW_THREADS=4`` in the same clone wrote the base's hand-off views from this database, and each was read back: the GDS (357 cells), the LEF abstract (171 pins, supplies VDD and VSS), the netlists (44,255 instances, and 573,871 with fill and taps), SPEF at ss, tt and ff (43,656 nets, every driver with a load annotated), both SDCs and the three Liberty models (230 arcs, 145 of 169 ports timed).

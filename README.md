@@ -34,7 +34,7 @@ Figures name their run; the run records are in `runs/`.
 | Clock slew at tt | at most 150 ps | 15 of 3,765 pins over, worst 192.9 ps (138.5 ps and none over in full-7) | full-8, pending |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical and clocks fail as above | full-8 |
 
-Closed: the specification, interface, integration notes and review table; the reference model and its cases; the RTL of every unit with the blur loop proved equal to its plain form; a proof that every clock gate in front of a reset register opens during reset (a port-level bench cannot see that term); the bench (twelve runs); constraints for both modes; the flow to GDS on the locked outline with two post-route repair rounds, extraction at each corner with the kit's rules as sign-off extracts, and a clock tree without sink clustering levelled by delay cells; the placement report by unit, with the plan's unit fences tried and recorded as worse (`runs/place-6.rst`); scan chains with their shift simulation; the four-state check; the hand-off views (`make views`, read back on run full-7's database); the clip-snap revision's specification, patches, model, cases, bench and loop proof, with its function checks in CI.
+Closed: the specification, interface, integration notes and review table; the reference model and its cases; the RTL of every unit with the blur loop proved equal to its plain form; a proof that every clock gate in front of a reset register opens during reset (a port-level bench cannot see that term); the bench (twelve runs); constraints for both modes; the flow to GDS on the locked outline with two post-route repair rounds, extraction at each corner with the kit's rules as sign-off extracts, and a clock tree without sink clustering levelled by delay cells; the placement report by unit, with the plan's unit fences tried and recorded as worse (`runs/place-6.rst`); scan chains with their shift simulation; the four-state check; the hand-off views of the base (`make views` on run full-8's database: GDS, LEF, Liberty at ss, tt and ff, both netlists, SPEF at each corner and both SDCs, each read back); the clip-snap revision's specification, patches, model, cases, bench and loop proof, with its function checks in CI.
 
 Open:
 - Slew on 16 data pins and clock slew at tt on 15 pins in full-8 (`signoff/pending`, `runs/full-8.rst`); the fixes of 2db628b have not been through a clean run.

@@ -7,6 +7,7 @@ include flow.mk
 include scan.mk
 -include backend.mk
 include views.mk
+include eco.mk
 
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
@@ -14,7 +15,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci signoff model-test cases proof function bench tb
 
 # test command of every landing
-ci: model-test proof function eco-ci xcheck xcheck-bad flow-ci flow-check-bad
+ci: model-test proof function eco-ci eco-test xcheck xcheck-bad flow-ci flow-check-bad
 
 # the whole build to GDS, the sign-off run and the project's own checks
 signoff: model-test proof xcheck xcheck-bad backend route-png scan-sim scan-sim-bad

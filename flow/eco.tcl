@@ -1,0 +1,681 @@
+source flow/common.tcl
+read_db $::env(ECO_BASE_DB)
+source $platform/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__probec_p_8 */sky130_fd_sc_hd__lpflow_*}]
+
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set db [ord::get_db]
+set started [clock seconds]
+
+# The change limit of the specification. A development run can raise it to
+# see the rest of the stage.
+set cell_limit 250
+if {[info exists ::env(ECO_CELL_LIMIT)]} {
+  set cell_limit $::env(ECO_CELL_LIMIT)
+}
+
+source $::env(ECO_PATCH)
+
+remove_fillers
+
+# cells and pins as routed
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set connected {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set connected [$net getName] [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
+}
+
+global_route -start_incremental
+
+proc report_stage {title} {
+  puts [format "%s: setup WNS at ss %.3f ns, hold WNS at ss %.3f ns, at ff %.3f ns" $title \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+}
+
+proc buffer_like {inst} {
+  return [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$} [[$inst getMaster] getName]]
+}
+
+proc sinks {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+# A base net of the synthesized netlist, found from its driver: repair
+# buffers split nets after synthesis, and the driver's side keeps the name.
+# An input port is taken behind its input and hold buffers.
+proc base_net {token} {
+  set block [ord::get_db_block]
+  lassign $token kind name inst pin
+  if {$inst eq ""} {
+    set net [[$block findBTerm $pin] getNet]
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
+      set load [[lindex [$net getITerms] 0] getInst]
+      if {![buffer_like $load]} break
+      set next [[driver_of_inst $load] getNet]
+      if {$next eq "NULL"} break
+      set net $next
+    }
+    return $net
+  }
+  set found [$block findInst $inst]
+  if {$found ne "NULL"} {
+    set iterm [$found findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "base net $name driven by $inst/$pin is not in the database"
+  }
+  return $net
+}
+
+proc driver_of_inst {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+# The first pin of the buffer chain that ends at a sink, so that hold and
+# repair buffers in front of it stay in place. Buffers that the patch
+# removes end the walk.
+proc chain_start {pin} {
+  global removing
+  while 1 {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [llength [sinks $net]] != 1 || [llength [$net getBTerms]] != 0} {
+      return $pin
+    }
+    set source [driver $net]
+    if {$source eq "NULL" || ![buffer_like [$source getInst]] || [dict exists $removing [[$source getInst] getName]]} {
+      return $pin
+    }
+    set pin [[$source getInst] findITerm A]
+  }
+}
+
+set removing {}
+foreach name $eco_removed {
+  dict set removing $name 1
+}
+
+proc undriven_count {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+    if {[llength [sinks $net]] && [driver $net] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set undriven [undriven_count]
+
+# nets of the patch
+set nets {}
+proc patch_net {token} {
+  global nets block
+  set key [lrange $token 0 1]
+  if {![dict exists $nets $key]} {
+    if {[lindex $token 0] eq "W"} {
+      if {[$block findNet [lindex $token 1]] ne "NULL"} {
+        error "new net [lindex $token 1] is already in the database"
+      }
+      dict set nets $key [odb::dbNet_create $block [lindex $token 1]]
+    } else {
+      dict set nets $key [base_net $token]
+    }
+  }
+  return [dict get $nets $key]
+}
+
+foreach entry [concat $eco_cells $eco_registers] {
+  foreach {pin token} [lindex $entry end] {
+    patch_net $token
+  }
+}
+foreach entry [concat $eco_reconnections $eco_ports] {
+  patch_net [lindex $entry end]
+}
+
+# new cells
+set added {}
+foreach entry $eco_cells {
+  lassign $entry name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name for $name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "$name is already in the database"
+  }
+  foreach {pin token} $pins {
+    [$inst findITerm $pin] connect [patch_net $token]
+  }
+  lappend added $inst
+}
+
+# New registers are the scan twins of the synthesized flops, as in the base.
+set new_registers {}
+foreach entry $eco_registers {
+  lassign $entry name master_name clock_pin clock_net pins
+  regsub {^sky130_fd_sc_hd__d} $master_name {sky130_fd_sc_hd__sd} scan_name
+  set master [$db findMaster $scan_name]
+  if {$master eq "NULL"} {
+    error "no scan twin $scan_name for $name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "$name is already in the database"
+  }
+  foreach {pin token} $pins {
+    [$inst findITerm $pin] connect [patch_net $token]
+  }
+  lappend added $inst
+  lappend new_registers [list $inst $clock_pin $clock_net]
+}
+
+# endpoints
+set touched {}
+foreach entry $eco_reconnections {
+  lassign $entry name pin token
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "endpoint $name is not in the database"
+  }
+  set iterm [chain_start [$inst findITerm $pin]]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend touched [$iterm getNet]
+  }
+  $iterm disconnect
+  $iterm connect [patch_net $token]
+}
+
+# An output port is driven through its output buffer, whose input moves.
+foreach entry $eco_ports {
+  lassign $entry name token
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  set source [driver $net]
+  if {$source ne "NULL" && [buffer_like [$source getInst]]} {
+    set iterm [chain_start [[$source getInst] findITerm A]]
+    lappend touched [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [patch_net $token]
+  } else {
+    lappend touched $net
+    $port disconnect
+    $port connect [patch_net $token]
+  }
+}
+
+# Removed cells, then the repair buffers and ties that drove only them.
+set removed 0
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cell $name to remove is not in the database"
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL"} {
+      lappend touched [$pin getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+# A net can come up again after it was destroyed, so destroyed handles are
+# remembered and passed over.
+set swept 0
+set gone {}
+while {[llength $touched]} {
+  set next {}
+  foreach net [lsort -unique $touched] {
+    if {[dict exists $gone $net]} continue
+    if {[llength [sinks $net]] || [llength [$net getBTerms]]} continue
+    set source [driver $net]
+    if {$source ne "NULL"} {
+      set inst [$source getInst]
+      if {[regexp {__(s?df|s?dl|sdlclkp|dlclkp|edf)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          lappend next [$pin getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr swept
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      dict set gone $net 1
+      odb::dbNet_destroy $net
+    }
+  }
+  set touched $next
+}
+if {[undriven_count] != $undriven} {
+  error "the patch leaves [expr {[undriven_count] - $undriven}] nets with loads and no driver"
+}
+puts "patch: [llength $eco_cells] cells and [llength $eco_registers] registers added,\
+  [llength $eco_reconnections] endpoints and [llength $eco_ports] ports moved, $removed cells removed,\
+  $swept unloaded buffers and ties removed"
+if {[llength $eco_unproven]} {
+  puts "endpoints kept on simulation alone: [llength $eco_unproven]"
+}
+
+# Each new cell starts at the centroid of the old pins on its nets, and of
+# the new cells placed so far, in a few rounds. Nets of high fanout, such as
+# scan_en, say nothing about where a cell belongs and are left out.
+proc pin_xy {pin} {
+  set box [[$pin getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centroids {movable rounds} {
+  global position new_names
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $movable {
+      set xs {}
+      set ys {}
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 30} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          set name [$neighbour getName]
+          if {$neighbour eq $inst} continue
+          if {[dict exists $new_names $name]} {
+            if {![dict exists $position $name]} continue
+            lassign [dict get $position $name] x y
+          } else {
+            lassign [pin_xy $other] x y
+          }
+          lappend xs $x
+          lappend ys $y
+        }
+        foreach port [$net getBTerms] {
+          set box [$port getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+      if {[llength $xs]} {
+        dict set position [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      }
+    }
+  }
+}
+
+set new_names {}
+foreach inst $added {
+  dict set new_names [$inst getName] 1
+}
+# The logic settles first on the old pins alone, then each register takes
+# the centroid of what is placed around it, and the logic settles again.
+set position {}
+set registers [lmap entry $new_registers {lindex $entry 0}]
+set logic {}
+foreach inst $added {
+  if {$inst ni $registers} {
+    lappend logic $inst
+  }
+}
+centroids $logic 8
+centroids $registers 1
+
+proc distance {inst x y} {
+  set box [$inst getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+# The pin that carries a flop's output on to the next scan flop or scan_out,
+# directly or through hold buffers.
+proc scan_link {net depth} {
+  foreach pin [sinks $net] {
+    if {[[$pin getMTerm] getName] eq "SCD"} {
+      return $pin
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      return $port
+    }
+  }
+  if {$depth == 0} {
+    return NULL
+  }
+  foreach pin [sinks $net] {
+    set inst [$pin getInst]
+    if {![buffer_like $inst]} continue
+    set out [[driver_of_inst $inst] getNet]
+    if {$out ne "NULL" && [scan_link $out [expr {$depth - 1}]] ne "NULL"} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+# A new flop goes beside the scan flop nearest to its centroid among those
+# that shared its clock net in synthesis, since the clock tree is frozen and
+# the flop takes that flop's clock leaf. The new logic then settles around it.
+set core [$block getCoreArea]
+set neighbours {}
+foreach entry $new_registers {
+  lassign $entry inst clock_pin clock_net
+  set name [$inst getName]
+  if {![dict exists $position $name]} {
+    dict set position $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  }
+  lassign [dict get $position $name] x y
+  set best NULL
+  set best_distance 0
+  foreach candidate_name [dict get $eco_clock_registers $clock_net] {
+    set candidate [$block findInst $candidate_name]
+    if {$candidate eq "NULL" || [$candidate findITerm SCD] eq "NULL"} continue
+    set q [[$candidate findITerm Q] getNet]
+    if {$q eq "NULL"} continue
+    set link [scan_link $q 4]
+    if {$link eq "NULL"} continue
+
+    # A synchronizer's stages stay together in the chain: no flop goes
+    # between a flop and the next one in the chain that it also drives.
+    if {[string match *_dbITerm $link]} {
+      set next [$link getInst]
+      if {[$next findITerm SCD] ne "NULL" && [[$next findITerm D] getNet] eq $q} continue
+    }
+    set d [distance $candidate $x $y]
+    if {$best eq "NULL" || $d < $best_distance} {
+      set best $candidate
+      set best_distance $d
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no scan flop on clock $clock_net for $name"
+  }
+  dict set neighbours $name $best
+  lassign [pin_xy [$best findITerm CLK]] x y
+  dict set position $name [list $x $y]
+}
+centroids $logic 8
+
+foreach inst $added {
+  set name [$inst getName]
+  if {![dict exists $position $name]} {
+    dict set position $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  }
+  lassign [dict get $position $name] x y
+  set master [$inst getMaster]
+  $inst setOrient R0
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Clock leaf, scan enable and scan link: the new flop follows its neighbour
+# in the chain and shares its branch of the scan_en tree.
+set insertions {}
+foreach entry $new_registers {
+  lassign $entry inst clock_pin clock_net
+  set best [dict get $neighbours [$inst getName]]
+  [$inst findITerm $clock_pin] connect [[$best findITerm CLK] getNet]
+  [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+  set q [[$best findITerm Q] getNet]
+  set link [scan_link $q 4]
+  set own [[$inst findITerm Q] getNet]
+  $link disconnect
+  $link connect $own
+  [$inst findITerm SCD] connect $q
+  if {[dict exists $insertions [$best getName]]} {
+    dict set insertions [$inst getName] [dict get $insertions [$best getName]]
+  }
+  dict set insertions [$best getName] [$inst getName]
+  puts "scan: [$inst getName] after [$best getName], clock leaf [[[$best findITerm CLK] getNet] getName]"
+}
+
+# The chain list with the new flops in place, where the base has one.
+set chains_file [file join [file dirname $::env(ECO_BASE_DB)] scan_chains.txt]
+if {[file exists $chains_file]} {
+  set input [open $chains_file]
+  set output [open $build/scan_chains.txt w]
+  set chain -1
+  set position_in_chain 0
+  foreach line [split [string trim [read $input]] \n] {
+    regexp {^(\d+) (\d+) (.*)$} $line -> number index name
+    if {$number != $chain} {
+      set chain $number
+      set position_in_chain 0
+    }
+    set names [list $name]
+    while {[dict exists $insertions [lindex $names end]]} {
+      lappend names [dict get $insertions [lindex $names end]]
+    }
+    foreach name $names {
+      puts $output "$chain $position_in_chain $name"
+      incr position_in_chain
+    }
+  }
+  close $input
+  close $output
+}
+
+# A base net of high fanout, such as the core reset, reaches its loads
+# through repair buffers. A new pin on it moves to the branch of that tree
+# that passes nearest, so that it adds no long wire from the root.
+proc branches {net depth} {
+  set found [list $net]
+  if {$depth == 0} {
+    return $found
+  }
+  foreach pin [sinks $net] {
+    set inst [$pin getInst]
+    if {![buffer_like $inst]} continue
+    set out [[driver_of_inst $inst] getNet]
+    if {$out ne "NULL"} {
+      lappend found {*}[branches $out [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
+
+proc box_distance {net x y} {
+  set box [$net getTermBBox]
+  set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+  set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+  return [expr {$dx + $dy}]
+}
+
+set tapped 0
+dict for {key net} $nets {
+  if {[lindex $key 0] ne "N"} continue
+  set tree [branches $net 8]
+  if {[llength $tree] < 2} continue
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || ![dict exists $new_names [$inst getName]]} continue
+    lassign [pin_xy $pin] x y
+    set best $net
+    set best_distance [box_distance $net $x $y]
+    foreach branch $tree {
+      set d [box_distance $branch $x $y]
+      if {$d < $best_distance} {
+        set best $branch
+        set best_distance $d
+      }
+    }
+    if {$best ne $net} {
+      $pin disconnect
+      $pin connect $best
+      incr tapped
+    }
+  }
+}
+puts "new pins moved onto buffered branches: $tapped"
+
+# The patch comes as synthesized, in the smallest cells. Slew and
+# capacitance are repaired on the placement estimate, without the weakest
+# buffers. Nets that the patch left alone are held. Buffers that the repair
+# adds count against the limit. The edits above run before timing is loaded,
+# since destroying nets under loaded parasitics corrupted memory, and old
+# load cells stay free because a held load stops buffering (RSZ-3006).
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set name [$net getName]
+  set pins [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
+  if {[dict exists $connected $name] && [dict get $connected $name] eq $pins} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
+report_stage "patched"
+repair_design
+if {[sta::worst_slack -corner fast -min] < 0.05 || [sta::worst_slack -corner slow -min] < 0.05} {
+  repair_timing -hold -hold_margin 0.05
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
+report_stage "repaired"
+
+# Only new and resized cells move. The rest are locked around the
+# legalisation and set back to placed after it.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
+  if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# counts against the change limit
+set moved {}
+set added_count 0
+set moved_count 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    dict set moved $name 1
+    incr added_count
+    continue
+  }
+  lassign [dict get $placed $name] master location
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+    dict set moved $name 1
+  } elseif {$location ne [$inst getLocation]} {
+    incr moved_count
+    dict set moved $name 1
+  }
+}
+set removed_count [expr {[dict size $placed] - [llength [$block getInsts]] + $added_count}]
+puts "cells added $added_count, moved $moved_count, resized $resized, removed $removed_count"
+if {$added_count + $moved_count > $cell_limit} {
+  error "$added_count cells added and $moved_count moved: over the limit of $cell_limit"
+}
+
+# The router keeps the wiring of every net, so each net whose pins changed
+# or moved loses its wire and is routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
+  set changed [expr {![dict exists $connected $name] || [dict get $connected $name] ne $pins}]
+  foreach pin [$net getITerms] {
+    if {[dict exists $moved [[$pin getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted $changed
+}
+puts "nets rerouted $rerouted"
+
+global_route -end_incremental -verbose -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+proc drc_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+puts "routed DRC violations [drc_count $reports/eco_drc.rpt]"
+
+# Rerouted long nets can break the antenna rule again.
+set round 0
+while {[check_antennas] && [incr round] <= 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  puts "routed DRC violations after antenna round $round [drc_count $reports/eco_drc.rpt]"
+}
+
+# fill and supplies
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# Extraction drops the router's patches, so the database and DEF go first.
+write_stage final
+write_def $build/final.def
+check_antennas -report_file $reports/eco_antennas.rpt
+
+extract_corners final
+read_corners final
+
+set summary [open $reports/eco_summary.rpt w]
+foreach line [list \
+  "cells added $added_count, moved $moved_count, resized $resized, removed $removed_count" \
+  "nets rerouted $rerouted" \
+  "routed DRC violations [drc_count $reports/eco_drc.rpt]" \
+  "antenna violations [check_antennas]" \
+  [format "setup WNS at ss %.3f ns, hold WNS at ss %.3f ns, at ff %.3f ns" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]] \
+  "stage time [expr {[clock seconds] - $started}] s"] {
+  puts $line
+  puts $summary $line
+}
+close $summary

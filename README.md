@@ -40,7 +40,7 @@ Open:
 - Slew on 16 data pins and clock slew at tt on 15 pins in full-8 (`signoff/pending`, `runs/full-8.rst`); the fixes of 2db628b have not been through a clean run.
 - The blur loop's 2.0 ns reserve: +1.864 ns in full-8.
 - Two builds of the same commit in different folders gave different netlists in the coefficient unit, so runs do not repeat exactly across checkouts.
-- The clip-snap ECO script on the routed database, the revision's layout sign-off (`kmr_eco` layout checks, `[frozen]` table, cell goal) and release 1.0 are not done; `signoff/kmr_eco.toml` covers the function checks only.
+- The clip-snap ECO stage (`make eco`, `flow/eco.tcl` with the structural diff `eco/netlist_diff.py`) runs and routes clean on a copy of run full-7's database, but the revision misses both of its limits there: 258 cells added against 250 (229 from the patch, the snap comparators 171 of them) and setup -1.177 ns at ss through the comparators (blur loop -0.184 ns). 24 endpoints kept as unchanged rest on random simulation, not a proof. The comparators must shrink; the revision's layout sign-off (`[frozen]`, cell goal), its scan shift simulation, its views and release 1.0 are not done.
 - Two mutants survive that change only which SRAM of a line buffer holds row 0 (`runs/mutants.rst`).
 - The block is placed flat, so flat timing across a hierarchy does not apply.
 

@@ -193,6 +193,16 @@ Area is standard cells without taps or fill.
      - 0
      - 363,701
      - +1.864
+   * - full-9
+     - 1332a03, clean checkout
+     - routed, GDS, sign-off
+     - +0.550 (sign-off)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 364,186
+     - +1.963
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.

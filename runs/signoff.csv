@@ -5,16 +5,16 @@ kmr,bench_activity_start_ns,2139.9
 kmr,bench_cycles,43472
 kmr,bench_latency_extra_cycles,31
 kmr,bench_pixels_per_cycle,1
-kmr,cell_area_um2,363701
+kmr,cell_area_um2,364186
 kmr,core_area_um2,7.13374e+06
 kmr,die_area_um2,7.19694e+06
-kmr,excepted_endpoints,1775
+kmr,excepted_endpoints,1797
 kmr,exceptions,14
-kmr,hold_slack_ns,0.044918
+kmr,hold_slack_ns,0.049998
 kmr,max_delays_ns,39.9995
 kmr,period_ns,13.333
-kmr,power_mw,118.269
-kmr,setup_slack_ns,0.490484
+kmr,power_mw,118.196
+kmr,setup_slack_ns,0.54955
 kmr,synth_cells,33744
-kmr,timed_endpoints,16057
-kmr,wire_length_um,1.50303e+06
+kmr,timed_endpoints,16068
+kmr,wire_length_um,1.49923e+06

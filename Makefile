@@ -17,9 +17,14 @@ SIGNOFF_FLAGS ?=
 # test command of every landing
 ci: model-test proof function eco-ci eco-test xcheck xcheck-bad flow-ci flow-check-bad
 
-# the whole build to GDS, the sign-off run and the project's own checks
+# Both revisions to GDS, the sign-off runs of both levels and the project's
+# own checks. The second level is judged even when the first fails.
 signoff: model-test proof xcheck xcheck-bad backend route-png scan-sim scan-sim-bad
-	signoff run signoff/kmr.toml -j 12 $(SIGNOFF_FLAGS)
+	status=0; \
+	signoff run signoff/kmr.toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco eco-scan-sim || status=1; \
+	signoff run signoff/kmr_eco.toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 model-test:
 	python3 tests/model/test_model.py
@@ -58,6 +63,7 @@ eco-src:
 	done
 	python3 $(ECO_SRC)/tests/cases/gen_cases.py > $(ECO_BUILD)/cases.log
 	python3 eco/design_json.py $(ECO_SRC) > $(ECO_BUILD)/kmr_eco.json
+	@test -f $(ECO_BUILD)/frozen.toml || printf '# no ECO stage has run: nothing is excepted\n[frozen]\nexcept = []\n' > $(ECO_BUILD)/frozen.toml
 
 eco-model-test: eco-src
 	python3 $(ECO_SRC)/tests/model/test_model.py

@@ -41,10 +41,14 @@ eco-layout: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/f
 eco-test:
 	python3 tests/eco/test_netlist_diff.py
 
-$(ECO_BUILD)/synth.v: $(call eco_sources,flow/synth.tcl $(ECO_SRC)/design.json $(ECO_RTL))
+# The snap comparisons and the clamp are mapped for delay, so that they arrive
+# with the blur loop's final adder (the base maps that adder at the general target).
+ECO_ABC_FAST := kmr_blur_snap:2500 kmr_blur_clamp:2500
+
+$(ECO_BUILD)/synth.v: $(call eco_sources,eco.mk flow/synth.tcl $(ECO_SRC)/design.json $(ECO_RTL))
 	@test -n "$(ECO_RTL)" || { echo "no patched sources in $(ECO_SRC): run make eco-src"; exit 1; }
 	mkdir -p $(@D)
-	FLOW_BUILD=$(ECO_BUILD) FLOW_RTL="$(ECO_RTL)" TMPDIR=/tmp yosys -c flow/synth.tcl > $(ECO_BUILD)/synth.log 2>&1 \
+	FLOW_BUILD=$(ECO_BUILD) FLOW_RTL="$(ECO_RTL)" FLOW_ABC_FAST="$(ECO_ABC_FAST)" TMPDIR=/tmp yosys -c flow/synth.tcl > $(ECO_BUILD)/synth.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/synth.log; exit 1)
 
 $(ECO_BUILD)/patch.tcl: $(call eco_sources,eco/netlist_diff.py $(ECO_BASE_NETLIST)) $(ECO_BUILD)/synth.v
@@ -77,3 +81,23 @@ $(ECO_BUILD)/final.gds: $(call eco_sources,flow/stream.py) $(ECO_BUILD)/final.de
 	  -rd gds="$(FLOW_CELL_GDS) $(FLOW_SRAM_GDS)" \
 	  -rd design=$(ECO_BUILD)/final.def -rd top=$(FLOW_TOP) -rd output=$@ \
 	  > $(ECO_BUILD)/final.stream.log 2>&1 || (tail -20 $(ECO_BUILD)/final.stream.log; exit 1)
+
+# Scan shift through every chain of the revision's routed netlist, with the
+# new flops in the chains where the ECO stitched them.
+ECO_SCAN_BUILD := $(ECO_BUILD)/scan
+
+.PHONY: eco-scan-sim
+
+$(ECO_SCAN_BUILD)/kmr_scan.v: tests/scan/write_netlist.tcl $(ECO_BUILD)/final.odb
+	mkdir -p $(@D)
+	FLOW_BUILD=$(ECO_BUILD) SCAN_BUILD=$(ECO_SCAN_BUILD) SCAN_STAGE=final $(OPENROAD) $< > $(ECO_SCAN_BUILD)/write_netlist.log 2>&1 \
+	  || (tail -20 $(ECO_SCAN_BUILD)/write_netlist.log; exit 1)
+
+$(ECO_SCAN_BUILD)/kmr_scan.vvp: $(ECO_SCAN_BUILD)/kmr_scan.v tests/scan/kmr_scan_tb.sv tests/scan/sram_ports.v
+	$(SCAN_ICARUS) -s kmr_scan_tb -o $@ tests/scan/kmr_scan_tb.sv $< tests/scan/sram_ports.v $(SCAN_CELL_MODELS)
+
+eco-scan-sim: $(ECO_SCAN_BUILD)/kmr_scan.vvp
+	vvp -n $< $$(cat $(ECO_SCAN_BUILD)/chains.args) +half=0 | tee $(ECO_SCAN_BUILD)/shift_equal.log | tail -n 10
+	grep -q '^SCAN PASS' $(ECO_SCAN_BUILD)/shift_equal.log
+	vvp -n $< $$(cat $(ECO_SCAN_BUILD)/chains.args) +half=1 | tee $(ECO_SCAN_BUILD)/shift_half.log | tail -n 10
+	grep -q '^SCAN PASS' $(ECO_SCAN_BUILD)/shift_half.log

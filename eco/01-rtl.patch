@@ -182,13 +182,14 @@
    always_ff @(posedge state_clk) begin
 --- /dev/null
 +++ b/rtl/kmr_blur_snap.sv
-@@ -0,0 +1,62 @@
+@@ -0,0 +1,50 @@
 +// Clip-snap comparisons of the new blur state, made on the loop's carry-save
-+// sum so that they run beside the final adder. The new state is bits 17:8 of
-+// sum + carry, so it is at most D exactly when the sum is below (D + 1) * 256,
-+// and at least 1023 - D when the sum reaches (1023 - D) * 256. Each comparison
-+// adds the negated threshold through one row of full adders and forms only the
-+// carry into the sign bit, never the sum itself.
++// sum so that they run beside the final adder. The new state X is bits 18:8 of
++// sum + carry, so it is the upper halves' sum plus the carry out of the low
++// byte. Each comparison adds a threshold word to the upper halves through one
++// row of full adders and forms only the sign of the result, with the low
++// byte's carry entering last. Bit 10 of X is zero for every reachable state,
++// so 11 bits hold both differences.
 +module kmr_blur_snap (
 +  input  logic [3:0] field,
 +  input  logic [18:0] sum,
@@ -197,52 +198,39 @@
 +  output logic high
 +);
 +
-+  localparam int WIDTH = 19;
-+  localparam int LEVELS = $clog2(WIDTH - 1);
++  // carry out of the low byte
++  logic [8:0] low_byte;
++  logic byte_carry;
 +
-+  // thresholds, wired from the field (D = 4 * field)
-+  logic [WIDTH-1:0] low_limit;
-+  logic [WIDTH-1:0] high_limit;
++  assign low_byte = {1'b0, sum[7:0]} + {1'b0, carry[7:0]};
++  assign byte_carry = low_byte[8];
 +
-+  assign low_limit = {5'b0, field, 2'b01, 8'b0};
-+  assign high_limit = {1'b0, 4'b1111, ~field, 2'b11, 8'b0};
++  // Threshold words, wired from the field (D = 4 * field). X - (D + 1) is
++  // X + ~D, and X - (1023 - D) is X + D + 1025, both modulo 2^11.
++  logic [10:0] low_word;
++  logic [10:0] high_word;
 +
-+  // Sign of sum + carry - limit. The true sum stays below 2^18, so the
-+  // difference always fits the 19-bit two's complement.
-+  function automatic logic below(
-+    input logic [WIDTH-1:0] a,
-+    input logic [WIDTH-1:0] b,
-+    input logic [WIDTH-1:0] limit
++  assign low_word = {5'b11111, ~field, 2'b11};
++  assign high_word = {5'b10000, field, 2'b01};
++
++  // sign of upper + word + byte carry
++  function automatic logic negative(
++    input logic [10:0] a,
++    input logic [10:0] b,
++    input logic [10:0] word,
++    input logic carry_in
 +  );
-+    logic [WIDTH-1:0] c;
-+    logic [WIDTH-1:0] parity;
-+    logic [WIDTH-1:0] shifted;
-+    logic [WIDTH-2:0] carry_generate;
-+    logic [WIDTH-2:0] carry_propagate;
-+    c = ~limit;
-+    parity = a ^ b ^ c;
-+
-+    // the one in bit 0 completes the two's complement of the limit
-+    shifted = {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]), 1'b1};
-+
-+    // Sklansky prefix of bits WIDTH-2 to 0
-+    carry_generate = parity[WIDTH-2:0] & shifted[WIDTH-2:0];
-+    carry_propagate = parity[WIDTH-2:0] ^ shifted[WIDTH-2:0];
-+    for (int level = 0; level < LEVELS; level++) begin
-+      for (int index = 0; index < WIDTH - 1; index++) begin
-+        if (((index >> level) & 1) == 1) begin
-+          carry_generate[index] = carry_generate[index]
-+              | (carry_propagate[index] & carry_generate[((index >> level) << level) - 1]);
-+          carry_propagate[index] = carry_propagate[index]
-+              & carry_propagate[((index >> level) << level) - 1];
-+        end
-+      end
-+    end
-+    return parity[WIDTH-1] ^ shifted[WIDTH-1] ^ carry_generate[WIDTH-2];
++    logic [10:0] parity;
++    logic [10:0] majority;
++    logic [11:0] total;
++    parity = a ^ b ^ word;
++    majority = (a & b) | (a & word) | (b & word);
++    total = {1'b0, parity} + {majority, 1'b0} + {11'b0, carry_in};
++    return total[10];
 +  endfunction
 +
-+  assign low = below(sum, carry, low_limit);
-+  assign high = !below(sum, carry, high_limit);
++  assign low = negative(sum[18:8], carry[18:8], low_word, byte_carry);
++  assign high = !negative(sum[18:8], carry[18:8], high_word, byte_carry);
 +
 +endmodule
 --- a/rtl/kmr_blur_clamp.sv

@@ -105,8 +105,8 @@
 +negative booth kmr_blur "middle ^ low;" "middle | low;"
 +negative flags kmr_blur "assign flags_next = flags_weight_q;" "assign flags_next = flags_gradient_q;"
 +
-+# the low threshold at D * 256, so that a state of exactly D is kept
-+negative snap_boundary kmr_blur_snap "field, 2'b01, 8'b0}" "field, 2'b00, 8'b0}"
++# the low threshold one code up, so that a state of D + 1 is forced to 0
++negative snap_boundary kmr_blur_snap "~field, 2'b11}" "~field, 2'b10}"
  
  echo "blur loop proof: PASS, negative checks fail as expected, $(seconds "$begin") s in all"
 --- a/tests/proof/kmr_blur_miter.sv

@@ -33,6 +33,31 @@ proc read_corners {name} {
   read_spef -corner fast $::build/$name.fast.spef
 }
 
+# Extraction rewrites the router's patches as wires that the router then
+# rejects (DRT-1010), so the wiring of each net is copied ahead of it and
+# put back after.
+proc extract_routed {name} {
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend copies $net $copy
+  }
+
+  extract_corners $name
+  read_corners $name
+
+  foreach {net copy} $copies {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $copy attach $net
+  }
+}
+
 proc read_stage {name} {
   read_db $::build/$name.odb
   source $::platform/setRC.tcl

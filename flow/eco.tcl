@@ -10,12 +10,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set started [clock seconds]
 
-# The change limit of the specification. A development run can raise it to
-# see the rest of the stage.
+# The change limit of the specification, reported by the stage and judged
+# by sign-off's goal
 set cell_limit 250
-if {[info exists ::env(ECO_CELL_LIMIT)]} {
-  set cell_limit $::env(ECO_CELL_LIMIT)
-}
 
 source $::env(ECO_PATCH)
 
@@ -163,6 +160,9 @@ foreach entry [concat $eco_cells $eco_registers] {
 foreach entry [concat $eco_reconnections $eco_ports] {
   patch_net [lindex $entry end]
 }
+foreach entry $eco_redrives {
+  patch_net [lindex $entry 0]
+}
 
 # new cells
 set added {}
@@ -218,6 +218,26 @@ foreach entry $eco_reconnections {
   $iterm connect [patch_net $token]
 }
 
+# A named net whose function changed keeps its loads, buffers and wiring
+# downstream. Its old driver lets go and the new cell drives it.
+foreach entry $eco_redrives {
+  lassign $entry base_token token
+  set net [patch_net $base_token]
+  set old [driver $net]
+  if {$old eq "NULL"} {
+    error "net [$net getName] to drive anew has no driver"
+  }
+  $old disconnect
+  set wire [patch_net $token]
+  foreach pin [$wire getITerms] {
+    $pin disconnect
+    $pin connect $net
+  }
+  odb::dbNet_destroy $wire
+  dict set nets [lrange $token 0 1] $net
+  lappend touched $net
+}
+
 # An output port is driven through its output buffer, whose input moves.
 foreach entry $eco_ports {
   lassign $entry name token
@@ -254,6 +274,7 @@ foreach name $eco_removed {
 # A net can come up again after it was destroyed, so destroyed handles are
 # remembered and passed over.
 set swept 0
+set swept_names {}
 set gone {}
 while {[llength $touched]} {
   set next {}
@@ -269,6 +290,7 @@ while {[llength $touched]} {
           lappend next [$pin getNet]
         }
       }
+      lappend swept_names [$inst getName]
       odb::dbInst_destroy $inst
       incr swept
     }
@@ -283,15 +305,18 @@ if {[undriven_count] != $undriven} {
   error "the patch leaves [expr {[undriven_count] - $undriven}] nets with loads and no driver"
 }
 puts "patch: [llength $eco_cells] cells and [llength $eco_registers] registers added,\
-  [llength $eco_reconnections] endpoints and [llength $eco_ports] ports moved, $removed cells removed,\
+  [llength $eco_reconnections] endpoints and [llength $eco_ports] ports moved,\
+  [llength $eco_redrives] nets driven anew, $removed cells removed,\
   $swept unloaded buffers and ties removed"
 if {[llength $eco_unproven]} {
   puts "endpoints kept on simulation alone: [llength $eco_unproven]"
 }
 
 # Each new cell starts at the centroid of the old pins on its nets, and of
-# the new cells placed so far, in a few rounds. Nets of high fanout, such as
-# scan_en, say nothing about where a cell belongs and are left out.
+# the new cells placed so far, in a few rounds. Each net pulls with the same
+# weight, shared among its other pins, so that a point-to-point net keeps its
+# two cells together. Nets of high fanout, such as scan_en, say nothing about
+# where a cell belongs and are left out.
 proc pin_xy {pin} {
   set box [[$pin getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -301,32 +326,38 @@ proc centroids {movable rounds} {
   global position new_names
   for {set round 0} {$round < $rounds} {incr round} {
     foreach inst $movable {
-      set xs {}
-      set ys {}
+      set total_x 0.0
+      set total_y 0.0
+      set total 0.0
       foreach pin [$inst getITerms] {
         set net [$pin getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 30} continue
+        set points {}
         foreach other [$net getITerms] {
           set neighbour [$other getInst]
           set name [$neighbour getName]
           if {$neighbour eq $inst} continue
           if {[dict exists $new_names $name]} {
             if {![dict exists $position $name]} continue
-            lassign [dict get $position $name] x y
+            lappend points [dict get $position $name]
           } else {
-            lassign [pin_xy $other] x y
+            lappend points [pin_xy $other]
           }
-          lappend xs $x
-          lappend ys $y
         }
         foreach port [$net getBTerms] {
           set box [$port getBBox]
-          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+          lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set others [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        foreach point $points {
+          lassign $point x y
+          set total_x [expr {$total_x + double($x) / $others}]
+          set total_y [expr {$total_y + double($y) / $others}]
+          set total [expr {$total + 1.0 / $others}]
         }
       }
-      if {[llength $xs]} {
-        dict set position [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      if {$total > 0} {
+        dict set position [$inst getName] [list [expr {round($total_x / $total)}] [expr {round($total_y / $total)}]]
       }
     }
   }
@@ -386,42 +417,52 @@ proc scan_link {net depth} {
 # the flop takes that flop's clock leaf. The new logic then settles around it.
 set core [$block getCoreArea]
 set neighbours {}
-foreach entry $new_registers {
-  lassign $entry inst clock_pin clock_net
-  set name [$inst getName]
-  if {![dict exists $position $name]} {
-    dict set position $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-  }
-  lassign [dict get $position $name] x y
-  set best NULL
-  set best_distance 0
-  foreach candidate_name [dict get $eco_clock_registers $clock_net] {
-    set candidate [$block findInst $candidate_name]
-    if {$candidate eq "NULL" || [$candidate findITerm SCD] eq "NULL"} continue
-    set q [[$candidate findITerm Q] getNet]
-    if {$q eq "NULL"} continue
-    set link [scan_link $q 4]
-    if {$link eq "NULL"} continue
+proc place_registers {} {
+  global new_registers position eco_clock_registers block core neighbours
+  foreach entry $new_registers {
+    lassign $entry inst clock_pin clock_net
+    set name [$inst getName]
+    if {![dict exists $position $name]} {
+      dict set position $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+    }
+    lassign [dict get $position $name] x y
+    set best NULL
+    set best_distance 0
+    foreach candidate_name [dict get $eco_clock_registers $clock_net] {
+      set candidate [$block findInst $candidate_name]
+      if {$candidate eq "NULL" || [$candidate findITerm SCD] eq "NULL"} continue
+      set q [[$candidate findITerm Q] getNet]
+      if {$q eq "NULL"} continue
+      set link [scan_link $q 4]
+      if {$link eq "NULL"} continue
 
-    # A synchronizer's stages stay together in the chain: no flop goes
-    # between a flop and the next one in the chain that it also drives.
-    if {[string match *_dbITerm $link]} {
-      set next [$link getInst]
-      if {[$next findITerm SCD] ne "NULL" && [[$next findITerm D] getNet] eq $q} continue
+      # A synchronizer's stages stay together in the chain: no flop goes
+      # between a flop and the next one in the chain that it also drives.
+      if {[string match *_dbITerm $link]} {
+        set next [$link getInst]
+        if {[$next findITerm SCD] ne "NULL" && [[$next findITerm D] getNet] eq $q} continue
+      }
+      set d [distance $candidate $x $y]
+      if {$best eq "NULL" || $d < $best_distance} {
+        set best $candidate
+        set best_distance $d
+      }
     }
-    set d [distance $candidate $x $y]
-    if {$best eq "NULL" || $d < $best_distance} {
-      set best $candidate
-      set best_distance $d
+    if {$best eq "NULL"} {
+      error "no scan flop on clock $clock_net for $name"
     }
+    dict set neighbours $name $best
+    lassign [pin_xy [$best findITerm CLK]] x y
+    dict set position $name [list $x $y]
   }
-  if {$best eq "NULL"} {
-    error "no scan flop on clock $clock_net for $name"
-  }
-  dict set neighbours $name $best
-  lassign [pin_xy [$best findITerm CLK]] x y
-  dict set position $name [list $x $y]
 }
+place_registers
+centroids $logic 8
+
+# A second round, once the logic has settled around the first choice, lets
+# a register move to a leaf beside the logic it feeds.
+centroids $registers 1
+place_registers
 centroids $logic 8
 
 foreach inst $added {
@@ -566,6 +607,10 @@ foreach object $held {
 }
 report_stage "repaired"
 
+# Setup by sizing alone, since buffers would count against the limit
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
+report_stage "sized"
+
 # Only new and resized cells move. The rest are locked around the
 # legalisation and set back to placed after it.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -585,31 +630,39 @@ global_connect
 check_placement -verbose
 
 # counts against the change limit
-set moved {}
-set added_count 0
-set moved_count 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    dict set moved $name 1
-    incr added_count
-    continue
+proc count_changes {} {
+  global block placed moved moved_names added_count moved_count resized removed_count cell_limit
+  set moved {}
+  set moved_names {}
+  set added_count 0
+  set moved_count 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      dict set moved $name 1
+      incr added_count
+      continue
+    }
+    lassign [dict get $placed $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+      dict set moved $name 1
+    }
+    if {$location ne [$inst getLocation]} {
+      incr moved_count
+      lappend moved_names $name
+      dict set moved $name 1
+    }
   }
-  lassign [dict get $placed $name] master location
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-    dict set moved $name 1
-  } elseif {$location ne [$inst getLocation]} {
-    incr moved_count
-    dict set moved $name 1
+  set removed_count [expr {[dict size $placed] - [llength [$block getInsts]] + $added_count}]
+  puts "cells added $added_count, moved $moved_count, resized $resized, removed $removed_count"
+  # The stage goes on over the limit, so that sign-off's goal reports it.
+  if {$added_count + $moved_count > $cell_limit} {
+    puts "over the limit: $added_count cells added and $moved_count moved, limit $cell_limit"
   }
 }
-set removed_count [expr {[dict size $placed] - [llength [$block getInsts]] + $added_count}]
-puts "cells added $added_count, moved $moved_count, resized $resized, removed $removed_count"
-if {$added_count + $moved_count > $cell_limit} {
-  error "$added_count cells added and $moved_count moved: over the limit of $cell_limit"
-}
+count_changes
 
 # The router keeps the wiring of every net, so each net whose pins changed
 # or moved loses its wire and is routed again.
@@ -653,6 +706,53 @@ while {[check_antennas] && [incr round] <= 3} {
   puts "routed DRC violations after antenna round $round [drc_count $reports/eco_drc.rpt]"
 }
 
+# Setup on extracted parasitics, by sizing alone. The placement estimate
+# above read the snap's paths about 1 ns faster than extraction did on a
+# copy of run full-8's database. Only resized cells move, and their nets are
+# routed again.
+extract_routed eco_routed
+report_stage "routed"
+if {[sta::worst_slack -corner slow -max] < 0.1} {
+  set sized_from {}
+  foreach inst [$block getInsts] {
+    dict set sized_from [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  est::set_parasitics_src placement
+  repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $sized_from [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set resized_again 0
+  foreach inst [$block getInsts] {
+    if {[dict get $sized_from [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr resized_again
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "resized after routing: $resized_again cells"
+  global_route -end_incremental -verbose -congestion_report_file $reports/eco_congestion.rpt
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set round 0
+  while {[check_antennas] && [incr round] <= 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  }
+  count_changes
+}
+
 # fill and supplies
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
@@ -666,9 +766,33 @@ check_antennas -report_file $reports/eco_antennas.rpt
 extract_corners final
 read_corners final
 
+# Antenna repair adds diodes after the count above.
+set physical {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tap* sky130_fd_sc_hd__decap_*}
+set final_added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![llength [lmap pattern $physical {if {[string match $pattern $master]} {set pattern} else continue}]]} {
+    incr final_added
+  }
+}
+
+# What sign-off's frozen check must pass over: the new flops on their clock
+# leaves, the start cells that the patch removed and any that it moved.
+proc toml_strings {names} {
+  return [join [lmap name $names {format {"%s"} [string map {\\ \\\\ \" \\\"} $name]}] ", "]
+}
+set file [open $build/frozen.toml w]
+puts $file "# written by flow/eco.tcl from the patch"
+puts $file "\[frozen\]"
+set registers [lmap entry $new_registers {[lindex $entry 0] getName}]
+puts $file "except = \[[toml_strings [concat $registers $eco_removed $swept_names $moved_names]]\]"
+close $file
+
 set summary [open $reports/eco_summary.rpt w]
 foreach line [list \
   "cells added $added_count, moved $moved_count, resized $resized, removed $removed_count" \
+  "cells added after antenna repair $final_added, fill and taps left out" \
   "nets rerouted $rerouted" \
   "routed DRC violations [drc_count $reports/eco_drc.rpt]" \
   "antenna violations [check_antennas]" \

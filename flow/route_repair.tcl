@@ -23,34 +23,10 @@ proc report_stage {title report} {
   set ::violations $violations
 }
 
-# Parasitics at both corners. Detours around crowded logic made routed nets longer than the global
-# route's estimate, so the repair before routing missed their slew.
-# Extraction rewrites the router's patches as wires that the router then
-# rejects (DRT-1010), so the wiring of each net is copied ahead of it and
-# put back after.
-proc extract {name} {
-  set block [ord::get_db_block]
-  set copies {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    lappend copies $net $copy
-  }
-
-  extract_corners $name
-  read_corners $name
-
-  foreach {net copy} $copies {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $copy attach $net
-  }
-}
-
-extract $to.before
+# Parasitics at both corners. Detours around crowded logic made routed nets
+# longer than the global route's estimate, so the repair before routing
+# missed their slew.
+extract_routed $to.before
 report_stage "routed" $reports/${to}_before.rpt
 
 # nothing to repair
@@ -162,5 +138,5 @@ check_antennas -report_file $reports/${to}_antennas.rpt
 
 write_stage $to
 
-extract $to.after
+extract_routed $to.after
 report_stage "repaired" $reports/${to}_after.rpt

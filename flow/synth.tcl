@@ -50,8 +50,20 @@ set file [open $constraints w]
 puts $file "set_driving_cell sky130_fd_sc_hd__buf_2"
 puts $file "set_load 0.01"
 close $file
+set abc_script {+strash;dch;map,{D};cleanup;buffer;upsize,{D};dnsize,{D};stime,-p}
+
+# Modules named in FLOW_ABC_FAST (module:picoseconds) are mapped first against
+# a target of their own. A small module that the general target leaves slack
+# is otherwise traded for area into a deep chain of gates.
+if {[info exists ::env(FLOW_ABC_FAST)]} {
+  foreach entry $::env(FLOW_ABC_FAST) {
+    lassign [split $entry :] module delay
+    abc -liberty $cells_lib {*}$dont_use_args -constr $constraints -D $delay -script $abc_script "$module\$*"
+  }
+}
+
 abc -liberty $cells_lib {*}$dont_use_args -constr $constraints -D $::env(FLOW_ABC_DELAY_PS) \
-  -script {+strash;dch;map,{D};cleanup;buffer;upsize,{D};dnsize,{D};stime,-p}
+  -script $abc_script
 
 setundef -zero
 opt_clean -purge

@@ -44,6 +44,13 @@ def patched_base(base, patch):
         instances[name] = (master, pins)
     for name, pin, token, _ in patch.reconnections:
         instances[name][1][pin] = net(token)
+
+    # a net driven anew keeps its base name and loads
+    for base_token, token, _ in patch.redrives:
+        for name, (master, pins) in instances.items():
+            for pin, value in pins.items():
+                if value == token[1]:
+                    pins[pin] = base_token[1]
     ports = {port: base.net(port) for port in base.outputs}
     for port, token, _ in patch.ports:
         ports[port] = net(token)
@@ -119,8 +126,9 @@ check(sorted(netlist_diff.family(master) for _, master, _ in patch.cells) == ["a
       f"four new cells, found {[master for _, master, _ in patch.cells]}")
 check([entry[0] for entry in patch.registers] == ["u_unit.third_q$_DFF_P_"] and patch.registers[0][3] == "clk",
       "one new register on clk")
-check([(name, pin) for name, pin, _, _ in patch.reconnections] == [("u_unit.second_q\\[1\\]$_DFF_P_", "D")],
-      f"one endpoint moves, found {patch.reconnections}")
+check(not patch.reconnections, f"no endpoint moves, found {patch.reconnections}")
+check([net for _, _, net in patch.redrives] == ["u_unit.bus[1]"],
+      f"the named net bus[1] is driven anew and keeps its loads, found {patch.redrives}")
 check([port for port, _, _ in patch.ports] == ["y"], "output y moves")
 check(patch.removed == ["u_unit._14_"], f"the old nor is removed, found {patch.removed}")
 check(not patch.unproven, "every endpoint is settled by proof")
@@ -144,10 +152,11 @@ with tempfile.TemporaryDirectory() as folder:
     check(run.returncode == 0, f"netlist_diff.py exits 0, stderr {run.stderr.strip()}")
     check("cells to add: 4 combinational, 1 registers, 5 in all" in run.stdout, "the counts are printed")
     text = open(output).read() if os.path.exists(output) else ""
-    for name in ("eco_cells", "eco_registers", "eco_clock_registers", "eco_reconnections", "eco_ports",
+    for name in ("eco_cells", "eco_registers", "eco_clock_registers", "eco_reconnections", "eco_redrives", "eco_ports",
                  "eco_unproven", "eco_removed"):
         check(f"set {name} {{" in text, f"the patch sets {name}")
-    check("{u_unit.second_q\\[1\\]$_DFF_P_} {D}" in text, "names keep the database's escaped brackets")
+    check("{u_unit.second_q\\[0\\]$_DFF_P_}" in text, "names keep the database's escaped brackets")
+    check("{{N} {u_unit.bus[1]} {u_unit._14_} {Y}} {{W} {u_unit.eco_net2}}" in text, "the net driven anew and its new driver")
 
 print(f"{passes} passed, {len(failures)} failed")
 sys.exit(1 if failures else 0)

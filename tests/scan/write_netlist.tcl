@@ -1,4 +1,9 @@
-read_db $::env(FLOW_BUILD)/scan.odb
+# the stitched database, or another stage's (the revision's routed one)
+set stage scan
+if {[info exists ::env(SCAN_STAGE)]} {
+  set stage $::env(SCAN_STAGE)
+}
+read_db $::env(FLOW_BUILD)/$stage.odb
 write_verilog $::env(SCAN_BUILD)/kmr_scan.v
 
 # chain lengths for the bench

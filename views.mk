@@ -1,7 +1,7 @@
 # Hand-off views of the kmr block, for each revision, from its routed database
 
 VIEWS_OUT ?= build/views
-VIEWS_REVISIONS ?= kmr
+VIEWS_REVISIONS ?= kmr kmr_eco
 
 # Each revision's final database, with its GDS beside it. The databases are
 # inputs here: make backend builds the base one.

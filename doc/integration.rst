@@ -69,8 +69,15 @@ Two revisions ship with the same outline, pins, power grid and clock tree.
 The base revision (sign-off level ``kmr``) is the refiner as specified.
 The clip-snap revision (level ``kmr_eco``) adds the ``SNAP`` field in bits 27:24 of the ``BLUR`` register (see the interface description), which forces a blur state within ``4 * SNAP`` codes of 0 or 1,023 to that limit.
 With ``SNAP`` at its reset value of 0 both revisions give the same matte, and the base revision reads those bits as zero, so software can tell the revisions apart by writing the field and reading it back.
-The revision adds eight registers (four on ``ctl_clk``, four on ``clk``) to the existing chains, and the ports are the same.
+The revision adds nine registers to the existing chains, and the ports are the same.
+Four hold the field on ``ctl_clk`` and four its shadow copy on ``clk``, and the ninth is a read-data bit on ``ctl_clk`` that the base shares with another bit whose value the field now changes.
+Chain 5 grows to 526 flops and chain 7 to 117.
 Use the clip-snap revision once its look is approved and it is signed off; until then the base revision is the one to integrate.
+
+The blur loop's setup slack at ss, from the state register back to itself, is the design's closest structural margin.
+In the base it was +2.479 ns in run full-6, +2.014 ns in full-7, +1.864 ns in full-8 and +1.963 ns in full-9, the signed-off run.
+The clip-snap revision takes 0.8 ns of it (+1.166 ns on the base of full-9), and the weight stage's paths into the same registers become the revision's worst paths.
+Every run's figure is in the run table and the ECO record.
 
 Port timing
 ===========
@@ -93,7 +100,7 @@ Power
 The block's supply pins are the ends of its met5 straps at the west and east edges, where the chip's ring or grid joins them.
 The supply pins are ``VDD`` and ``VSS``, joined inside to the cells' ``VPWR`` and ``VGND`` and to the SRAMs' ``vccd1`` and ``vssd1``.
 The block's static IR drop is judged with that feed against 3% of 1.8 V on each rail, which the chip must share out with its own grid, since the two drops add.
-With the SRAM estimate below, the block's own drop was 9.1 mV (0.51%) in run full-7, which leaves the chip about 2.5% of each rail.
+With the SRAM estimate below, the block's own drop was 9.09 mV (0.51%) in run full-9, which leaves the chip about 2.5% of each rail.
 The SRAMs' power is an estimate of 6 mW each, because the macros have no characterized power.
 
 Timing views

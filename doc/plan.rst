@@ -503,26 +503,22 @@ So the state is at most ``D`` exactly when ``T < (D + 1) * 256``, and at least `
 Both thresholds depend on the field alone and are wired from the shadow register with inverters at most, so no logic that changes with the state is added ahead of the loop.
 
 ``kmr_blur_snap`` compares the loop's carry-save pair (``loop_sum``, ``loop_carry``) with each threshold.
-One row of full adders adds the negated threshold, and a Sklansky tree forms only the carry into bit 18, the sign of the difference, without the sum itself.
+The new state ``X`` is the sum of the pair's bits 18:8 plus the carry out of their low bytes, and ``X`` never reaches 1,024.
+For each threshold, one row of full adders adds a threshold word to the upper bits, and a prefix tree forms only bit 10 of the result, with the low byte's carry entering last.
+The words are ``~D`` for the low test (``X - (D + 1)`` modulo 2^11) and ``D + 1025`` for the high one (``X - (1023 - D)``), so bit 10 is set exactly when ``X <= D`` and when ``X < 1023 - D``.
 The two flags join the clamp's select in ``kmr_blur_clamp``, which becomes ``state = snap_low ? 0 : (overflow | snap_high) ? 1023 : value``.
 The final adder and the rest of the loop are unchanged, and ``kmr_blur`` only gains the ``snap`` port and the ``kmr_blur_snap`` instance.
 The field adds four register bits to ``kmr_csr`` (on ``ctl_clk``) and four to ``kmr_shadow`` (on ``clk``), joined in ``kmr_top``.
 ``kmr_blur_plain`` applies the rule above to its clamped value, and the loop proof covers the snap.
 
-A trial synthesis of the changed modules with the flow's mapping settings (sky130hd, ss corner, no wires) gives these estimates:
+The revision's synthesis maps ``kmr_blur_snap`` and ``kmr_blur_clamp`` against a 2.5 ns target of their own, while every other module keeps the flow's 6 ns.
+At 6 ns ABC traded the small comparisons for area into a chain of gates that arrived after the final adder.
+In a trial synthesis of the adder and the snap alone, timed at ss with 8 fF on every net, the flags arrived at 4.9 ns and the adder's top bit at 6.0 ns with the 2.5 ns target (144 cells), against 6.5 ns for the flags at 6 ns (158 cells).
 
-=============================  ==========================
-Part                           Cells added (estimate)
-=============================  ==========================
-``kmr_blur_snap``              159
-``kmr_blur_clamp``             22 (replacing 10)
-``kmr_csr``                    35
-``kmr_shadow``                 17
-**total**                      **about 233**
-=============================  ==========================
-
-The ``kmr_csr`` and ``kmr_shadow`` figures are whole-module differences after resynthesis, while the ECO itself needs four flops, four load multiplexers and the read-back in each.
-ABC puts the comparisons at 3.27 ns and the final adder at 3.20 ns from the carry-save pair, so the flags reach the clamp about when the adder's top bit does.
+The ECO copies in only what changed.
+``eco/netlist_diff.py`` matches the patched netlist's nets to the base's by structure and by SAT, and builds anew only the cones of registers and ports whose function changed.
+The ten ``state_d`` nets, which both netlists keep by name, change function, so they are driven anew by the new clamp and keep their base loads, the state registers' reset gates among them.
+On the base of run full-9 the patch adds 188 logic cells and 9 flops and removes 19 cells (``runs/eco.rst``).
 
 Build and verification
 ----------------------

@@ -598,6 +598,54 @@ foreach net [$block getNets] {
 }
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
 report_stage "patched"
+
+# A new cell that drives a net over the slew or capacitance limit takes the
+# next drive strength of its kind first, up to three steps, since a resized
+# new cell costs nothing against the limit and a buffer costs one.
+proc upsize_drivers {} {
+  global added db
+  set new {}
+  foreach inst $added {
+    dict set new [$inst getName] 1
+  }
+  set resized 0
+  for {set step 0} {$step < 3} {incr step} {
+    tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $report] {
+      set term [[ord::get_db_block] findITerm $pin]
+      if {$term eq "NULL"} {
+        set term [[ord::get_db_block] findITerm [string map {[ \\[ ] \\]} $pin]]
+      }
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+      foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal] && [dict exists $new [[$other getInst] getName]]} {
+          dict set drivers [[$other getInst] getName] [$other getInst]
+        }
+      }
+    }
+    set changed 0
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_(\d+)$} $master -> kind strength]} continue
+      set bigger ""
+      foreach size {1 2 4 8 12 16} {
+        if {$size > $strength && [$db findMaster ${kind}_$size] ne "NULL"} {
+          set bigger ${kind}_$size
+          break
+        }
+      }
+      if {$bigger eq ""} continue
+      replace_cell $name $bigger
+      incr changed
+    }
+    incr resized $changed
+    if {$changed == 0} break
+  }
+  puts "new drivers upsized for slew and capacitance: $resized"
+}
+upsize_drivers
+estimate_parasitics -placement
 repair_design
 if {[sta::worst_slack -corner fast -min] < 0.05 || [sta::worst_slack -corner slow -min] < 0.05} {
   repair_timing -hold -hold_margin 0.05
@@ -607,8 +655,13 @@ foreach object $held {
 }
 report_stage "repaired"
 
-# Setup by sizing alone, since buffers would count against the limit
-repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Setup by sizing alone, since buffers would count against the limit. The
+# flow's constraints leave scan_en free, so shift paths are timed at the core
+# clock here. Sign-off times them in the shift mode at 40 ns, so the repair
+# holds the func mode's values and works on its paths alone.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_stage "sized"
 
 # Only new and resized cells move. The rest are locked around the
@@ -712,46 +765,63 @@ while {[check_antennas] && [incr round] <= 3} {
 # routed again.
 extract_routed eco_routed
 report_stage "routed"
-if {[sta::worst_slack -corner slow -max] < 0.1} {
-  set sized_from {}
-  foreach inst [$block getInsts] {
-    dict set sized_from [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set func_slack [sta::worst_slack -corner slow -max]
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts [format "routed: setup WNS at ss in func %.3f ns" $func_slack]
+set sized_from {}
+foreach inst [$block getInsts] {
+  dict set sized_from [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+est::set_parasitics_src placement
+
+# Base cells stay as they are here, since a resized one that legalisation
+# shifts counts as moved.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
-  global_route -start_incremental
-  est::set_parasitics_src placement
-  repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $sized_from [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set resized_again 0
-  foreach inst [$block getInsts] {
-    if {[dict get $sized_from [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr resized_again
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $sized_from [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set resized_again 0
+foreach inst [$block getInsts] {
+  if {[dict get $sized_from [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  incr resized_again
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "resized after routing: $resized_again cells"
-  global_route -end_incremental -verbose -congestion_report_file $reports/eco_congestion.rpt
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  set round 0
-  while {[check_antennas] && [incr round] <= 3} {
-    repair_antennas sky130_fd_sc_hd__diode_2
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  }
-  count_changes
 }
+puts "resized after routing: $resized_again cells"
+global_route -end_incremental -verbose -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set round 0
+while {[check_antennas] && [incr round] <= 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
+count_changes
 
 # fill and supplies
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

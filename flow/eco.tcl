@@ -759,9 +759,10 @@ while {[check_antennas] && [incr round] <= 3} {
   puts "routed DRC violations after antenna round $round [drc_count $reports/eco_drc.rpt]"
 }
 
-# Setup on extracted parasitics, by sizing alone. The placement estimate
-# above read the snap's paths about 1 ns faster than extraction did on a
-# copy of run full-8's database. Only resized cells move, and their nets are
+# Slew and setup on extracted parasitics, by sizing alone. The placement
+# estimate above read the snap's paths about 1 ns faster than extraction did
+# on a copy of run full-8's database, and 105 pins of new nets over the slew
+# limit at sign-off on full-9's. Only resized cells move, and their nets are
 # routed again.
 extract_routed eco_routed
 report_stage "routed"
@@ -785,6 +786,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+upsize_drivers
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -1,0 +1,130 @@
+==========================
+Clip-snap ECO: eco-1 to eco-7
+==========================
+
+The clip-snap revision is made by ``make eco`` on the base's final routed database: the patched RTL is synthesized, ``eco/netlist_diff.py`` builds the functional patch, and ``flow/eco.tcl`` places, stitches, repairs and routes it.
+Its limits are at most 250 cells added or moved and every timing and electrical check of the base, and ``signoff run signoff/kmr_eco.toml`` judges it.
+The runs below were made on copies of the base databases of runs full-7, full-8 and full-9, four threads each, about 22 minutes a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base
+     - Change from the run before
+     - Added + moved
+     - Setup at ss
+     - Loop at ss
+     - Slew
+   * - eco-1
+     - full-7
+     - first ECO: 19-bit comparisons on the carry-save pair, mapped at the flow's 6 ns target
+     - 258 + 0
+     - -1.177 ns (flow report)
+     - -0.184 ns
+     - 56 pins over (flow report)
+   * - eco-2
+     - full-8
+     - 11-bit sign tests with the low byte's carry last, mapped at 2.5 ns
+     - 264 + 0 (stage stopped at the limit)
+     - -2.110 ns before repair
+     - not routed
+     - 93 pins over before repair
+   * - eco-3
+     - full-8
+     - changed named nets driven anew, net-weighted placement, registers placed in two rounds, setup sizing on the estimate and again after routing
+     - 230 + 19 = 249
+     - +0.046 ns (flow report)
+     - +1.197 ns
+     - not judged
+   * - eco-3a
+     - full-8
+     - each new module drawn to a quarter of its spread
+     - 232 + 21 = 253 (stage stopped)
+     - -0.286 ns before repair, against -1.080 ns
+     - not routed
+     - 34 repair buffers, against 30
+   * - eco-4
+     - full-9
+     - the code of eco-3 on the signed-off base
+     - 233 + 21 = 254
+     - -0.0006 ns (sign-off)
+     - +1.166 ns (flow report)
+     - 52 pins over, worst 0.650 ns (sign-off)
+   * - eco-5
+     - full-9
+     - setup sizing with ``scan_en`` and ``test_mode`` held at 0
+     - 235 + 24 = 259
+     - -0.037 ns (flow report)
+     - +1.188 ns (flow report)
+     - not judged
+   * - eco-6
+     - full-9
+     - new cells that drive a slew or capacitance miss upsized before the repair; base cells held in the sizing after routing
+     - 222 + 19 = 241
+     - +0.039 ns (sign-off), -0.040 ns (flow report)
+     - +1.285 ns (flow report)
+     - 105 pins over, worst 0.664 ns (sign-off)
+   * - eco-7
+     - full-9
+     - new drivers of slew misses also upsized after routing
+     - 222 + 19 = 241 (stage count)
+     - -0.040 ns (flow report)
+     - +1.379 ns (flow report)
+     - 55 pins over in the flow report, against 105; no sign-off run
+
+The loop column is the revision's part of the loop slack history; the base's is in ``runs/runs.rst``.
+
+eco-1 to eco-3
+--------------
+
+In eco-1 ABC had mapped the comparisons for area into a chain that reached the clamp 3.5 ns after the carry-save pair, and the clamp's select came 2.2 ns after the final adder's result.
+The 11-bit sign tests, mapped against their own 2.5 ns target, gave the flags 1.1 ns ahead of the adder's top bit in a trial synthesis without wires.
+In eco-2 the patch had 217 cells, but 20 of them were the state registers' reset gates, rebuilt only because their input net (``state_d``) had changed function.
+From eco-3 on, such a net keeps its base loads and only its driver is new, which took the patch to 197 cells.
+
+eco-3a drew the cells of each new module together before legalisation.
+The patched slack improved, but the repair then added more buffers and moved more resized base cells, so the change was dropped.
+
+eco-4 on the signed-off base
+----------------------------
+
+The first sign-off of the revision, on the base of run full-9, passed frozen (outline, pins, pin order, placement and clock tree kept, met5 unchanged, with the new flops and removed cells that the ECO stage lists), equiv, rtl, gatesim, drc-free routing, antenna, crossings, clocks and ir, and failed three checks::
+
+  FAIL  electrical   17 of 19 items passed
+          fail slew/func/ss_100C_1v60: 52 pins over; worst u_blur.u_snap.eco_282/B2 0.6499 ns (at most 0.5)
+  FAIL  slack        35 of 36 items passed
+          fail setup/func/ss_100C_1v60: -0.000563 ns (at least 0), u_blur.retain_q[2]$_SDFF_PN0_/Q to u_blur.state_q[9]$_SDFF_PN0_/D
+  FAIL  goals        6 of 7 items passed
+          fail eco_cells_changed: 251 (at most 250)
+  SIGNOFF FAIL kmr_eco (not signed off): 27 passed; failed: slack, electrical, goals
+
+The worst path starts at the weight stage's ``retain_q``, whose Booth recoding sits in front of the partial products.
+On the base that path has 0.98 ns of slack against 1.88 ns for the state register's own loop, and its launch clock arrives 0.45 ns after the state registers' capture clock, so it, and not the loop, takes the snap's cost.
+The slew misses are nets inside the snap that routed longer than the placement estimate on which the stage repaired them, and the limit leaves no room for the buffers that a repair after routing would add.
+
+The flow's own timing in the ECO stage also reported shift-mode paths, which its constraints time at the core clock, so the sizing after routing stopped on a scan path after resizing 18 cells; eco-5 holds ``scan_en`` and ``test_mode`` at 0 for the sizing.
+
+Scan shift on the revision's netlist
+------------------------------------
+
+``make eco-scan-sim`` writes the routed netlist of the revision and shifts every chain.
+With the clock tree in the netlist the zero-delay simulation failed in the seven ``clk`` chains (26 to 42 of about 69 bits wrong), because each tree buffer delays a register's clock by a simulation step.
+The writer now takes the tree's buffers and delay cells out behind both clock ports (1,266 and 30 cells), as before the tree was built, and keeps the clock gates; then all eight chains shifted without error at equal clocks and with ``ctl_clk`` at half rate, chain 5 now 526 long with the four shadow flops and chain 7 117 long with the five new control flops.
+
+eco-6: the best sign-off
+------------------------
+
+On run full-9's base, eco-6 passed 29 checks of ``signoff run signoff/kmr_eco.toml``, slack, frozen, goals, equiv, rtl, gatesim, drc and lvs among them, and failed one::
+
+  FAIL  electrical   17 of 19 items passed
+          fail slew/func/ss_100C_1v60: 105 pins over; worst u_blur.u_snap.eco_282/B2 0.6638 ns (at most 0.5)
+  PASS  slack        36 of 36 items passed
+  PASS  goals        7 of 7 items passed
+  SIGNOFF FAIL kmr_eco (not signed off): 29 passed; failed: electrical
+
+Setup was +0.039 ns at ss, hold +0.050 ns at ff, and ``cells_added + cells_moved`` 238 at sign-off (the stage's own count, 241, errs on the safe side, as it did in eco-4 with 254 against 251).
+The slew misses are nets of the new logic that routed longer than the placement estimate on which the stage repaired them.
+The miss stands in ``signoff/pending``.
+eco-7 upsized the new drivers of such nets again after routing (20 cells), which took the flow report's count from 105 to 55 and the loop to +1.379 ns, with no change to the cell count; no sign-off run has judged it.
+The scan shift through all eight chains of eco-6's routed netlist passed at equal clocks and at half rate, and ``make views`` wrote and read back every view of the revision from eco-6's database (the three Liberty models: 232 arcs, 146 of 169 ports timed).

@@ -13,7 +13,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 The base revision `kmr` is signed off: `signoff run signoff/kmr.toml` gives SIGNOFF PASS (30 checks passed) on the build of run full-9, and every project check passes.
 Run full-9 was one clean-checkout `make signoff` of commit 1332a03 from an empty build folder, 95 minutes on eight threads; its verdict was SIGNOFF FAIL only on the two rows of `signoff/pending`, which no longer failed, and the rerun of the sign-off on that build with the rows removed gave SIGNOFF PASS (`runs/full-9.rst`).
 The base's sources, flow and constraints are those of 1332a03.
-The clip-snap revision `kmr_eco` is not signed off (see Open).
+The clip-snap revision `kmr_eco` is not signed off: its best run, eco-6 on run full-9's database, passes 29 sign-off checks (slack +0.039 ns, hold +0.050 ns, frozen, the 250-cell goal at 238, drc, lvs) and fails electrical on 105 slew pins of the new logic, worst 0.664 ns (`runs/eco.rst`, `signoff/pending`).
 The last change to `rtl/` is 29dd9cf.
 Figures name their run; the run records are in `runs/`.
 
@@ -35,12 +35,13 @@ Figures name their run; the run records are in `runs/`.
 | Clock slew at tt | at most 150 ps | none over, worst 134.1 ps | full-9 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | full-9 |
 
-Closed: the specification, interface, integration notes and review table; the reference model and its cases; the RTL of every unit with the blur loop proved equal to its plain form; a proof that every clock gate in front of a reset register opens during reset (a port-level bench cannot see that term); the bench (twelve runs); constraints for both modes; the flow to GDS on the locked outline with two post-route repair rounds, extraction at each corner with the kit's rules as sign-off extracts, and a clock tree without sink clustering levelled by delay cells; the placement report by unit, with the plan's unit fences tried and recorded as worse (`runs/place-6.rst`); scan chains with their shift simulation; the four-state check; the sign-off of the base; the hand-off views of the base (`make views` on run full-8's database); the clip-snap revision's specification, patches, model, cases, bench and loop proof, with its function checks in CI.
+Closed: the specification, interface, integration notes and review table; the reference model and its cases; the RTL of every unit with the blur loop proved equal to its plain form; a proof that every clock gate in front of a reset register opens during reset (a port-level bench cannot see that term); the bench (twelve runs); constraints for both modes; the flow to GDS on the locked outline with two post-route repair rounds, extraction at each corner with the kit's rules as sign-off extracts, and a clock tree without sink clustering levelled by delay cells; the placement report by unit, with the plan's unit fences tried and recorded as worse (`runs/place-6.rst`); scan chains with their shift simulation; the four-state check; the sign-off of the base; the hand-off views of the base (`make views` on run full-8's database); the clip-snap revision's specification, patches, model, cases, bench and loop proof, with its function checks in CI; its ECO stage (`make eco`), its layout sign-off configuration with `[frozen]` and the cell goal, and its scan shift simulation (`make eco-scan-sim`).
 
 Open:
 - The blur loop's 2.0 ns reserve: +1.963 ns in full-9.
 - Synthesis gives netlists of one structure whose internal names change from run to run, so two clean runs of one commit lay out differently (`runs/full-9.rst`); the fix (a `sort` before renumbering) is known but not yet in the flow.
-- The clip-snap revision is not signed off; its ECO stage and layout sign-off are in progress.
+- The clip-snap revision: slew on 105 pins of the new logic in eco-6 (55 in the flow report of eco-7, which upsizes the new drivers after routing and has not been through sign-off). Its loop slack is +1.285 ns (eco-6) and +1.379 ns (eco-7), flow reports. Its views were written and read back from eco-6's database; release 1.0 (one clean `make signoff` of both levels and `signoff run --release`) has not been run.
+- The commits after 1332a03 change the base flow's scripts only where the base's commands stay the same (a per-module ABC target that the base leaves unset, a procedure moved to `flow/common.tcl`); no clean run of the base has been made since.
 - Two mutants survive that change only which SRAM of a line buffer holds row 0 (`runs/mutants.rst`).
 - The block is placed flat, so flat timing across a hierarchy does not apply.
 

@@ -72,7 +72,10 @@ hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__c
 # cells by module
 tee -o $build/synth_stat.txt stat -liberty $cells_lib -liberty $sram_lib
 
-# Cells and nets keep their unit's instance path once flattened.
+# Cells and nets keep their unit's instance path once flattened. The sort
+# fixes the order in which the numbers are given: splitnets leaves wires in an
+# order that changes from run to run, and so did the names without it.
+sort
 renames -enumerate
 flatten
 opt_clean -purge

@@ -41,8 +41,14 @@ $(FLOW_BUILD)/route_fix.odb: export FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/route_fix.odb: $(call sources,flow/route_repair.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/route_repair.odb
 	REPAIR_FROM=route_repair REPAIR_TO=route_fix $(BACKEND_TIME) $(OPENROAD) flow/route_repair.tcl > $(FLOW_BUILD)/route_fix.log 2>&1 || (tail -20 $(FLOW_BUILD)/route_fix.log; exit 1)
 
+# a third round: run full-10 left 4 pins of one net over the slew limit
+# after the second; a round with nothing to repair only copies its input
+$(FLOW_BUILD)/route_clean.odb: export FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/route_clean.odb: $(call sources,flow/route_repair.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/route_fix.odb
+	REPAIR_FROM=route_fix REPAIR_TO=route_clean $(BACKEND_TIME) $(OPENROAD) flow/route_repair.tcl > $(FLOW_BUILD)/route_clean.log 2>&1 || (tail -20 $(FLOW_BUILD)/route_clean.log; exit 1)
+
 # final.odb and final.def, then the extracted parasitics at both corners
-$(FLOW_BUILD)/final.odb: $(call sources,flow/finish.tcl) $(FLOW_COMMON) $(FLOW_BUILD)/route_fix.odb
+$(FLOW_BUILD)/final.odb: $(call sources,flow/finish.tcl) $(FLOW_COMMON) $(FLOW_BUILD)/route_clean.odb
 	$(BACKEND_TIME) $(OPENROAD) flow/finish.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; exit 1)
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.slow.spef $(FLOW_BUILD)/final.fast.spef: $(FLOW_BUILD)/final.odb
@@ -65,4 +71,4 @@ $(FLOW_BUILD)/final.png: $(call sources,flow/route_image.tcl) $(FLOW_BUILD)/fina
 	test -s $@
 
 backend-clean:
-	rm -f $(FLOW_BUILD)/cts.* $(FLOW_BUILD)/route_global.* $(FLOW_BUILD)/route_detail.* $(FLOW_BUILD)/route_repair.* $(FLOW_BUILD)/route_fix.* $(FLOW_BUILD)/final.*
+	rm -f $(FLOW_BUILD)/cts.* $(FLOW_BUILD)/route_global.* $(FLOW_BUILD)/route_detail.* $(FLOW_BUILD)/route_repair.* $(FLOW_BUILD)/route_fix.* $(FLOW_BUILD)/route_clean.* $(FLOW_BUILD)/final.*

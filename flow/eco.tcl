@@ -599,163 +599,11 @@ foreach net [$block getNets] {
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
 report_stage "patched"
 
-# A base cell may change its size but not its place: placement is frozen,
-# and a base cell that legalisation shifts counts as moved. A size fits in
-# place where the cell, grown from its origin, stays inside its row and
-# clear of every other base cell, macro halo and placement blockage. New
-# cells are left out of the test, since legalisation moves them around the
-# locked base cells.
-set obstacles {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set halo [$inst getHalo]
-  set margin [expr {$halo ne "NULL" ? [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] : {0 0 0 0}}]
-  lappend obstacles [list [expr {[$box xMin] - [lindex $margin 0]}] [expr {[$box yMin] - [lindex $margin 1]}] \
-    [expr {[$box xMax] + [lindex $margin 2]}] [expr {[$box yMax] + [lindex $margin 3]}]]
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set row_boxes {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend row_boxes [$box yMin] [list [$box xMin] [$box xMax]]
-}
-proc index_base_rows {} {
-  global block placed base_by_row
-  set base_by_row {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![dict exists $placed [$inst getName]]} continue
-    dict lappend base_by_row [[$inst getBBox] yMin] $inst
-  }
-}
-index_base_rows
-
-proc fits_in_place {inst master} {
-  global obstacles row_boxes base_by_row
-  lassign [$inst getLocation] x y
-  set x1 [expr {$x + [$master getWidth]}]
-  set y1 [expr {$y + [$master getHeight]}]
-  set in_row 0
-  if {[dict exists $row_boxes $y]} {
-    foreach span [dict get $row_boxes $y] {
-      if {$x >= [lindex $span 0] && $x1 <= [lindex $span 1]} {
-        set in_row 1
-      }
-    }
-  }
-  if {!$in_row} {
-    return 0
-  }
-  set others [expr {[dict exists $base_by_row $y] ? [dict get $base_by_row $y] : {}}]
-  foreach other $others {
-    if {$other eq $inst} continue
-    set box [$other getBBox]
-    if {[$box xMin] < $x1 && [$box xMax] > $x && [$box yMin] < $y1 && [$box yMax] > $y} {
-      return 0
-    }
-  }
-  foreach box $obstacles {
-    lassign $box bx0 by0 bx1 by1
-    if {$bx0 < $x1 && $bx1 > $x && $by0 < $y1 && $by1 > $y} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# the sizes of a cell's kind, smallest first
-proc kind_sizes {master_name} {
-  global db
-  if {![regexp {^(.*)_(\d+)$} $master_name -> kind strength]} {
-    return [list $master_name]
-  }
-  set sizes {}
-  foreach size {0 1 2 4 6 8 12 16 20} {
-    if {[$db findMaster ${kind}_$size] ne "NULL"} {
-      lappend sizes ${kind}_$size
-    }
-  }
-  return $sizes
-}
-
-# Base cells that setup sizing resized keep the largest size between the
-# one they had before it and the new one that fits in place. Slew repair of
-# a net that the patch loaded may resize and move its base driver, which
-# counts against the limit as a move; sizing for setup alone may not.
-proc cell_sizes {} {
-  global block placed
-  set sizes {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]]} {
-      dict set sizes [$inst getName] [[$inst getMaster] getName]
-    }
-  }
-  return $sizes
-}
-
-proc keep_base_in_place {before} {
-  global block placed db
-  set kept 0
-  set reduced 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    set original [dict get $before $name]
-    set current [[$inst getMaster] getName]
-    if {$current eq $original || [fits_in_place $inst [$inst getMaster]]} continue
-    set sizes [kind_sizes $current]
-    set low [lsearch -exact $sizes $original]
-    set high [lsearch -exact $sizes $current]
-    set choice $original
-    if {$low >= 0 && $high > $low} {
-      for {set i [expr {$high - 1}]} {$i > $low} {incr i -1} {
-        if {[fits_in_place $inst [$db findMaster [lindex $sizes $i]]]} {
-          set choice [lindex $sizes $i]
-          break
-        }
-      }
-    }
-    replace_cell $name $choice
-    if {$choice eq $original} {
-      incr kept
-    } else {
-      incr reduced
-    }
-  }
-  puts "base cells set back to their size before setup sizing: $kept, to a smaller new size: $reduced"
-}
-
-# Legalisation moves new cells and base cells that slew repair resized out
-# of their place. Every other base cell is locked around it and set back to
-# placed after it.
-proc legalize_new_cells {} {
-  global block placed
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
-    if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName] && ![fits_in_place $inst [$inst getMaster]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# A driver of a net over the slew or capacitance limit takes the next drive
-# strength of its kind, up to three steps, since a resized cell costs nothing
-# against the limit and a buffer costs one. A new driver may grow anywhere;
-# a base driver only where the larger size fits in place.
-proc upsize_drivers {{limit_ns {}}} {
-  global added db placed
-  if {$limit_ns ne ""} {
-    set_max_transition $limit_ns [current_design]
-  }
+# A new cell that drives a net over the slew or capacitance limit takes the
+# next drive strength of its kind first, up to three steps, since a resized
+# new cell costs nothing against the limit and a buffer costs one.
+proc upsize_drivers {} {
+  global added db
   set new {}
   foreach inst $added {
     dict set new [$inst getName] 1
@@ -770,13 +618,9 @@ proc upsize_drivers {{limit_ns {}}} {
         set term [[ord::get_db_block] findITerm [string map {[ \\[ ] \\]} $pin]]
       }
       if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-      # the clock tree is frozen
-      if {[[$term getNet] getSigType] eq "CLOCK"} continue
       foreach other [[$term getNet] getITerms] {
-        if {![$other isOutputSignal]} continue
-        set name [[$other getInst] getName]
-        if {[dict exists $new $name] || [dict exists $placed $name]} {
-          dict set drivers $name [$other getInst]
+        if {[$other isOutputSignal] && [dict exists $new [[$other getInst] getName]]} {
+          dict set drivers [[$other getInst] getName] [$other getInst]
         }
       }
     }
@@ -784,7 +628,6 @@ proc upsize_drivers {{limit_ns {}}} {
     dict for {name inst} $drivers {
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*)_(\d+)$} $master -> kind strength]} continue
-      if {[$inst isDoNotTouch]} continue
       set bigger ""
       foreach size {1 2 4 8 12 16} {
         if {$size > $strength && [$db findMaster ${kind}_$size] ne "NULL"} {
@@ -793,25 +636,16 @@ proc upsize_drivers {{limit_ns {}}} {
         }
       }
       if {$bigger eq ""} continue
-      if {![dict exists $new $name] && ![fits_in_place $inst [$db findMaster $bigger]]} continue
       replace_cell $name $bigger
       incr changed
     }
     incr resized $changed
     if {$changed == 0} break
   }
-  if {$limit_ns ne ""} {
-    # the constraints' own limit
-    set_max_transition 0.5 [current_design]
-  }
-  puts "drivers upsized for slew and capacitance: $resized"
+  puts "new drivers upsized for slew and capacitance: $resized"
 }
 upsize_drivers
 estimate_parasitics -placement
-# Routed nets of new logic come out longer than this estimate, but a margin
-# here costs more buffers than the round after routing: 20% took 43 buffers
-# in run eco-8 and 10% took 32 in eco-9, against 21 without in eco-7, and
-# eco-9 went over the cell limit.
 repair_design
 if {[sta::worst_slack -corner fast -min] < 0.05 || [sta::worst_slack -corner slow -min] < 0.05} {
   repair_timing -hold -hold_margin 0.05
@@ -825,16 +659,26 @@ report_stage "repaired"
 # flow's constraints leave scan_en free, so shift paths are timed at the core
 # clock here. Sign-off times them in the shift mode at 40 ns, so the repair
 # holds the func mode's values and works on its paths alone.
-set before_setup [cell_sizes]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
-keep_base_in_place $before_setup
 report_stage "sized"
 
-# Only new cells move.
+# Only new and resized cells move. The rest are locked around the
+# legalisation and set back to placed after it.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-legalize_new_cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
+  if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 check_placement -verbose
 
@@ -915,12 +759,11 @@ while {[check_antennas] && [incr round] <= 3} {
   puts "routed DRC violations after antenna round $round [drc_count $reports/eco_drc.rpt]"
 }
 
-# Slew and setup on extracted parasitics. The placement estimate above read
-# the snap's paths about 1 ns faster than extraction did on a copy of run
-# full-8's database, and 105 pins of new nets over the slew limit at sign-off
-# on full-9's. Drivers are sized first; buffers go only where sizing was not
-# enough, on nets that the patch changed. Cells that changed move or grow,
-# and their nets are routed again.
+# Slew and setup on extracted parasitics, by sizing alone. The placement
+# estimate above read the snap's paths about 1 ns faster than extraction did
+# on a copy of run full-8's database, and 105 pins of new nets over the slew
+# limit at sign-off on full-9's. Only resized cells move, and their nets are
+# routed again.
 extract_routed eco_routed
 report_stage "routed"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -934,26 +777,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 est::set_parasitics_src placement
 
-index_base_rows
-# A net left alone keeps its extracted parasitics, but a resized cell's nets
-# fall back to the estimate, so the sizing aims 10% under the limit.
-upsize_drivers 0.45
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} continue
-  set name [$net getName]
-  set pins [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
-  if {[dict exists $connected $name] && [dict get $connected $name] eq $pins} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-repair_design -slew_margin 10 -cap_margin 10
-foreach object $held {
-  $object setDoNotTouch 0
-}
-
-# Setup sizing leaves base cells alone here.
+# Base cells stay as they are here, since a resized one that legalisation
+# shifts counts as moved.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $placed [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -961,24 +786,17 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+upsize_drivers
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 foreach inst $held {
   $inst setDoNotTouch 0
 }
-report_stage "resized after routing (estimate)"
-
-# Cells that kept their size stay where they are, and so do base cells
-# whose new size fits in place.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {![dict exists $sized_from $name]} continue
-  if {[lindex [dict get $sized_from $name] 0] ne [[$inst getMaster] getName]} {
-    if {![dict exists $placed $name] || ![fits_in_place $inst [$inst getMaster]]} continue
-  }
+  if {[lindex [dict get $sized_from [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -988,8 +806,7 @@ foreach inst $locked {
 }
 set resized_again 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $sized_from $name] && [dict get $sized_from $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict get $sized_from [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   incr resized_again
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
@@ -998,7 +815,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "cells added, resized or moved after routing: $resized_again"
+puts "resized after routing: $resized_again cells"
 global_route -end_incremental -verbose -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set round 0

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage route_fix
+read_stage route_clean
 
 set reports $build/reports
 file mkdir $reports

@@ -1,8 +1,9 @@
 source flow/common.tcl
 
-# The stage runs twice: once on the detailed route and once more on its own
-# result, since rerouting the repaired nets can make some of them long again
-# (16 pins up to 0.61 ns at ss after one round in run full-8).
+# The stage runs three times: once on the detailed route and twice more on
+# its own result, since rerouting the repaired nets can make some of them
+# long again (16 pins up to 0.61 ns at ss after one round in run full-8, and
+# 4 pins at 0.64 ns after two in run full-10).
 set from $::env(REPAIR_FROM)
 set to $::env(REPAIR_TO)
 read_stage $from

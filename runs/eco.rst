@@ -1,6 +1,6 @@
 ==========================
-Clip-snap ECO: eco-1 to eco-7
-==========================
+Clip-snap ECO: eco-1 to eco-10
+===========================
 
 The clip-snap revision is made by ``make eco`` on the base's final routed database: the patched RTL is synthesized, ``eco/netlist_diff.py`` builds the functional patch, and ``flow/eco.tcl`` places, stitches, repairs and routes it.
 Its limits are at most 250 cells added or moved and every timing and electrical check of the base, and ``signoff run signoff/kmr_eco.toml`` judges it.
@@ -71,7 +71,28 @@ The runs below were made on copies of the base databases of runs full-7, full-8 
      - 222 + 19 = 241 (stage count)
      - -0.040 ns (flow report)
      - +1.379 ns (flow report)
-     - 55 pins over in the flow report, against 105; no sign-off run
+     - 55 pins over, worst 0.631 ns (sign-off)
+   * - eco-8
+     - full-9
+     - slew repair with a 20% margin before routing; base cells resized only where the larger size fits in place, else set back; base drivers of slew misses upsized in place after routing, then buffers on the nets that the patch changed
+     - 244 + 0 (stage count)
+     - -0.385 ns (flow report)
+     - +0.637 ns (flow report)
+     - 27 pins over, worst 0.99 ns (flow report)
+   * - eco-9
+     - full-9
+     - 10% margin; base cells that slew repair resized may move, those that setup sizing resized only in place
+     - 234 + 19 = 253 (stage count)
+     - -0.021 ns (sign-off)
+     - +1.049 ns (flow report)
+     - 11 pins over, worst 0.510 ns (sign-off)
+   * - eco-10
+     - full-9
+     - eco-9 without the margin before routing; drivers sized after routing against 0.45 ns
+     - 228 + 19 = 247 (stage count)
+     - not reached
+     - not reached
+     - stage stopped: after filling, a base buffer overlapped a base cell that had grown in place
 
 The loop column is the revision's part of the loop slack history; the base's is in ``runs/runs.rst``.
 
@@ -126,5 +147,17 @@ On run full-9's base, eco-6 passed 29 checks of ``signoff run signoff/kmr_eco.to
 Setup was +0.039 ns at ss, hold +0.050 ns at ff, and ``cells_added + cells_moved`` 238 at sign-off (the stage's own count, 241, errs on the safe side, as it did in eco-4 with 254 against 251).
 The slew misses are nets of the new logic that routed longer than the placement estimate on which the stage repaired them.
 The miss stands in ``signoff/pending``.
-eco-7 upsized the new drivers of such nets again after routing (20 cells), which took the flow report's count from 105 to 55 and the loop to +1.379 ns, with no change to the cell count; no sign-off run has judged it.
+eco-7 upsized the new drivers of such nets again after routing (20 cells), which took the count from 105 to 55 pins (worst 0.631 ns) and the loop to +1.379 ns, with no change to the cell count. Its sign-off (timing, electrical and the goal judged) gave setup +0.030 ns, hold +0.050 ns and 238 cells, and failed electrical on those 55 pins.
 The scan shift through all eight chains of eco-6's routed netlist passed at equal clocks and at half rate, and ``make views`` wrote and read back every view of the revision from eco-6's database (the three Liberty models: 232 arcs, 146 of 169 ports timed).
+
+eco-8 and eco-9: slew margin and base cells in place
+----------------------------------------------------
+
+In eco-7 the remaining misses sat on two kinds of net: nets of the new snap whose drivers were already the largest of their kind (a311oi_4, o311ai_4, xor2_4), driven by base adder nets whose own slews were near 0.5 ns, and base nets that the patch loaded (an inverter of the adder, the control reset mux, a register-field decode), whose base drivers the stage held.
+eco-8 repaired slew with a 20% margin before routing and kept every resized base cell in place: a base cell took a larger size only where it fitted from its own origin, clear of its neighbours, macro halos and blockages, and was set back otherwise.
+That left no cell moved, but 28 base cells went back to their own size, among them the drivers of the adder nets that the snap loads, and those nets came out at 0.99 ns after routing; the loop fell to +0.637 ns.
+eco-9 let base cells that the slew repair resized move as before and held only setup sizing to in-place sizes (4 cells set back), with a 10% margin; after routing, drivers were sized and the nets that the patch changed were buffered with a 10% margin.
+Its sign-off (timing, electrical, frozen and the goal judged) left 11 pins over by 10 ps, all on one new net into the clamp's ten muxes, but setup missed by 21 ps on the ``retain_q`` path and the goal by one cell (251), the 32 buffers of the margin costing more than the round after routing saved.
+
+eco-10 dropped the margin before routing and sized drivers after routing against 0.45 ns, but the stage stopped at its last placement check on an overlap between two base cells, one grown in place and its neighbour; the in-place test reads each cell against its neighbours' current sizes, and the case was not found in the time left.
+The code of eco-8 to eco-10 is kept in commit 72382c8; the stage went back to eco-7's code, which gave the best sign-off (one failed check) of the four, and that is the code of the release run.

@@ -18,11 +18,15 @@ SIGNOFF_FLAGS ?=
 ci: model-test proof function eco-ci eco-test xcheck xcheck-bad flow-ci flow-check-bad
 
 # Both revisions to GDS, the sign-off runs of both levels and the project's
-# own checks. The second level is judged even when the first fails.
+# own checks. The ECO stage runs beside the base's sign-off, and the second
+# level is judged even when the first fails.
 signoff: model-test proof xcheck xcheck-bad backend route-png scan-sim scan-sim-bad
 	status=0; \
-	signoff run signoff/kmr.toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco eco-scan-sim || status=1; \
+	( $(MAKE) eco eco-scan-sim > build/eco.make.log 2>&1; echo $$? > build/eco.make.status ) & \
+	signoff run signoff/kmr.toml -j 10 $(SIGNOFF_FLAGS) || status=1; \
+	wait; \
+	cat build/eco.make.log; \
+	test "$$(cat build/eco.make.status)" = 0 || status=1; \
 	signoff run signoff/kmr_eco.toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 

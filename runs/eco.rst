@@ -1,6 +1,6 @@
-==========================
-Clip-snap ECO: eco-1 to eco-10
-===========================
+==============================================
+Clip-snap ECO: eco-1 to eco-10 and release 1.0
+==============================================
 
 The clip-snap revision is made by ``make eco`` on the base's final routed database: the patched RTL is synthesized, ``eco/netlist_diff.py`` builds the functional patch, and ``flow/eco.tcl`` places, stitches, repairs and routes it.
 Its limits are at most 250 cells added or moved and every timing and electrical check of the base, and ``signoff run signoff/kmr_eco.toml`` judges it.
@@ -93,6 +93,13 @@ The runs below were made on copies of the base databases of runs full-7, full-8 
      - not reached
      - not reached
      - stage stopped: after filling, a base buffer overlapped a base cell that had grown in place
+   * - full-11
+     - full-11
+     - eco-7's code on the release base, inside the release run's ``make signoff``
+     - 221 + 19 = 240 (stage count), 237 at sign-off
+     - +0.111 ns (sign-off)
+     - +1.109 ns (flow report)
+     - 31 pins over, worst 0.631 ns (sign-off); the only open check
 
 The loop column is the revision's part of the loop slack history; the base's is in ``runs/runs.rst``.
 

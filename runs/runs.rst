@@ -203,6 +203,74 @@ Area is standard cells without taps or fill.
      - 0
      - 364,186
      - +1.963
+   * - full-10
+     - 29dd9cf, clean checkout of 26ebd38
+     - routed, GDS, sign-off
+     - +0.505 (sign-off)
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 365,407
+     - +1.693
+   * - full-11
+     - 29dd9cf, clean checkout of f764a77 (release 1.0)
+     - routed, GDS, sign-off, release
+     - +0.504 (sign-off)
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 365,528
+     - +1.693
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.
+
+From full-10 on, synthesis numbers its cells and nets in a fixed order; full-10 and full-11 gave byte-identical databases up to detailed routing, and full-11 differs only by its third repair round after routing.
+The loop's fall from +1.963 ns (full-9) to +1.693 ns is that of another layout of the same structure, since full-9's netlist carried other internal names.
+
+Clip-snap revision
+==================
+
+The revision's loop slack, from the state register back to itself at ss, in each ECO run (flow's final report with sign-off's extraction rules); ``runs/eco.rst`` has the rest of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base
+     - Loop (ns)
+     - Sign-off
+   * - eco-1
+     - full-7
+     - -0.184
+     - not run
+   * - eco-3
+     - full-8
+     - +1.197
+     - not run
+   * - eco-4
+     - full-9
+     - +1.166
+     - failed slack, electrical, goals
+   * - eco-6
+     - full-9
+     - +1.285
+     - failed electrical
+   * - eco-7
+     - full-9
+     - +1.379
+     - failed electrical (timing, electrical, frozen and goals judged)
+   * - eco-8
+     - full-9
+     - +0.637
+     - not run
+   * - eco-9
+     - full-9
+     - +1.049
+     - failed slack, electrical, goals (those four judged)
+   * - full-11
+     - full-11
+     - +1.109
+     - SIGNOFF OPEN: electrical (31 slew pins) open, 29 checks passed

@@ -10,38 +10,40 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The base revision `kmr` is signed off: `signoff run signoff/kmr.toml` gives SIGNOFF PASS (30 checks passed) on the build of run full-9, and every project check passes.
-Run full-9 was one clean-checkout `make signoff` of commit 1332a03 from an empty build folder, 95 minutes on eight threads; its verdict was SIGNOFF FAIL only on the two rows of `signoff/pending`, which no longer failed, and the rerun of the sign-off on that build with the rows removed gave SIGNOFF PASS (`runs/full-9.rst`).
-The base's sources, flow and constraints are those of 1332a03.
-The clip-snap revision `kmr_eco` is not signed off: its best run, eco-6 on run full-9's database, passes 29 sign-off checks (slack +0.039 ns, hold +0.050 ns, frozen, the 250-cell goal at 238, drc, lvs) and fails electrical on 105 slew pins of the new logic, worst 0.664 ns (`runs/eco.rst`, `signoff/pending`).
-The last change to `rtl/` is 29dd9cf.
-Figures name their run; the run records are in `runs/`.
+Release 1.0 is run full-11: one clean-checkout `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` of commit f764a77 from an empty build folder and an empty home, which built both revisions and ran the sign-off of both levels, followed by `signoff run --release` on each level (`runs/full-11.rst`).
+Its figures are those below; the sources, flow and constraints of both revisions are those of f764a77, and the last change to `rtl/` is 29dd9cf.
 
-| Target | Limit | Measured | Source |
+- The base revision `kmr` is signed off: `make signoff` gave SIGNOFF PASS (29 checks passed) and `signoff run signoff/kmr.toml --release` on the same build gave SIGNOFF PASS (30 checks passed, the record among them).
+- The clip-snap revision `kmr_eco` is not signed off: `make signoff` gave SIGNOFF OPEN, 29 checks passed and only electrical open, on 31 pins of the new logic over the 0.5 ns slew limit at ss (worst 0.631 ns), which stand in `signoff/pending`; slack, hold, frozen, the 250-cell goal (237), equiv, rtl, gatesim, drc and lvs pass. `signoff run signoff/kmr_eco.toml --release` gave SIGNOFF FAIL: 30 checks passed (the record among them), and electrical failed on the same 31 pins, since the release bars take no open item.
+
+From 26ebd38 on, synthesis numbers its cells and nets in a fixed order, and two clean runs (full-10 and full-11) gave byte-identical databases up to detailed routing, so a clean run of one commit gives one layout at eight threads.
+
+| Target | Limit | Base `kmr` (full-11) | Clip-snap `kmr_eco` (full-11) |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV | slack at least 0 | +0.550 ns at sign-off; passes in `func` and `shift` at every corner | full-9 |
-| Hold at ss and ff, 50 ps uncertainty | slack at least 0 | +0.050 ns at ff at sign-off | full-9 |
-| Blur loop slack at ss | at least +2.0 ns | +1.963 ns, flow's final report with sign-off's extraction rules (missed by 37 ps); the history is the loop column of `runs/runs.rst` | full-9 |
-| Latency | at most 3T + 32 | 3T + 31 (`latency_extra_cycles` 31) | bench `workload`, full-9 |
-| Throughput | at least 1 pixel a cycle | 1.0000 (`pixels_per_cycle`) | bench `workload`, full-9 |
-| Outline aspect, west to east | 2.48 to 2.52 | 2.4983, die 4240.28 x 1697.28 um (7.197 mm2, within the locked 7.190 to 7.200 mm2), derived in `doc/plan.rst` | full-9 |
-| Utilization | 46% | 45.9% of the core routed (cells 364,186 um2, taps 68,184, SRAMs 2,845,385), flow's final report | full-9 |
-| Cells | about 37,000 | 33,744 after synthesis (9% under, `RECIP_ENTRIES` at its largest) | full-9 |
-| Signal layers | met1 to met4 | routed on met1 to met4, routing check passes | full-9 |
-| Port skew | sign-off limits | at most 0.249 ns (`shift`), 0.118 ns (`func`) | full-9 |
-| Clock insertion and skew, every register and SRAM clock pin | none stated | `clk` 4.210 to 4.739 ns at ss (0.530 ns), 1.567 to 1.763 ns at ff; 764 clkbuf_16 and 157 delay cells; clock power 16.0 of 118.3 mW in full-8 | full-9 |
-| Static IR drop | at most 3% a rail | ir passes; worst 9.09 mV (0.51%), fed at the met5 strap ends | full-9 |
-| Slew and capacitance | Liberty and SDC limits | electrical passes; worst data slew 0.388 ns at ss | full-9 |
-| Clock slew at tt | at most 150 ps | none over, worst 134.1 ps | full-9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | full-9 |
+| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV | slack at least 0 | +0.504 ns at sign-off; passes in `func` and `shift` at every corner | +0.111 ns at sign-off (`retain_q[1]` to `state_q[2]`) |
+| Hold at ss and ff, 50 ps uncertainty | slack at least 0 | +0.040 ns at ff | +0.038 ns at ff |
+| Blur loop slack at ss | at least +2.0 ns | +1.693 ns, flow's final report with sign-off's extraction rules (missed by 307 ps); history in `runs/runs.rst` | +1.109 ns, flow's final report (0.58 ns below the base) |
+| Changed cells | at most 250 added or moved | not applicable | 237 at sign-off (218 added, 19 moved; 32 resized and 20 removed beside them) |
+| Latency | at most 3T + 32 | 3T + 31 (`latency_extra_cycles` 31), bench `workload` | the revision's bench passes its cases with `latency_extra_cycles` 31 |
+| Throughput | at least 1 pixel a cycle | 1.0000 (`pixels_per_cycle`) | same bench |
+| Outline aspect, west to east | 2.48 to 2.52 | 2.4983, die 4240.28 x 1697.28 um (7.197 mm2, within the locked 7.190 to 7.200 mm2), derived in `doc/plan.rst` | the same outline, judged by `[frozen]` |
+| Utilization | 46% | 46.0% of the core (cells 365,528 um2, taps 68,184, SRAMs 2,845,385), flow's final report | 46.0% (cells 367,405 um2) |
+| Cells | about 37,000 | 33,744 after synthesis (9% under, `RECIP_ENTRIES` at its largest) | 33,919 after the patched synthesis |
+| Signal layers | met1 to met4 | routed on met1 to met4, routing check passes | routing check passes, met5 unchanged |
+| Port skew | sign-off limits | at most 0.265 ns (`shift`), 0.174 ns (`func`) | the base's clock tree, frozen |
+| Clock insertion and skew, every register and SRAM clock pin | none stated | `clk` 4.068 to 4.851 ns at ss (0.784 ns), 1.549 to 1.816 ns at ff; 780 clkbuf_16 and 135 delay cells; clock power 16.1 of 118.6 mW | the same tree |
+| Static IR drop | at most 3% a rail | ir passes; worst 9.11 mV (0.51%) on VSS, fed at the met5 strap ends | 9.11 mV (0.51%) |
+| Slew and capacitance | Liberty and SDC limits | electrical passes; worst data slew 0.370 ns at ss (SRAM address) | **missed**: 31 pins over at ss, worst 0.631 ns (pending) |
+| Clock slew at tt | at most 150 ps | none over, worst 138.0 ps | none over, worst 138.7 ps |
+| DRC, LVS | clean | clean | clean |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF OPEN (electrical); `--release` SIGNOFF FAIL, 30 passed, electrical failed |
 
-Closed: the specification, interface, integration notes and review table; the reference model and its cases; the RTL of every unit with the blur loop proved equal to its plain form; a proof that every clock gate in front of a reset register opens during reset (a port-level bench cannot see that term); the bench (twelve runs); constraints for both modes; the flow to GDS on the locked outline with two post-route repair rounds, extraction at each corner with the kit's rules as sign-off extracts, and a clock tree without sink clustering levelled by delay cells; the placement report by unit, with the plan's unit fences tried and recorded as worse (`runs/place-6.rst`); scan chains with their shift simulation; the four-state check; the sign-off of the base; the hand-off views of the base (`make views` on run full-8's database); the clip-snap revision's specification, patches, model, cases, bench and loop proof, with its function checks in CI; its ECO stage (`make eco`), its layout sign-off configuration with `[frozen]` and the cell goal, and its scan shift simulation (`make eco-scan-sim`).
+Closed: the specification, interface, integration notes and review table; the reference model and its cases; the RTL of every unit with the blur loop proved equal to its plain form; a proof that every clock gate in front of a reset register opens during reset (a port-level bench cannot see that term); the bench (twelve runs); constraints for both modes; the flow to GDS on the locked outline with three post-route repair rounds, extraction at each corner with the kit's rules as sign-off extracts, and a clock tree without sink clustering levelled by delay cells; synthesis that gives the same netlist every run; the placement report by unit, with the plan's unit fences tried and recorded as worse (`runs/place-6.rst`); scan chains with their shift simulation; the four-state check; the sign-off and release of the base; the hand-off views of both revisions (`make views` on run full-11's databases, every view written and read back); the clip-snap revision's specification, patches, model, cases, bench and loop proof, with its function checks in CI; its ECO stage (`make eco`), its layout sign-off configuration with `[frozen]` and the cell goal, and its scan shift simulation (`make eco-scan-sim`).
 
 Open:
-- The blur loop's 2.0 ns reserve: +1.963 ns in full-9.
-- Synthesis gives netlists of one structure whose internal names change from run to run, so two clean runs of one commit lay out differently (`runs/full-9.rst`); the fix (a `sort` before renumbering) is known but not yet in the flow.
-- The clip-snap revision: slew on 105 pins of the new logic in eco-6 (55 in the flow report of eco-7, which upsizes the new drivers after routing and has not been through sign-off). Its loop slack is +1.285 ns (eco-6) and +1.379 ns (eco-7), flow reports. Its views were written and read back from eco-6's database; release 1.0 (one clean `make signoff` of both levels and `signoff run --release`) has not been run.
-- The commits after 1332a03 change the base flow's scripts only where the base's commands stay the same (a per-module ABC target that the base leaves unset, a procedure moved to `flow/common.tcl`); no clean run of the base has been made since.
+- The blur loop's 2.0 ns reserve: +1.693 ns in the base of full-11 (+1.963 ns in full-9, whose netlist had other internal names); the clip-snap revision takes a further 0.58 ns of it (+1.109 ns).
+- The clip-snap revision's slew: 31 pins of the new logic over the 0.5 ns limit at ss in full-11 (worst 0.631 ns at `u_csr.eco_49/B1`). They are new loads on base nets and new snap cells already at their largest size, on nets that routed longer than the placement estimate the ECO stage repaired them on. Four runs tried to fix it (eco-7 to eco-10: sizing after routing, base cells sized in place, slew margins, buffering after routing), and each either left misses or broke setup or the 250-cell limit (`runs/eco.rst`).
+- The ECO stage leaves a congestion report in the project's root under a generated name (`_<address>_p_odb__dbInst`), written during its incremental global routing; the cause is not found, and the file is not part of any view.
 - Two mutants survive that change only which SRAM of a line buffer holds row 0 (`runs/mutants.rst`).
 - The block is placed flat, so flat timing across a hierarchy does not apply.
 

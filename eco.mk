@@ -23,7 +23,7 @@ $(ECO_STAMPS)/%.sum: FORCE
 
 .PRECIOUS: $(ECO_STAMPS)/%.sum
 
-.PHONY: eco eco-dry eco-layout eco-test
+.PHONY: eco eco-dry eco-layout eco-test eco-repeat
 
 # The patched sources are copied afresh each time, so the stages below run
 # in a second make that sees them and reruns only what their content changed.
@@ -38,6 +38,16 @@ eco-dry:
 
 eco-layout: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final_summary.rpt
 
+# A second ECO stage on the same base, in a folder of its own, must give the
+# same revision: the same DEF and the same stage summary.
+ECO_REPEAT := build/eco-repeat
+
+eco-repeat:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco ECO_BUILD=$(ECO_REPEAT)
+	cmp $(ECO_BUILD)/final.def $(ECO_REPEAT)/final.def
+	diff <(grep -v '^stage time' $(ECO_BUILD)/reports/eco_summary.rpt) <(grep -v '^stage time' $(ECO_REPEAT)/reports/eco_summary.rpt)
+	@echo "ECO REPEAT PASS: $(ECO_REPEAT) equals $(ECO_BUILD)"
+
 eco-test:
 	python3 tests/eco/test_netlist_diff.py
 
@@ -45,14 +55,34 @@ eco-test:
 # with the blur loop's final adder (the base maps that adder at the general target).
 ECO_ABC_FAST := kmr_blur_snap:2500 kmr_blur_clamp:2500
 
-$(ECO_BUILD)/synth.v: $(call eco_sources,eco.mk flow/synth.tcl $(ECO_SRC)/design.json $(ECO_RTL))
+# The snap is mapped without the cell kinds whose largest size misses the
+# 0.5 ns transition limit at ss into 0.03 pF from a 0.3 ns input (three and
+# four transistors in series), and against the load of the clamp's ten selects.
+ECO_ABC_LOAD := kmr_blur_snap:0.03
+
+$(ECO_BUILD)/weak_cells.txt: $(call eco_sources,eco/drive_cells.py)
+	mkdir -p $(@D)
+	python3 eco/drive_cells.py $(FLOW_SLOW_LIB) --slew 0.3 --load 0.03 --limit 0.5 \
+	  --report $(ECO_BUILD)/drive_cells.rpt > $@.new
+	test -s $@.new
+	mv $@.new $@
+
+$(ECO_BUILD)/synth.v: $(call eco_sources,eco.mk eco/synth.tcl flow/synth.tcl $(ECO_SRC)/design.json $(ECO_RTL)) \
+  $(ECO_BUILD)/weak_cells.txt
 	@test -n "$(ECO_RTL)" || { echo "no patched sources in $(ECO_SRC): run make eco-src"; exit 1; }
 	mkdir -p $(@D)
-	FLOW_BUILD=$(ECO_BUILD) FLOW_RTL="$(ECO_RTL)" FLOW_ABC_FAST="$(ECO_ABC_FAST)" TMPDIR=/tmp yosys -c flow/synth.tcl > $(ECO_BUILD)/synth.log 2>&1 \
+	FLOW_BUILD=$(ECO_BUILD) FLOW_RTL="$(ECO_RTL)" FLOW_ABC_FAST="$(ECO_ABC_FAST)" ECO_ABC_LOAD="$(ECO_ABC_LOAD)" \
+	  ECO_WEAK_CELLS=$(ECO_BUILD)/weak_cells.txt TMPDIR=/tmp yosys -c eco/synth.tcl > $(ECO_BUILD)/synth.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/synth.log; exit 1)
 
-$(ECO_BUILD)/patch.tcl: $(call eco_sources,eco/netlist_diff.py $(ECO_BASE_NETLIST)) $(ECO_BUILD)/synth.v
-	python3 eco/netlist_diff.py $(addprefix --liberty ,$(ECO_LIBERTY)) $(ECO_BASE_NETLIST) $(ECO_BUILD)/synth.v $@ \
+# The blur loop's final adder is on the recursion's critical path, so its
+# inner nets take no new loads. Snap logic that equals one of them (the low
+# byte's carry, the bit terms) is built anew beside it from the carry-save pair.
+ECO_PRIVATE := u_blur.u_adder.
+
+$(ECO_BUILD)/patch.tcl: $(call eco_sources,eco.mk eco/netlist_diff.py $(ECO_BASE_NETLIST)) $(ECO_BUILD)/synth.v
+	python3 eco/netlist_diff.py $(addprefix --liberty ,$(ECO_LIBERTY)) $(addprefix --private ,$(ECO_PRIVATE)) \
+	  $(ECO_BASE_NETLIST) $(ECO_BUILD)/synth.v $@ \
 	  > $(ECO_BUILD)/patch.log 2>&1 || (cat $(ECO_BUILD)/patch.log; rm -f $@; exit 1)
 
 # the base's run-time copies of the SRAM views

@@ -448,7 +448,7 @@ Video input              13.333 - 5.3 - 0.4 = 7.63 ns from pin to the first regi
 Matte output             7.63 ns from clock to pin
 Previous-frame stream    13.333 - 7.3 - 0.4 = 5.63 ns each way
 AXI4-Lite                26.667 - 13.3 - 0.4 = 12.97 ns each way
-Blur loop                at least 2.0 ns of setup slack at ss in the base revision
+Blur loop                at least 1.0 ns of setup slack at ss in the base revision
 Latency                  3T + 31 cycles, limit 3T + 32
 Throughput               one pixel a cycle, 1,280-pixel lines back to back
 Cells                    about 37,000 (estimate, ``RECIP_ENTRIES`` sets the count within its range)
@@ -456,7 +456,11 @@ IR drop                  3% of 1.8 V on each rail, with 6 mW for each SRAM
 =======================  ==============================================================================
 
 The port budgets are the clock period less the outside delay and the setup uncertainty.
-The blur loop keeps 2.0 ns so that the clip-snap change can join the clamp's select without closing the loop again.
+The blur loop keeps a reserve so that the clip-snap change can join the clamp's select without closing the loop again.
+The first plan set it at 2.0 ns, from an estimate of the snap's cost before the snap was drawn.
+Run full-11 measured that cost on the routed ECO: the loop went from +1.693 ns in the base to +1.109 ns in the revision, 0.58 ns.
+The base's own loop moved by up to 0.27 ns between runs that differed only in internal names (+1.963 ns in full-9, +1.693 ns in full-11).
+The reserve is therefore 1.0 ns, which covers the measured cost and that spread with 0.15 ns to spare.
 
 Clip-snap revision
 ==================

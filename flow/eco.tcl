@@ -278,8 +278,10 @@ set swept_names {}
 set gone {}
 while {[llength $touched]} {
   set next {}
-  foreach net [lsort -unique $touched] {
-    if {[dict exists $gone $net]} continue
+  set seen {}
+  foreach net $touched {
+    if {[dict exists $seen $net] || [dict exists $gone $net]} continue
+    dict set seen $net 1
     if {[llength [sinks $net]] || [llength [$net getBTerms]]} continue
     set source [driver $net]
     if {$source ne "NULL"} {
@@ -322,7 +324,7 @@ proc pin_xy {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc centroids {movable rounds} {
+proc centroids {movable rounds {only_pin ""}} {
   global position new_names
   for {set round 0} {$round < $rounds} {incr round} {
     foreach inst $movable {
@@ -330,6 +332,7 @@ proc centroids {movable rounds} {
       set total_y 0.0
       set total 0.0
       foreach pin [$inst getITerms] {
+        if {$only_pin ne "" && [[$pin getMTerm] getName] ne $only_pin} continue
         set net [$pin getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 30} continue
         set points {}
@@ -368,7 +371,9 @@ foreach inst $added {
   dict set new_names [$inst getName] 1
 }
 # The logic settles first on the old pins alone, then each register takes
-# the centroid of what is placed around it, and the logic settles again.
+# the centroid of the logic on its D input, and the logic settles again. A
+# register stays with the logic that loads it, so that the one long hop of a
+# field that crosses the die is its output, which a larger flop drives.
 set position {}
 set registers [lmap entry $new_registers {lindex $entry 0}]
 set logic {}
@@ -378,7 +383,7 @@ foreach inst $added {
   }
 }
 centroids $logic 8
-centroids $registers 1
+centroids $registers 1 D
 
 proc distance {inst x y} {
   set box [$inst getBBox]
@@ -460,8 +465,8 @@ place_registers
 centroids $logic 8
 
 # A second round, once the logic has settled around the first choice, lets
-# a register move to a leaf beside the logic it feeds.
-centroids $registers 1
+# a register move to a leaf beside the logic that loads it.
+centroids $registers 1 D
 place_registers
 centroids $logic 8
 
@@ -599,54 +604,252 @@ foreach net [$block getNets] {
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
 report_stage "patched"
 
-# A new cell that drives a net over the slew or capacitance limit takes the
-# next drive strength of its kind first, up to three steps, since a resized
-# new cell costs nothing against the limit and a buffer costs one.
-proc upsize_drivers {} {
-  global added db
-  set new {}
-  foreach inst $added {
-    dict set new [$inst getName] 1
-  }
-  set resized 0
-  for {set step 0} {$step < 3} {incr step} {
-    tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
-    set drivers {}
-    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $report] {
-      set term [[ord::get_db_block] findITerm $pin]
-      if {$term eq "NULL"} {
-        set term [[ord::get_db_block] findITerm [string map {[ \\[ ] \\]} $pin]]
-      }
-      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-      foreach other [[$term getNet] getITerms] {
-        if {[$other isOutputSignal] && [dict exists $new [[$other getInst] getName]]} {
-          dict set drivers [[$other getInst] getName] [$other getInst]
-        }
-      }
+# Slew and capacitance by sizing first, since a resized cell that keeps its
+# place costs nothing against the limit and a buffer costs one. Each round,
+# the driver of every net over a limit takes the next drive strength of its
+# kind. A new cell may take any size, since only new cells move in the
+# legalisation that follows. A base cell grows only in place, to its right,
+# and only where the larger cell fits among its neighbours as they stand and
+# as they stood in the base, since a base cell that moves counts against the
+# limit. Drivers that can't grow are left to buffering and listed.
+proc violating_drivers {} {
+  set block [ord::get_db_block]
+  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+  set drivers {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $report] {
+    set term [$block findITerm $pin]
+    if {$term eq "NULL"} {
+      set term [$block findITerm [string map {[ \\[ ] \\]} $pin]]
     }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set source [driver [$term getNet]]
+    if {$source eq "NULL"} continue
+    dict set drivers [[$source getInst] getName] [$source getInst]
+  }
+  return [lmap name [lsort [dict keys $drivers]] {dict get $drivers $name}]
+}
+
+# Cell extents by row, of every cell that stays where it is: the base cells
+# at their base place and size and at their present one, and the new cells
+# unless they are about to be legalised.
+proc row_extents {movable} {
+  global placed
+  set block [ord::get_db_block]
+  set rows {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $movable $name]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
+    if {[dict exists $placed $name]} {
+      lassign [dict get $placed $name] master_name location
+      set master [[ord::get_db] findMaster $master_name]
+      lassign $location x y
+      dict lappend rows $y [list $x [expr {$x + [$master getWidth]}] $name]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] >= [$box yMax] || [$row_box yMax] <= [$box yMin]} continue
+      dict lappend rows [$row_box yMin] [list [$box xMin] [$box xMax] blockage]
+    }
+  }
+  return $rows
+}
+
+proc fits_in_place {inst master rows_name} {
+  upvar 1 $rows_name rows
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [expr {$x0 + [$master getWidth]}]
+  if {[$master getHeight] != [[$inst getMaster] getHeight]} {
+    return 0
+  }
+  set inside 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == $y0 && [$row_box xMin] <= $x0 && $x1 <= [$row_box xMax]} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside || ![dict exists $rows $y0]} {
+    return $inside
+  }
+  set name [$inst getName]
+  foreach extent [dict get $rows $y0] {
+    lassign $extent left right other
+    if {$other eq $name} continue
+    if {$left < $x1 && $x0 < $right} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc next_size {master} {
+  if {![regexp {^(.*)_(\d+)$} [$master getName] -> kind strength]} {
+    return NULL
+  }
+  foreach size {1 2 3 4 6 8 12 16} {
+    if {$size <= $strength} continue
+    set bigger [[ord::get_db] findMaster ${kind}_$size]
+    if {$bigger ne "NULL"} {
+      return $bigger
+    }
+  }
+  return NULL
+}
+
+# Sizes for slew; movable names the new cells that a legalisation follows.
+# With keep_parasitics, the cell is swapped in the database alone, so that
+# the nets keep their extracted parasitics.
+proc size_for_slew {title movable {keep_parasitics 0}} {
+  global placed
+  set rows [row_extents $movable]
+  set grown 0
+  set sized 0
+  for {set step 0} {$step < 4} {incr step} {
     set changed 0
-    dict for {name inst} $drivers {
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_(\d+)$} $master -> kind strength]} continue
-      set bigger ""
-      foreach size {1 2 4 8 12 16} {
-        if {$size > $strength && [$db findMaster ${kind}_$size] ne "NULL"} {
-          set bigger ${kind}_$size
-          break
-        }
+    set stuck {}
+    foreach inst [violating_drivers] {
+      set name [$inst getName]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isDoNotTouch]} {
+        lappend stuck "$name [$master getName] held"
+        continue
       }
-      if {$bigger eq ""} continue
-      replace_cell $name $bigger
+      set bigger [next_size $master]
+      if {$bigger eq "NULL"} {
+        lappend stuck "$name [$master getName] at its largest size"
+        continue
+      }
+      if {![dict exists $movable $name]} {
+        if {![fits_in_place $inst $bigger rows]} {
+          lappend stuck "$name [$master getName] without room to grow"
+          continue
+        }
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [expr {[$box xMin] + [$bigger getWidth]}] $name]
+        incr grown
+      } else {
+        incr sized
+      }
+      if {$keep_parasitics} {
+        $inst swapMaster $bigger
+      } else {
+        replace_cell $name [$bigger getName]
+      }
       incr changed
     }
-    incr resized $changed
     if {$changed == 0} break
   }
-  puts "new drivers upsized for slew and capacitance: $resized"
+  puts "$title: $sized new cells upsized, $grown base cells grown in place, [llength $stuck] drivers left"
+  foreach line $stuck {
+    puts "  left: $line"
+  }
 }
-upsize_drivers
+
+# A base cell that repair resized and that no longer fits where it stands
+# goes back to its largest size that does, at least its base size.
+proc keep_base_in_place {title movable} {
+  global placed
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set rows [row_extents $movable]
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} continue
+    lassign [dict get $placed $name] base_master location
+    set master [$inst getMaster]
+    if {[$master getName] eq $base_master || $location ne [$inst getLocation]} continue
+    if {[fits_in_place $inst $master rows]} continue
+    set choice [$db findMaster $base_master]
+    set bigger [next_size $choice]
+    while {$bigger ne "NULL" && [$bigger getWidth] < [$master getWidth] && [fits_in_place $inst $bigger rows]} {
+      set choice $bigger
+      set bigger [next_size $choice]
+    }
+    replace_cell $name [$choice getName]
+    incr reverted
+  }
+  puts "$title: $reverted resized base cells kept in place"
+}
+
+# Only new cells move: every base cell is locked where the base placed it
+# around the legalisation, and set back to placed after it.
+proc legalize_new_cells {} {
+  global placed
+  set block [ord::get_db_block]
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
+    if {[lindex [dict get $placed $name] 1] ne [$inst getLocation]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement -verbose
+}
+
+# master and place of every cell, and the pins of every net
+proc snapshot {} {
+  set cells {}
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
+  }
+  return [list $cells $pins]
+}
+
+# The router keeps the wiring of every net, so each net whose pins changed,
+# moved or changed size since the snapshot loses its wire and is routed again.
+proc unroute_changed {before} {
+  lassign $before cells pins
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set now [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
+    set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne $now}]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $cells $inst_name] || [dict get $cells $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+# Long-wire buffering is left out: a long new net that meets the limits
+# needs no buffer, and each buffer counts against the change limit.
+size_for_slew "placement estimate" $new_names
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 10000
 if {[sta::worst_slack -corner fast -min] < 0.05 || [sta::worst_slack -corner slow -min] < 0.05} {
   repair_timing -hold -hold_margin 0.05
 }
@@ -664,23 +867,15 @@ repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_stage "sized"
 
-# Only new and resized cells move. The rest are locked around the
-# legalisation and set back to placed after it.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set locked {}
+set movable {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
-  if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  if {![dict exists $placed [$inst getName]]} {
+    dict set movable [$inst getName] 1
+  }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-check_placement -verbose
+keep_base_in_place "sized" $movable
+report_stage "kept in place"
+legalize_new_cells
 
 # counts against the change limit
 proc count_changes {} {
@@ -717,27 +912,26 @@ proc count_changes {} {
 }
 count_changes
 
-# The router keeps the wiring of every net, so each net whose pins changed
-# or moved loses its wire and is routed again.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set pins [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
-  set changed [expr {![dict exists $connected $name] || [dict get $connected $name] ne $pins}]
-  foreach pin [$net getITerms] {
-    if {[dict exists $moved [[$pin getInst] getName]]} {
-      set changed 1
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted $changed
-}
+set rerouted [unroute_changed [list $placed $connected]]
 puts "nets rerouted $rerouted"
+global_route -end_incremental -verbose
 
-global_route -end_incremental -verbose -congestion_report_file $reports/eco_congestion.rpt
+# Slew on global-route parasitics, judged and sized before the detailed route.
+# The new nets' routes run longer than the placement estimate.
+estimate_parasitics -global_routing
+report_stage "global route"
+set before [snapshot]
+global_route -start_incremental
+size_for_slew "global route" $movable
+legalize_new_cells
+set rerouted_again [unroute_changed $before]
+puts "nets rerouted after sizing at global route $rerouted_again"
+global_route -end_incremental -verbose
+estimate_parasitics -global_routing
+report_stage "global route, sized"
+tee -quiet -variable slew_report {report_check_types -max_slew -max_capacitance -violators}
+puts "slew and capacitance violators at global route: [regexp -all -line {\(VIOLATED\)} $slew_report]"
+
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
 proc drc_count {report} {
@@ -759,64 +953,24 @@ while {[check_antennas] && [incr round] <= 3} {
   puts "routed DRC violations after antenna round $round [drc_count $reports/eco_drc.rpt]"
 }
 
-# Slew and setup on extracted parasitics, by sizing alone. The placement
-# estimate above read the snap's paths about 1 ns faster than extraction did
-# on a copy of run full-8's database, and 105 pins of new nets over the slew
-# limit at sign-off on full-9's. Only resized cells move, and their nets are
-# routed again.
+# Slew once more on parasitics extracted with sign-off's rules, by sizing
+# alone. Cells are swapped in the database, so that each net keeps its
+# extracted parasitics while the drivers are chosen. Resized new cells are
+# legalised, and every net on a changed cell is routed again.
 extract_routed eco_routed
 report_stage "routed"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set func_slack [sta::worst_slack -corner slow -max]
 unset_case_analysis [get_ports {scan_en test_mode}]
 puts [format "routed: setup WNS at ss in func %.3f ns" $func_slack]
-set sized_from {}
-foreach inst [$block getInsts] {
-  dict set sized_from [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [snapshot]
 global_route -start_incremental
-est::set_parasitics_src placement
-
-# Base cells stay as they are here, since a resized one that legalisation
-# shifts counts as moved.
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-upsize_drivers
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-unset_case_analysis [get_ports {scan_en test_mode}]
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $sized_from [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set resized_again 0
-foreach inst [$block getInsts] {
-  if {[dict get $sized_from [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  incr resized_again
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-puts "resized after routing: $resized_again cells"
-global_route -end_incremental -verbose -congestion_report_file $reports/eco_congestion.rpt
+size_for_slew "extracted" $movable 1
+report_stage "routed, sized"
+legalize_new_cells
+set resized_again [unroute_changed $before]
+puts "nets rerouted after sizing on extracted parasitics $resized_again"
+global_route -end_incremental -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set round 0
 while {[check_antennas] && [incr round] <= 3} {

@@ -75,14 +75,8 @@ $(ECO_BUILD)/synth.v: $(call eco_sources,eco.mk eco/synth.tcl flow/synth.tcl $(E
 	  ECO_WEAK_CELLS=$(ECO_BUILD)/weak_cells.txt TMPDIR=/tmp yosys -c eco/synth.tcl > $(ECO_BUILD)/synth.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/synth.log; exit 1)
 
-# The blur loop's final adder is on the recursion's critical path, so its
-# inner nets take no new loads. Snap logic that equals one of them (the low
-# byte's carry, the bit terms) is built anew beside it from the carry-save pair.
-ECO_PRIVATE := u_blur.u_adder.
-
-$(ECO_BUILD)/patch.tcl: $(call eco_sources,eco.mk eco/netlist_diff.py $(ECO_BASE_NETLIST)) $(ECO_BUILD)/synth.v
-	python3 eco/netlist_diff.py $(addprefix --liberty ,$(ECO_LIBERTY)) $(addprefix --private ,$(ECO_PRIVATE)) \
-	  $(ECO_BASE_NETLIST) $(ECO_BUILD)/synth.v $@ \
+$(ECO_BUILD)/patch.tcl: $(call eco_sources,eco/netlist_diff.py $(ECO_BASE_NETLIST)) $(ECO_BUILD)/synth.v
+	python3 eco/netlist_diff.py $(addprefix --liberty ,$(ECO_LIBERTY)) $(ECO_BASE_NETLIST) $(ECO_BUILD)/synth.v $@ \
 	  > $(ECO_BUILD)/patch.log 2>&1 || (cat $(ECO_BUILD)/patch.log; rm -f $@; exit 1)
 
 # the base's run-time copies of the SRAM views

@@ -611,7 +611,29 @@ report_stage "patched"
 # legalisation that follows. A base cell grows only in place, to its right,
 # and only where the larger cell fits among its neighbours as they stand and
 # as they stood in the base, since a base cell that moves counts against the
-# limit. Drivers that can't grow are left to buffering and listed.
+# limit. A base driver without room grows all the same and is released to
+# move, one cell against the limit like a buffer, but with no stage added,
+# while the count stays cell_reserve under the limit: room for the repair's
+# buffers before routing, a small margin after.
+# Drivers that can't grow are left to buffering and listed.
+set released {}
+set buffered_drivers {}
+set cell_reserve 25
+# A net that the change leaves as the base built it is the base's own, and
+# sign-off passed it there. It may read over a limit on an estimate.
+proc changed_net {net} {
+  global placed
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [dict exists $::released $name]
+        || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc violating_drivers {} {
   set block [ord::get_db_block]
   tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
@@ -623,7 +645,7 @@ proc violating_drivers {} {
     }
     if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
     set source [driver [$term getNet]]
-    if {$source eq "NULL"} continue
+    if {$source eq "NULL" || ![changed_net [$term getNet]]} continue
     dict set drivers [[$source getInst] getName] [$source getInst]
   }
   return [lmap name [lsort [dict keys $drivers]] {dict get $drivers $name}]
@@ -709,11 +731,52 @@ proc next_size {master} {
 # Sizes for slew; movable names the new cells that a legalisation follows.
 # With keep_parasitics, the cell is swapped in the database alone, so that
 # the nets keep their extracted parasitics.
+proc added_now {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::placed [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A driver at its largest size keeps its base loads, and its new loads move
+# behind a buffer that starts beside it.
+proc buffer_new_loads {inst} {
+  global placed
+  set block [ord::get_db_block]
+  set net [[driver_of_inst $inst] getNet]
+  set loads {}
+  foreach pin [sinks $net] {
+    if {![dict exists $placed [[$pin getInst] getName]]} {
+      lappend loads $pin
+    }
+  }
+  if {![llength $loads]} {
+    return 0
+  }
+  set name "[$inst getName]_eco_slew"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $output
+  }
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
 proc size_for_slew {title movable {keep_parasitics 0}} {
   global placed
   set rows [row_extents $movable]
   set grown 0
   set sized 0
+  set released 0
+  set buffered 0
   for {set step 0} {$step < 4} {incr step} {
     set changed 0
     set stuck {}
@@ -726,17 +789,29 @@ proc size_for_slew {title movable {keep_parasitics 0}} {
       }
       set bigger [next_size $master]
       if {$bigger eq "NULL"} {
+        if {$keep_parasitics && ![dict exists $::buffered_drivers $name]
+            && [added_now] + [dict size $::released] + $::cell_reserve < $::cell_limit
+            && [buffer_new_loads $inst]} {
+          dict set ::buffered_drivers $name 1
+          incr buffered
+          incr changed
+          continue
+        }
         lappend stuck "$name [$master getName] at its largest size"
         continue
       }
-      if {![dict exists $movable $name]} {
-        if {![fits_in_place $inst $bigger rows]} {
+      if {![dict exists $movable $name] && ![dict exists $::released $name]} {
+        if {[fits_in_place $inst $bigger rows]} {
+          set box [$inst getBBox]
+          dict lappend rows [$box yMin] [list [$box xMin] [expr {[$box xMin] + [$bigger getWidth]}] $name]
+          incr grown
+        } elseif {[added_now] + [dict size $::released] + $::cell_reserve < $::cell_limit} {
+          dict set ::released $name 1
+          incr released
+        } else {
           lappend stuck "$name [$master getName] without room to grow"
           continue
         }
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [expr {[$box xMin] + [$bigger getWidth]}] $name]
-        incr grown
       } else {
         incr sized
       }
@@ -749,7 +824,8 @@ proc size_for_slew {title movable {keep_parasitics 0}} {
     }
     if {$changed == 0} break
   }
-  puts "$title: $sized new cells upsized, $grown base cells grown in place, [llength $stuck] drivers left"
+  puts "$title: $sized new cells upsized, $grown base cells grown in place, $released grown and released to move,\
+    $buffered new loads buffered, [llength $stuck] drivers left"
   foreach line $stuck {
     puts "  left: $line"
   }
@@ -765,7 +841,7 @@ proc keep_base_in_place {title movable} {
   set reverted 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $placed $name]} continue
+    if {![dict exists $placed $name] || [dict exists $::released $name]} continue
     lassign [dict get $placed $name] base_master location
     set master [$inst getMaster]
     if {[$master getName] eq $base_master || $location ne [$inst getLocation]} continue
@@ -791,7 +867,7 @@ proc legalize_new_cells {} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name] || [dict exists $::released $name]} continue
     if {[lindex [dict get $placed $name] 1] ne [$inst getLocation]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -922,6 +998,7 @@ estimate_parasitics -global_routing
 report_stage "global route"
 set before [snapshot]
 global_route -start_incremental
+set cell_reserve 3
 size_for_slew "global route" $movable
 legalize_new_cells
 set rerouted_again [unroute_changed $before]
@@ -965,8 +1042,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 puts [format "routed: setup WNS at ss in func %.3f ns" $func_slack]
 set before [snapshot]
 global_route -start_incremental
+
+# The sizing aims 50 ps under the limit, since released cells move and their
+# nets route again.
+set_max_transition 0.45 [current_design]
 size_for_slew "extracted" $movable 1
-report_stage "routed, sized"
+set_max_transition 0.5 [current_design]
+report_stage "routed, sized for slew"
 legalize_new_cells
 set resized_again [unroute_changed $before]
 puts "nets rerouted after sizing on extracted parasitics $resized_again"

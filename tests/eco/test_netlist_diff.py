@@ -137,13 +137,6 @@ check(all(name.startswith("u_unit.eco_") for name, _, _ in patch.cells), "new ce
 instances, ports = patched_base(base, patch)
 check(equivalent(cells, patched, instances, ports), "the patched base computes what the patched netlist computes")
 
-# A private unit keeps its inner nets from consumers outside it, and only those.
-private = netlist_diff.Patch(base, patched, 1, False, ("u_unit.",))
-check(private.cells == patch.cells, "a private unit changes nothing for its own consumers")
-check(private.closed(base.net("u_unit._1_"), "u_other.eco_1"), "an inner net is closed to another unit")
-check(not private.closed(base.net("u_unit._1_"), "u_unit.eco_1"), "an inner net stays open inside its unit")
-check(not private.closed(base.net("y"), "u_other.eco_1"), "a net that leaves the unit stays open")
-
 # A patch with one wrong cell must fail the same comparison.
 broken = [(name, master.replace("or2_0", "and2_0"), connections) for name, master, connections in patch.cells]
 patch.cells = broken

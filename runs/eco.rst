@@ -1,6 +1,6 @@
-==============================================
-Clip-snap ECO: eco-1 to eco-10 and release 1.0
-==============================================
+=====================================================
+Clip-snap ECO: eco-1 to eco-15, release 1.0 and after
+=====================================================
 
 The clip-snap revision is made by ``make eco`` on the base's final routed database: the patched RTL is synthesized, ``eco/netlist_diff.py`` builds the functional patch, and ``flow/eco.tcl`` places, stitches, repairs and routes it.
 Its limits are at most 250 cells added or moved and every timing and electrical check of the base, and ``signoff run signoff/kmr_eco.toml`` judges it.
@@ -100,6 +100,41 @@ The runs below were made on copies of the base databases of runs full-7, full-8 
      - +0.111 ns (sign-off)
      - +1.109 ns (flow report)
      - 31 pins over, worst 0.631 ns (sign-off); the only open check
+   * - eco-11
+     - full-12
+     - snap mapped without weak cell kinds; slew sizing at three points, base cells grown in place only; repeatable order
+     - 215 + 0 (stage count)
+     - -0.315 ns (flow report)
+     - +1.035 ns (flow report)
+     - 35 pins over, worst 1.08 ns (flow report)
+   * - eco-12
+     - full-12
+     - the adder's inner nets closed to new logic
+     - 265 + 0 (stage count, over)
+     - -0.319 ns (flow report)
+     - not judged
+     - not judged
+   * - eco-13
+     - full-12
+     - eco-12 with registers placed by their D logic and no long-wire buffers
+     - 257 + 0 (stage count, over)
+     - -0.534 ns (flow report after routing)
+     - not judged
+     - not judged
+   * - eco-14
+     - full-12
+     - eco-11 with base drivers that lack room grown and released to move
+     - 206 + 18 = 224 (stage count), 223 at sign-off
+     - -0.132 ns (sign-off)
+     - +1.114 ns (flow report)
+     - 8 pins over, worst 0.537 ns (sign-off)
+   * - eco-15
+     - full-12
+     - eco-14 with sizing 50 ps under the limit after routing, only on nets that the change touches, and buffers behind drivers at their largest size
+     - 210 + 23 = 233 (stage count), 232 at sign-off
+     - +0.062 ns (sign-off)
+     - +1.084 ns (flow report)
+     - 2 pins over on one new net, worst 0.556 ns (sign-off)
 
 The loop column is the revision's part of the loop slack history; the base's is in ``runs/runs.rst``.
 
@@ -168,3 +203,73 @@ Its sign-off (timing, electrical, frozen and the goal judged) left 11 pins over 
 
 eco-10 dropped the margin before routing and sized drivers after routing against 0.45 ns, but the stage stopped at its last placement check on an overlap between two base cells, one grown in place and its neighbour; the in-place test reads each cell against its neighbours' current sizes, and the case was not found in the time left.
 The code of eco-8 to eco-10 is kept in commit 72382c8; the stage went back to eco-7's code, which gave the best sign-off (one failed check) of the four, and that is the code of the release run.
+
+Release 1.1 work: eco-11 to eco-15
+----------------------------------
+
+These runs were made on a base rebuilt from commit f746771 in an empty build folder (run full-12 in ``runs/runs.rst``), four threads each, about 21 minutes a run.
+The base came out equal to full-11's in every figure of the flow's final report (setup, hold, loop +1.693 ns, insertion, cell area 365,528 um2), and its sign-off passed with the figures that ``runs/signoff.csv`` records.
+
+Two ECO stages of full-11's code on one base had given 31 and 26 slew pins and +0.111 and +0.165 ns of setup.
+The sweep of unloaded cells walked the nets that the patch touched in the order of ``lsort -unique`` on their Tcl handles, which are memory addresses, and odb reuses the ids of destroyed objects for the ones created next, so every later step saw the cells in another order.
+The sweep now keeps the order in which the nets were collected.
+Two stages of eco-11's code on the rebuilt base, run side by side in two folders, gave byte-identical DEF files and stage summaries; the later code was not run twice in this session.
+``make eco-repeat`` runs that comparison.
+
+The file named ``_<address>_p_odb__dbInst`` in the project's root came from the router.
+``GlobalRouter::setCongestionReportFile`` stores the pointer that it is given (its code is a single ``mov`` of the argument into the object), and the ``global_route`` command hands it the Tcl string of ``-congestion_report_file``, which is freed when the command returns.
+When a later routing step of the same session (an incremental route after antenna repair) wrote a congestion report, it opened whatever string then lay in that memory, a Tcl handle of an instance.
+The report is written only when that later route finds congestion, so the file came and went between runs.
+The ECO stage no longer passes ``-congestion_report_file``, which nothing read, and no such file was found after eco-11 to eco-15. The base's frozen scripts still pass it; no such file has come from them.
+
+The slew misses of full-11 had three causes, and the runs took them one at a time:
+
+- The patch reused base nets wherever a SAT proof found one equal to a new net, and thirty of them were inner nets of the loop's final adder (its bit terms and the low byte's carry). The snap's loads on them put slews of up to 0.98 ns on the adder's first level, right on the loop's critical path, where the drivers had no room to grow.
+- The snap was mapped with cells of three or four transistors in series (nor4_4, a311oi_4, o311ai_4), which miss the limit into the clamp's ten selects at their largest size. Not every new driver was at its largest size, though: ``u_blur.u_snap.eco_156``, a nor2_1 into a nor4_4, was not.
+- Base drivers of the nets that the snap taps (the carry-save pair and the adder terms) were held at their size.
+
+eco-11 mapped the snap without the cell kinds whose largest size misses 0.5 ns into 0.03 pF at ss from a 0.3 ns input (``eco/drive_cells.py`` lists them from the kit's Liberty: nor3, nor4, a211oi, a221oi, a311oi, a2111oi, o221ai, o311ai, o31ai, o32ai, o41ai and their b variants, 50 cells), against a 0.03 pF output load for the snap's two selects (``eco/synth.tcl``, which leaves every other module's mapping as the base's).
+It sized every driver over a limit on the placement estimate, at global route and on the extracted parasitics, growing base cells in place where the larger cell fitted and setting back any base cell that the repair had resized beyond its room.
+No base cell moved (215 added, 0 moved), but the adder terms still carried the snap's loads: 35 pins over after routing (worst 1.08 ns) and setup at -0.315 ns on the ``retain_q`` path through ``u_blur.u_adder._124_`` (0.985 ns slew).
+
+eco-12 kept the adder's inner nets closed to new logic, so the snap rebuilt its own terms and byte carry from the carry-save pair (a ``--private`` option of the patch builder, kept in commit ccff966 and taken out after).
+The patch grew from 196 to 235 cells, the repair added 26 buffers and the count reached 265; setup stayed at -0.319 ns, now on the snap's own twelve-gate chain.
+eco-13 placed each new register by the logic on its D input and left long-wire buffering out of the repair, which took the count to 257, still over, with setup at -0.534 ns after routing.
+The adder's closure cost more cells than the limit allows and did not help setup, so it was dropped.
+
+eco-14 went back to the shared adder terms and let a base driver that has no room grow all the same and move, one cell against the limit like a buffer, but with no stage added and a stronger driver where the loop needs it.
+It moved 18 base cells, added 206 (223 at sign-off, where the stage counts 224), and left 8 pins over 0.5 ns on two nets (worst 0.537 ns, against 31 pins and 0.631 ns in full-11); its sign-off of frozen, slack and electrical gave::
+
+  PASS  frozen       7 of 7 items passed
+  FAIL  slack        35 of 36 items passed
+          fail setup/func/ss_100C_1v60: -0.13228 ns (at least 0), u_blur.retain_q[1]$_SDFF_PN0_/Q to u_blur.state_q[0]$_SDFF_PN0_/D; 10 of 8024 endpoints miss, by 0.8932 ns in all
+  OPEN  electrical   17 of 19 items passed
+          fail slew/func/ss_100C_1v60: 8 pins over; worst u_blur.u_snap.eco_132/A2 0.537 ns (at most 0.5)
+
+The worst path now runs from ``retain_q[1]`` through the compressor's ``loop_carry[10]``, the adder's first level and eight gates of the snap to the clamp's select (``u_blur.u_clamp.eco_63``, a nor2_4 into ten gates).
+The loop itself, from the state register back to itself, is at +1.114 ns.
+
+eco-15 sized once more after routing, on the extracted parasitics, aiming 50 ps under the limit so that the nets of moved cells keep a margin when they route again, and only on nets that the change touches (a base net reads over the limit on an estimate where the base's sign-off passed it).
+A driver at its largest size keeps its base loads and its new loads move behind a buf_4 that starts beside it (four such buffers).
+Its full sign-off gave, in part::
+
+  PASS  frozen       7 of 7 items passed, 235 s
+  OPEN  electrical   17 of 19 items passed, 256 s
+          fail slew/func/ss_100C_1v60: 2 pins over; worst u_blur.u_snap.eco_198/A2 0.556 ns (at most 0.5), u_blur.u_snap.eco_200/Y 0.556 ns (at most 0.5)
+  PASS  slack        36 of 36 items passed, 258 s
+  PASS  lvs          10 of 10 items passed, 966 s
+  PASS  drc          3 of 3 items passed, 1694 s
+  PASS  goals        7 of 7 items passed, 0 s
+  FAIL  record       21 of 22 items passed, 0 s
+          fail eco_cells_changed: 232, recorded as 237 (within 4.74)
+  SIGNOFF FAIL kmr_eco (not signed off): 29 passed; failed: record; open: electrical; not applicable: rebuilt, levels, faults
+
+Setup passes at +0.062 ns (``retain_q[1]`` to ``state_q[0]``, ``state_q[2]`` and ``state_q[7]`` of ``u_blur``, +0.062, +0.065 and +0.076 ns), and the worst hold path at ff is ``s_axil_awaddr[2]`` to ``u_csr.w_base[8]`` (+0.044 ns), as in the base.
+The loop is at +1.084 ns in the flow's report.
+The two pins left over are one new net inside the snap, ``u_blur.u_snap.eco_200`` to ``eco_198``, at 0.556 ns: its route grew after the last sizing round, when cells beside it moved.
+
+A setup repair after routing was tried between eco-14 and eco-15 and left out: ``repair_timing`` stops on the mixed state of extracted and estimated parasitics (EST-0104), and on the placement estimate alone it found no snap path to repair, while reading back the extracted parasitics after it crashed the session.
+``make eco-scan-sim`` was not run on eco-11 to eco-15; the stitching code is that of full-11, whose revision shifted every chain.
+
+The record check fails because ``runs/signoff.csv`` holds release 1.0's figures, among them 237 changed cells; eco-15 has 232.
+Its 29 passed checks and the open slew item are what a release run of this code is expected to repeat, but that run (a clean-checkout ``make signoff`` with ``--record``) was not made.

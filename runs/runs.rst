@@ -223,12 +223,23 @@ Area is standard cells without taps or fill.
      - 0
      - 365,528
      - +1.693
+   * - full-12
+     - 29dd9cf, checkout of f746771 in an empty build folder on a new machine (base only)
+     - routed, GDS, sign-off
+     - +0.504 (sign-off)
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 365,528
+     - +1.693
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.
 
 From full-10 on, synthesis numbers its cells and nets in a fixed order; full-10 and full-11 gave byte-identical databases up to detailed routing, and full-11 differs only by its third repair round after routing.
 The loop's fall from +1.963 ns (full-9) to +1.693 ns is that of another layout of the same structure, since full-9's netlist carried other internal names.
+full-12 rebuilt the base of release 1.0 (``make backend route-png FLOW_THREADS=8``, 100 minutes) for the clip-snap work of release 1.1; every figure of its final report equals full-11's, and ``signoff run signoff/kmr.toml`` on it gave SIGNOFF PASS with 30 checks, the record among them.
 
 Clip-snap revision
 ==================
@@ -274,3 +285,15 @@ The revision's loop slack, from the state register back to itself at ss, in each
      - full-11
      - +1.109
      - SIGNOFF OPEN: electrical (31 slew pins) open, 29 checks passed
+   * - eco-11
+     - full-12
+     - +1.035
+     - not run
+   * - eco-14
+     - full-12
+     - +1.114
+     - failed slack (-0.132 ns), electrical open on 8 pins (frozen, slack, electrical judged)
+   * - eco-15
+     - full-12
+     - +1.084
+     - 29 checks passed, slack +0.062 ns; electrical open on 2 pins (0.556 ns); record failed against release 1.0's cell count

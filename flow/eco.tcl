@@ -1034,30 +1034,37 @@ while {[check_antennas] && [incr round] <= 3} {
 # alone. Cells are swapped in the database, so that each net keeps its
 # extracted parasitics while the drivers are chosen. Resized new cells are
 # legalised, and every net on a changed cell is routed again.
-extract_routed eco_routed
-report_stage "routed"
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-set func_slack [sta::worst_slack -corner slow -max]
-unset_case_analysis [get_ports {scan_en test_mode}]
-puts [format "routed: setup WNS at ss in func %.3f ns" $func_slack]
-set before [snapshot]
-global_route -start_incremental
+# Two rounds: the second one sees the nets that the first round's moves and
+# buffers routed again, and runs only where a net is still over the limit.
+foreach pass {1 2} {
+  extract_routed eco_routed_$pass
+  report_stage "routed, round $pass"
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set func_slack [sta::worst_slack -corner slow -max]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  puts [format "routed, round %d: setup WNS at ss in func %.3f ns" $pass $func_slack]
+  set over [llength [violating_drivers]]
+  puts "routed, round $pass: $over drivers of changed nets over a limit"
+  if {$pass > 1 && $over == 0} break
+  set before [snapshot]
+  global_route -start_incremental
 
-# The sizing aims 50 ps under the limit, since released cells move and their
-# nets route again.
-set_max_transition 0.45 [current_design]
-size_for_slew "extracted" $movable 1
-set_max_transition 0.5 [current_design]
-report_stage "routed, sized for slew"
-legalize_new_cells
-set resized_again [unroute_changed $before]
-puts "nets rerouted after sizing on extracted parasitics $resized_again"
-global_route -end_incremental -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-set round 0
-while {[check_antennas] && [incr round] <= 3} {
-  repair_antennas sky130_fd_sc_hd__diode_2
+  # The sizing aims 50 ps under the limit, since released cells move and
+  # their nets route again.
+  set_max_transition 0.45 [current_design]
+  size_for_slew "extracted, round $pass" $movable 1
+  set_max_transition 0.5 [current_design]
+  report_stage "routed, round $pass, sized for slew"
+  legalize_new_cells
+  set resized_again [unroute_changed $before]
+  puts "nets rerouted after sizing on extracted parasitics $resized_again"
+  global_route -end_incremental -verbose
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set round 0
+  while {[check_antennas] && [incr round] <= 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  }
 }
 count_changes
 

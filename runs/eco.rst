@@ -1,6 +1,6 @@
-=====================================================
-Clip-snap ECO: eco-1 to eco-15, release 1.0 and after
-=====================================================
+======================================================
+Clip-snap ECO: eco-1 to eco-16, release 1.0 and after
+======================================================
 
 The clip-snap revision is made by ``make eco`` on the base's final routed database: the patched RTL is synthesized, ``eco/netlist_diff.py`` builds the functional patch, and ``flow/eco.tcl`` places, stitches, repairs and routes it.
 Its limits are at most 250 cells added or moved and every timing and electrical check of the base, and ``signoff run signoff/kmr_eco.toml`` judges it.
@@ -135,6 +135,13 @@ The runs below were made on copies of the base databases of runs full-7, full-8 
      - +0.062 ns (sign-off)
      - +1.084 ns (flow report)
      - 2 pins over on one new net, worst 0.556 ns (sign-off)
+   * - eco-16
+     - full-12
+     - eco-15 with a second sizing round after routing, where a changed net is still over the limit
+     - 210 + 23 = 233 (stage count), 232 at sign-off
+     - +0.060 ns (sign-off)
+     - +1.080 ns (flow report)
+     - none over (sign-off)
 
 The loop column is the revision's part of the loop slack history; the base's is in ``runs/runs.rst``.
 
@@ -204,7 +211,7 @@ Its sign-off (timing, electrical, frozen and the goal judged) left 11 pins over 
 eco-10 dropped the margin before routing and sized drivers after routing against 0.45 ns, but the stage stopped at its last placement check on an overlap between two base cells, one grown in place and its neighbour; the in-place test reads each cell against its neighbours' current sizes, and the case was not found in the time left.
 The code of eco-8 to eco-10 is kept in commit 72382c8; the stage went back to eco-7's code, which gave the best sign-off (one failed check) of the four, and that is the code of the release run.
 
-Release 1.1 work: eco-11 to eco-15
+Release 1.1 work: eco-11 to eco-16
 ----------------------------------
 
 These runs were made on a base rebuilt from commit f746771 in an empty build folder (run full-12 in ``runs/runs.rst``), four threads each, about 21 minutes a run.
@@ -273,3 +280,23 @@ A setup repair after routing was tried between eco-14 and eco-15 and left out: `
 
 The record check fails because ``runs/signoff.csv`` holds release 1.0's figures, among them 237 changed cells; eco-15 has 232.
 Its 29 passed checks and the open slew item are what a release run of this code is expected to repeat, but that run (a clean-checkout ``make signoff`` with ``--record``) was not made.
+
+eco-16: no slew miss left
+-------------------------
+
+eco-16 added a second round after routing: the stage extracts again and sizes once more only if a net that the change touches is still over the limit.
+In eco-16 the second round found one driver of a changed net over the limit and upsized two new cells, and the stage counted 210 added and 23 moved cells, as in eco-15.
+Its sign-off, on the same base full-12, gave::
+
+  PASS  electrical   19 of 19 items passed, 187 s
+  PASS  slack        36 of 36 items passed, 191 s
+  PASS  frozen       7 of 7 items passed, 195 s
+  PASS  lvs          10 of 10 items passed, 868 s
+  PASS  drc          3 of 3 items passed, 1560 s
+  PASS  goals        7 of 7 items passed, 0 s
+  FAIL  record       21 of 22 items passed, 0 s
+          fail eco_cells_changed: 232, recorded as 237 (within 4.74)
+  SIGNOFF FAIL kmr_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check but the record passes: setup +0.060 ns at ss and hold +0.043 ns, no slew, capacitance or fanout miss, frozen, the 250-cell goal at 232 (209 added, 23 moved), equiv, gatesim, rtl, ir, drc and lvs.
+The record fails only because ``runs/signoff.csv`` holds release 1.0's figures (237 changed cells); this build is not a clean-checkout run, so its figures were not recorded, and the revision is signed off only once a release run of this code records them and passes.

@@ -297,3 +297,7 @@ The revision's loop slack, from the state register back to itself at ss, in each
      - full-12
      - +1.084
      - 29 checks passed, slack +0.062 ns; electrical open on 2 pins (0.556 ns); record failed against release 1.0's cell count
+   * - eco-16
+     - full-12
+     - +1.080
+     - 30 checks passed, slack +0.060 ns, no slew miss; record failed against release 1.0's cell count (figures not recorded)

@@ -220,7 +220,7 @@ The base came out equal to full-11's in every figure of the flow's final report 
 Two ECO stages of full-11's code on one base had given 31 and 26 slew pins and +0.111 and +0.165 ns of setup.
 The sweep of unloaded cells walked the nets that the patch touched in the order of ``lsort -unique`` on their Tcl handles, which are memory addresses, and odb reuses the ids of destroyed objects for the ones created next, so every later step saw the cells in another order.
 The sweep now keeps the order in which the nets were collected.
-Two stages of eco-11's code on the rebuilt base, run side by side in two folders, gave byte-identical DEF files and stage summaries; the later code was not run twice in this session.
+Two stages of eco-11's code on the rebuilt base, run side by side in two folders, gave byte-identical DEF files and stage summaries, and ``make eco-repeat`` on eco-16's code (be4c091) ran a second stage beside the first and printed ``ECO REPEAT PASS``.
 ``make eco-repeat`` runs that comparison.
 
 The file named ``_<address>_p_odb__dbInst`` in the project's root came from the router.

@@ -14,7 +14,7 @@ Release 1.0 is run full-11: one clean-checkout `make signoff FLOW_THREADS=8 SIGN
 Its figures are those below; the sources, flow and constraints of both revisions are those of f764a77, and the last change to `rtl/` is 29dd9cf.
 
 - The base revision `kmr` is signed off: `make signoff` gave SIGNOFF PASS (29 checks passed) and `signoff run signoff/kmr.toml --release` on the same build gave SIGNOFF PASS (30 checks passed, the record among them).
-- The clip-snap revision `kmr_eco` is not signed off: `make signoff` gave SIGNOFF OPEN, 29 checks passed and only electrical open, on 31 pins of the new logic over the 0.5 ns slew limit at ss (worst 0.631 ns), which stand in `signoff/pending`; slack, hold, frozen, the 250-cell goal (237), equiv, rtl, gatesim, drc and lvs pass. `signoff run signoff/kmr_eco.toml --release` gave SIGNOFF FAIL: 30 checks passed (the record among them), and electrical failed on the same 31 pins, since the release bars take no open item.
+- The clip-snap revision `kmr_eco` is not signed off: `make signoff` gave SIGNOFF OPEN, 29 checks passed and only electrical open, on 31 pins of the new logic over the 0.5 ns slew limit at ss (worst 0.631 ns), which were then listed in `signoff/pending`; slack, hold, frozen, the 250-cell goal (237), equiv, rtl, gatesim, drc and lvs pass. `signoff run signoff/kmr_eco.toml --release` gave SIGNOFF FAIL: 30 checks passed (the record among them), and electrical failed on the same 31 pins, since the release bars take no open item.
 
 Work toward release 1.1 (commits ccff966 to be4c091) changed only the clip-snap revision's ECO stage and the plan's loop reserve.
 On full-12, a rebuild of the release base from an empty build folder whose figures equal full-11's and whose sign-off passed again, the ECO stage of be4c091 (run eco-16) gave `signoff run signoff/kmr_eco.toml` 30 checks passing (setup +0.060 ns, hold +0.043 ns at ff, no slew miss, frozen, the 250-cell goal at 232, equiv, gatesim, drc and lvs) and one failing, the record, which compares with release 1.0's recorded figures (237 changed cells) (`runs/eco.rst`).
@@ -37,7 +37,7 @@ From 26ebd38 on, synthesis numbers its cells and nets in a fixed order, and two 
 | Port skew | sign-off limits | at most 0.265 ns (`shift`), 0.174 ns (`func`) | the base's clock tree, frozen |
 | Clock insertion and skew, every register and SRAM clock pin | none stated | `clk` 4.068 to 4.851 ns at ss (0.784 ns), 1.549 to 1.816 ns at ff; 780 clkbuf_16 and 135 delay cells; clock power 16.1 of 118.6 mW | the same tree |
 | Static IR drop | at most 3% a rail | ir passes; worst 9.11 mV (0.51%) on VSS, fed at the met5 strap ends | 9.11 mV (0.51%) |
-| Slew and capacitance | Liberty and SDC limits | electrical passes; worst data slew 0.370 ns at ss (SRAM address) | **missed**: 31 pins over at ss, worst 0.631 ns (pending) |
+| Slew and capacitance | Liberty and SDC limits | electrical passes; worst data slew 0.370 ns at ss (SRAM address) | **missed**: 31 pins over at ss, worst 0.631 ns (release 1.0; none in eco-16) |
 | Clock slew at tt | at most 150 ps | none over, worst 138.0 ps | none over, worst 138.7 ps |
 | DRC, LVS | clean | clean | clean |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF OPEN (electrical); `--release` SIGNOFF FAIL, 30 passed, electrical failed |
@@ -45,7 +45,7 @@ From 26ebd38 on, synthesis numbers its cells and nets in a fixed order, and two 
 Closed: the specification, interface, integration notes and review table; the reference model and its cases; the RTL of every unit with the blur loop proved equal to its plain form; a proof that every clock gate in front of a reset register opens during reset (a port-level bench cannot see that term); the bench (twelve runs); constraints for both modes; the flow to GDS on the locked outline with three post-route repair rounds, extraction at each corner with the kit's rules as sign-off extracts, and a clock tree without sink clustering levelled by delay cells; synthesis that gives the same netlist every run; the placement report by unit, with the plan's unit fences tried and recorded as worse (`runs/place-6.rst`); scan chains with their shift simulation; the four-state check; the sign-off and release of the base; the hand-off views of both revisions (`make views` on run full-11's databases, every view written and read back); the clip-snap revision's specification, patches, model, cases, bench and loop proof, with its function checks in CI; its ECO stage (`make eco`), its layout sign-off configuration with `[frozen]` and the cell goal, and its scan shift simulation (`make eco-scan-sim`); the ECO stage's repeatability (`make eco-repeat` compares a second stage with the first); the cause of the congestion report that the ECO stage used to leave in the project's root under a generated name (the router keeps a pointer to the file name string, which Tcl frees, and the stage no longer passes one); the plan's loop reserve, now 1.0 ns, set from full-11's measured cost of the snap (0.58 ns), which the base meets at +1.693 ns.
 
 Open:
-- The clip-snap revision is not signed off. Runs eco-11 to eco-16 on a rebuild of the release base (`runs/eco.rst`) took its slew misses from 31 pins (worst 0.631 ns) to none and its setup to +0.060 ns, with 232 cells against the limit of 250; the stage's order no longer depends on object addresses, and two stages of one commit gave the same DEF (shown on eco-11's code, not yet on eco-16's). What remains is the release run: a clean-checkout `make signoff` of this code with `--record`, `signoff run --release` on both levels and `make views`, which this session did not have the hours for.
+- The clip-snap revision is not signed off. Runs eco-11 to eco-16 on a rebuild of the release base (`runs/eco.rst`) took its slew misses from 31 pins (worst 0.631 ns) to none and its setup to +0.060 ns, with 232 cells against the limit of 250; the stage's order no longer depends on object addresses, and two stages of one commit give the same DEF (`make eco-repeat` on be4c091's code: ECO REPEAT PASS). What remains is the release run: a clean-checkout `make signoff` of this code with `--record`, `signoff run --release` on both levels and `make views`, which this session did not have the hours for.
 - Earlier notes said that every new driver on a slew miss was at its largest size; that was wrong (`u_blur.u_snap.eco_156`, a nor2_1, was not), and the runs eco-7 to eco-10 were variations of one approach, sizing and buffering one mapped patch on placement estimates.
 - Two mutants survive that change only which SRAM of a line buffer holds row 0 (`runs/mutants.rst`).
 - The block is placed flat, so flat timing across a hierarchy does not apply.

@@ -1,6 +1,6 @@
-=====================================
+==========================================
 Incahuasi-KMR block plan and specification
-=====================================
+==========================================
 
 Incahuasi-KMR refines the qualifier key of one video channel of the on-set live grading processor.
 It takes 10-bit guide luma and the 10-bit raw HSL key as two lock-step AXI4-Stream inputs, runs a 3x3 guided filter, a signed 3x3 shrink/grow, an edge-aware recursive blur along the line and a temporal blend with the previous frame's matte, and sends the 10-bit matte out as a third stream.
@@ -326,12 +326,12 @@ The window takes the word from that register.
 Clocks, resets and modes
 ========================
 
-==========  ========  ===============  ==============================================
-Clock       Port      Period           Source
-==========  ========  ===============  ==============================================
-Core        ``clk``   13.333 ns        chip clock
-Control     ``ctl_clk``  26.667 ns     ``clk`` divided by two outside the block, rising edges aligned with every second ``clk`` edge
-==========  ========  ===============  ==============================================
+=======  ===========  =========  =============================================================================================
+Clock    Port         Period     Source
+=======  ===========  =========  =============================================================================================
+Core     ``clk``      13.333 ns  chip clock
+Control  ``ctl_clk``  26.667 ns  ``clk`` divided by two outside the block, rising edges aligned with every second ``clk`` edge
+=======  ===========  =========  =============================================================================================
 
 Both clocks are timed together, since they are synchronous.
 Three kinds of path cross between them, all ordinary single-cycle timed paths: the shadow load of the control registers at frame start, status read back over AXI4-Lite, and the clear request of the sticky status.
@@ -350,12 +350,12 @@ Gates in front of data registers without a reset (the line buffers' word assembl
 The rule is proved on the elaborated RTL by ``make proof``, which also shows it failing on copies with one reset term removed or one data register given a reset.
 The valid flags of the pipeline are then cleared by ``rst_n`` even when no position is moving, and no old position leaves after the reset.
 
-==========  ==========================================  ================================  ====================================
-Mode        Clocks                                      Held                              Purpose
-==========  ==========================================  ================================  ====================================
-``func``    ``clk`` 13.333 ns, ``ctl_clk`` 26.667 ns     ``scan_en`` = 0, ``test_mode`` = 0  operation
-``shift``   both 40 ns (25 MHz, in phase)               ``scan_en`` = 1, ``test_mode`` = 1  scan shift through eight chains
-==========  ==========================================  ================================  ====================================
+=========  ========================================  ==================================  ===============================
+Mode       Clocks                                    Held                                Purpose
+=========  ========================================  ==================================  ===============================
+``func``   ``clk`` 13.333 ns, ``ctl_clk`` 26.667 ns  ``scan_en`` = 0, ``test_mode`` = 0  operation
+``shift``  both 40 ns (25 MHz, in phase)             ``scan_en`` = 1, ``test_mode`` = 1  scan shift through eight chains
+=========  ========================================  ==================================  ===============================
 
 The scan ports stand in the RTL, and ``scan_out`` is driven low until the chains are stitched after placement.
 In test mode the reset synchronizers are bypassed and the clock gates' test pins follow ``scan_en``.

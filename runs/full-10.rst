@@ -1,6 +1,6 @@
-==============================================
+===============================================
 full-10: clean-checkout make signoff of 26ebd38
-==============================================
+===============================================
 
 Run full-10 was one ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of 26ebd38 with an empty build folder and an empty home.
 26ebd38 is the first commit whose synthesis numbers its cells and nets in a fixed order (a ``sort`` ahead of ``renames -enumerate``): its netlist was byte-identical to the three trial syntheses of that script, so from this commit on a clean run of one commit gives one layout at a fixed thread count.

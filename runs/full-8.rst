@@ -1,6 +1,6 @@
-===========================================
+==============================================
 full-8: clean-checkout make signoff of eb76877
-===========================================
+==============================================
 
 Run full-8 was one ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of eb76877 with an empty build folder and an empty home, 98 minutes in all (5,870 s, of which the proofs about 8 minutes, the flow about 62 and sign-off about 28).
 It rebuilt the base from synthesis to GDS, ran the project's own checks (model self-test, both loop proofs, the clock-gate reset proof, the four-state check and its negative case, the scan shift simulation through all eight chains with ``ctl_clk`` equal to ``clk`` and at half rate, and its broken-chain case) and ran ``signoff`` whole.

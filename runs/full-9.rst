@@ -1,6 +1,6 @@
-=============================================
+==============================================
 full-9: clean-checkout make signoff of 1332a03
-=============================================
+==============================================
 
 Run full-9 was one ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of 1332a03 with an empty build folder and an empty home, 95 minutes in all.
 It rebuilt the base from synthesis to GDS with the two post-route repair rounds and the clock stage of 2db628b, ran the project's own checks and ran ``signoff`` whole.
@@ -53,15 +53,15 @@ With the ten blur state registers on one leaf net, the loop gained 0.10 ns, but 
 Worst paths at sign-off
 -----------------------
 
-=====================  ==========================================================================  ==========
-Check                  Path                                                                        Slack
-=====================  ==========================================================================  ==========
-setup, ss              ``u_shadow.w_base_q[6]`` to ``u_blur.offset_q[14]`` (blur weight stage)       +0.550 ns
-setup, ss              ``u_apply.flags_out[1]`` to ``u_morph.column_q[0][4]`` (shrink/grow window)   +0.567 ns
-setup, ss              ``u_apply.flags_out[1]`` to ``u_morph.column_q[0][3]``                        +0.575 ns
-hold, ff               ``u_lb_guide.u_ram_a.hold_q[11]`` to ``write_data_q[31]`` (line buffer)       +0.050 ns
-blur loop, ss          ``u_blur.state_q`` to ``u_blur.state_q`` (flow report)                       +1.963 ns
-=====================  ==========================================================================  ==========
+=============  ===========================================================================  =========
+Check          Path                                                                         Slack
+=============  ===========================================================================  =========
+setup, ss      ``u_shadow.w_base_q[6]`` to ``u_blur.offset_q[14]`` (blur weight stage)      +0.550 ns
+setup, ss      ``u_apply.flags_out[1]`` to ``u_morph.column_q[0][4]`` (shrink/grow window)  +0.567 ns
+setup, ss      ``u_apply.flags_out[1]`` to ``u_morph.column_q[0][3]``                       +0.575 ns
+hold, ff       ``u_lb_guide.u_ram_a.hold_q[11]`` to ``write_data_q[31]`` (line buffer)      +0.050 ns
+blur loop, ss  ``u_blur.state_q`` to ``u_blur.state_q`` (flow report)                       +1.963 ns
+=============  ===========================================================================  =========
 
 What stays open
 ---------------

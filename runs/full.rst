@@ -1,6 +1,6 @@
-========================================
+=========================================
 full-1 and full-2: the first whole passes
-========================================
+=========================================
 
 Both runs take the reference placement (place-5, RTL 78bc540) through scan stitching, both clock trees, repair at ss and ff, global and detailed routing on met1 to met4, fill and a GDS, and then run ``signoff`` whole, in ``func`` and ``shift`` at ss, tt and ff.
 full-1 used the back-end scripts as they stood while they were written; full-2 used those of 4c958f3.

@@ -1,6 +1,6 @@
-===========================================
+=============================================
 place-1 and place-2: the temporal blend stage
-===========================================
+=============================================
 
 The first full placement (place-1, RTL d1acee6) missed setup at ss by 4.8 ns, all of it in the temporal unit's second stage:
 

@@ -1,6 +1,6 @@
-=====================================
+===========================================
 place-3 and place-4: repair before the tree
-=====================================
+===========================================
 
 place-3 (RTL of e031e57 with the moment and apply restructuring in progress) left -0.258 ns at ss on the shrink/grow window, where the registered columns fan out to the 3x3 maximum and minimum.
 The flow repaired only slew, capacitance and fanout before the clock tree.

@@ -65,7 +65,7 @@ The last column names the test or run that covers the finding; a finding whose t
      - Comparisons and a forcing mux after the new state cost about 3.0 ns at ss, and a plain 3:2 tree left only about 1.5 ns in the base loop, so the clip snap did not fit the 2.0 ns reserve.
      - high
      - The snap's thresholds are formed outside the loop and its comparisons run on the carry-save sum beside the final adder, joining the clamp's select. The final adder and the clamp are modules of their own, so their nets survive synthesis for the ECO. The base loop is built with Booth recoding and 4:2 compressors and keeps 2.0 ns at ss.
-     - loop slack in every run record under ``runs/``; +2.220 ns routed and extracted in run full-2, +2.479 ns with the frame-store counts in run full-5, +2.014 ns in run full-7 with the final adder and clamp kept as modules for the ECO and sign-off's extraction rules; the clip-snap revision's loop proof (``make eco-proof``) and function checks (``make eco-function``); its ECO layout in run full-11, whose sign-off passes slack (+0.111 ns) with the loop at +1.109 ns and leaves slew open on 31 pins of the new logic; the base's loop is +1.693 ns in full-11, above the plan's reserve, which full-11's measured snap cost (0.58 ns) set at 1.0 ns; in runs eco-11 to eco-16 the loop held at about +1.1 ns, and the weight stage's path through the snap into the clamp's select, the revision's worst, went from -0.315 ns to +0.060 ns at sign-off (``runs/eco.rst``)
+     - loop slack in every run record under ``runs/``; +2.220 ns routed and extracted in run full-2, +2.479 ns with the frame-store counts in run full-5, +2.014 ns in run full-7 with the final adder and clamp kept as modules for the ECO and sign-off's extraction rules; the clip-snap revision's loop proof (``make eco-proof``) and function checks (``make eco-function``); its ECO layout in run full-11, whose sign-off passes slack (+0.111 ns) with the loop at +1.109 ns and leaves slew open on 31 pins of the new logic; the base's loop is +1.693 ns in full-11, above the plan's reserve, which full-11's measured snap cost (0.58 ns) set at 1.0 ns; in runs eco-11 to eco-16 the loop held at about +1.1 ns, and the weight stage's path through the snap into the clamp's select, the revision's worst, went from -0.315 ns to +0.060 ns at sign-off (``runs/eco.rst``); the release 1.1 run full-13 signs off both revisions, with the revision's loop at +1.080 ns and that path at +0.060 ns (``runs/full-13.rst``)
    * - R11
      - ``clk1`` and ``addr1[1:0]`` sit on the top edge facing the die boundary, ``csb1`` and ``addr1[6:2]`` on the right edge and ``addr1[8:7]`` on the bottom, and the guide column's left-edge pins faced the west boundary with no gap.
      - medium

@@ -72,25 +72,25 @@ With ``SNAP`` at its reset value of 0 both revisions give the same matte, and th
 The revision adds nine registers to the existing chains, and the ports are the same.
 Four hold the field on ``ctl_clk`` and four its shadow copy on ``clk``, and the ninth is a read-data bit on ``ctl_clk`` that the base shares with another bit whose value the field now changes.
 Chain 5 grows to 526 flops and chain 7 to 117.
-Use the clip-snap revision once its look is approved and it is signed off; until then the base revision is the one to integrate.
+Both revisions are signed off in release 1.1 (run full-13). Use the clip-snap revision once its look is approved; until then the base revision is the one to integrate.
 
 The blur loop's setup slack at ss, from the state register back to itself, is the design's closest structural margin.
-In the base it was +2.479 ns in run full-6, +2.014 ns in full-7, +1.864 ns in full-8, +1.963 ns in full-9 and +1.693 ns in full-11, the release 1.0 run, against the plan's reserve of 1.0 ns (set from full-11's measured cost of the snap, 0.58 ns, in the plan's budget section).
-The clip-snap revision takes a further 0.58 ns of it (+1.109 ns in full-11), and the weight stage's paths into the same registers become the revision's worst paths.
+In the base it was +2.479 ns in run full-6, +2.014 ns in full-7, +1.864 ns in full-8, +1.963 ns in full-9 and +1.693 ns in full-11 and full-13, the runs of releases 1.0 and 1.1, against the plan's reserve of 1.0 ns (set from full-11's measured cost of the snap, 0.58 ns, in the plan's budget section).
+The clip-snap revision takes a further 0.61 ns of it (+1.080 ns in full-13, +1.109 ns in full-11), and the weight stage's paths into the same registers become the revision's worst paths.
 Every run's figure is in the run table and the ECO record.
 
 Port timing
 ===========
 
-=================  ===============  ==============================================
-Ports              Outside delay    Inside budget
-=================  ===============  ==============================================
-``vin_*``          5.3 ns input     7.63 ns from pin to the first register
-``mout_*``         5.3 ns output    7.63 ns from the clock to the pin
-``prev_*``         7.3 ns each way  5.63 ns each way
-``s_axil_*``       13.3 ns each way 12.97 ns each way, on ``ctl_clk``
-``scan_*``         10 ns each way   in the ``shift`` mode, 40 ns period
-=================  ===============  ==============================================
+=================  ==================  ==============================================
+Ports              Outside delay       Inside budget
+=================  ==================  ==============================================
+``vin_*``          5.3 ns input        7.63 ns from pin to the first register
+``mout_*``         5.3 ns output       7.63 ns from the clock to the pin
+``prev_*``         7.3 ns each way     5.63 ns each way
+``s_axil_*``       13.3 ns each way    12.97 ns each way, on ``ctl_clk``
+``scan_*``         10 ns each way      in the ``shift`` mode, 40 ns period
+=================  ==================  ==============================================
 
 Every data port is registered right behind its pin, so the budgets hold whatever the chip does with the rest of the cycle.
 
@@ -100,13 +100,13 @@ Power
 The block's supply pins are the ends of its met5 straps at the west and east edges, where the chip's ring or grid joins them.
 The supply pins are ``VDD`` and ``VSS``, joined inside to the cells' ``VPWR`` and ``VGND`` and to the SRAMs' ``vccd1`` and ``vssd1``.
 The block's static IR drop is judged with that feed against 3% of 1.8 V on each rail, which the chip must share out with its own grid, since the two drops add.
-With the SRAM estimate below, the block's own drop was 9.11 mV (0.51%) on VSS in run full-11, the release run, which leaves the chip about 2.5% of each rail.
+With the SRAM estimate below, the block's own drop was 9.11 mV (0.51%) on VSS in run full-13, the release 1.1 run (9.12 mV in the clip-snap revision), which leaves the chip about 2.5% of each rail.
 The SRAMs' power is an estimate of 6 mW each, because the macros have no characterized power.
 
 Timing views
 ============
 
 ``make views`` writes, for each revision, the GDS, a LEF abstract, a Liberty model at ss, tt and ff (each written with only its own corner loaded, so the fast model keeps the fast clock-to-output), the netlist with and without supply pins, SPEF at each corner and the SDC of each mode, and reads each view back.
-The views of release 1.0 were written and read back from the databases of run full-11, the release run.
+The views of release 1.1 were written and read back from the databases of run full-13, the release run.
 The SRAMs have only a typical Liberty view, so every figure that rests on the SRAM timing is an estimate, in the block's models as in its sign-off.
 The sign-off timing applies a 10% derate to those instances on top of the 5% OCV on everything else.

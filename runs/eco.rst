@@ -1,5 +1,5 @@
 ======================================================
-Clip-snap ECO: eco-1 to eco-16, release 1.0 and after
+Clip-snap ECO: eco-1 to eco-16, releases 1.0 and 1.1
 ======================================================
 
 The clip-snap revision is made by ``make eco`` on the base's final routed database: the patched RTL is synthesized, ``eco/netlist_diff.py`` builds the functional patch, and ``flow/eco.tcl`` places, stitches, repairs and routes it.
@@ -300,3 +300,9 @@ Its sign-off, on the same base full-12, gave::
 
 Every check but the record passes: setup +0.060 ns at ss and hold +0.043 ns, no slew, capacitance or fanout miss, frozen, the 250-cell goal at 232 (209 added, 23 moved), equiv, gatesim, rtl, ir, drc and lvs.
 The record fails only because ``runs/signoff.csv`` holds release 1.0's figures (237 changed cells); this build is not a clean-checkout run, so its figures were not recorded, and the revision is signed off only once a release run of this code records them and passes.
+
+Release 1.1
+-----------
+
+Run full-13, a clean-checkout ``make signoff`` of d23f740 (eco-16's code), built the base again and ran the ECO stage on it.
+The revision's ``final.def`` and stage summary came out byte for byte those of eco-16, and its sign-off gave SIGNOFF PASS with the figures above (``runs/full-13.rst``, which also gives the slew of each net that missed in release 1.0).

@@ -24,17 +24,17 @@ kmr_eco,bench_activity_start_ns,2139.9
 kmr_eco,bench_cycles,43472
 kmr_eco,bench_latency_extra_cycles,31
 kmr_eco,bench_pixels_per_cycle,1
-kmr_eco,cell_area_um2,367405
+kmr_eco,cell_area_um2,367231
 kmr_eco,core_area_um2,7.13374e+06
 kmr_eco,die_area_um2,7.19694e+06
-kmr_eco,eco_cells_changed,237
+kmr_eco,eco_cells_changed,232
 kmr_eco,excepted_endpoints,1810
 kmr_eco,exceptions,14
-kmr_eco,hold_slack_ns,0.038457
+kmr_eco,hold_slack_ns,0.043473
 kmr_eco,max_delays_ns,39.9995
 kmr_eco,period_ns,13.333
-kmr_eco,power_mw,118.629
-kmr_eco,setup_slack_ns,0.110779
-kmr_eco,synth_cells,33919
+kmr_eco,power_mw,118.63
+kmr_eco,setup_slack_ns,0.059938
+kmr_eco,synth_cells,33921
 kmr_eco,timed_endpoints,16099
-kmr_eco,wire_length_um,1.52437e+06
+kmr_eco,wire_length_um,1.52384e+06

@@ -10,45 +10,43 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.0 is run full-11: one clean-checkout `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` of commit f764a77 from an empty build folder and an empty home, which built both revisions and ran the sign-off of both levels, followed by `signoff run --release` on each level (`runs/full-11.rst`).
-Its figures are those below; the sources, flow and constraints of both revisions are those of f764a77, and the last change to `rtl/` is 29dd9cf.
+Release 1.1 is run full-13: one clean-checkout `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` of commit d23f740 from an empty build folder and an empty home, which built both revisions and ran the sign-off of both levels, followed by `signoff run --release` on each level and `make views` on the same build (`runs/full-13.rst`).
+Its figures are those below, and the sources, flow and constraints of both revisions are those of d23f740. The last change to `rtl/` is 29dd9cf.
 
-- The base revision `kmr` is signed off: `make signoff` gave SIGNOFF PASS (29 checks passed) and `signoff run signoff/kmr.toml --release` on the same build gave SIGNOFF PASS (30 checks passed, the record among them).
-- The clip-snap revision `kmr_eco` is not signed off: `make signoff` gave SIGNOFF OPEN, 29 checks passed and only electrical open, on 31 pins of the new logic over the 0.5 ns slew limit at ss (worst 0.631 ns), which were then listed in `signoff/pending`; slack, hold, frozen, the 250-cell goal (237), equiv, rtl, gatesim, drc and lvs pass. `signoff run signoff/kmr_eco.toml --release` gave SIGNOFF FAIL: 30 checks passed (the record among them), and electrical failed on the same 31 pins, since the release bars take no open item.
+- The base revision `kmr` is signed off. `make signoff` gave SIGNOFF PASS (28 checks passed), and `signoff run signoff/kmr.toml --release` on the same build gave SIGNOFF PASS (30 checks passed, the lock and the record among them).
+- The clip-snap revision `kmr_eco` is signed off. `make signoff` gave SIGNOFF PASS (29 checks passed), and `signoff run signoff/kmr_eco.toml --release` gave SIGNOFF PASS (31 checks passed, the lock and the record among them).
+- A second ECO stage on the same base (`make eco-repeat`) gave the same revision, byte for byte: ECO REPEAT PASS.
 
-Work toward release 1.1 (commits ccff966 to be4c091) changed only the clip-snap revision's ECO stage and the plan's loop reserve.
-On full-12, a rebuild of the release base from an empty build folder whose figures equal full-11's and whose sign-off passed again, the ECO stage of be4c091 (run eco-16) gave `signoff run signoff/kmr_eco.toml` 30 checks passing (setup +0.060 ns, hold +0.043 ns at ff, no slew miss, frozen, the 250-cell goal at 232, equiv, gatesim, drc and lvs) and one failing, the record, which compares with release 1.0's recorded figures (237 changed cells) (`runs/eco.rst`).
-That was not a clean-checkout `make signoff`, and its figures are not recorded, so the table below still gives release 1.0 (full-11) and the revision is not signed off until such a run passes.
+The base is the one of release 1.0 (run full-11, commit f764a77). The flow's scripts of the base have not changed since, and full-13 gave the same databases as the rebuild full-12 of that commit. Release 1.1 changed only the clip-snap revision's ECO stage and the plan's loop reserve.
 
-From 26ebd38 on, synthesis numbers its cells and nets in a fixed order, and two clean runs (full-10 and full-11) gave byte-identical databases up to detailed routing, so a clean run of one commit gives one layout at eight threads.
+From 26ebd38 on, synthesis numbers its cells and nets in a fixed order, so a clean run of one commit gives one layout at eight threads.
 
-| Target | Limit | Base `kmr` (full-11) | Clip-snap `kmr_eco` (full-11) |
+| Target | Limit | Base `kmr` (full-13) | Clip-snap `kmr_eco` (full-13) |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV | slack at least 0 | +0.504 ns at sign-off; passes in `func` and `shift` at every corner | +0.111 ns at sign-off (`retain_q[1]` to `state_q[2]`) |
-| Hold at ss and ff, 50 ps uncertainty | slack at least 0 | +0.040 ns at ff | +0.038 ns at ff |
-| Blur loop slack at ss | at least +1.0 ns in the base (plan, set from full-11's measured snap cost of 0.58 ns) | +1.693 ns, flow's final report with sign-off's extraction rules; history in `runs/runs.rst` | +1.109 ns, flow's final report (0.58 ns below the base) |
-| Changed cells | at most 250 added or moved | not applicable | 237 at sign-off (218 added, 19 moved; 32 resized and 20 removed beside them) |
-| Latency | at most 3T + 32 | 3T + 31 (`latency_extra_cycles` 31), bench `workload` | the revision's bench passes its cases with `latency_extra_cycles` 31 |
-| Throughput | at least 1 pixel a cycle | 1.0000 (`pixels_per_cycle`) | same bench |
+| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV | slack at least 0 | +0.504 ns at sign-off (`retain_q[1]` to `state_q[7]`); passes in `func` and `shift` at every corner | +0.060 ns at sign-off (`retain_q[1]` to `state_q[0]`); passes in both modes at every corner |
+| Hold at ss and ff, 50 ps uncertainty | slack at least 0 | +0.040 ns at ff | +0.043 ns at ff |
+| Blur loop slack at ss | at least +1.0 ns in the base (plan, set from full-11's measured snap cost of 0.58 ns) | +1.693 ns, flow's final report with sign-off's extraction rules; history in `runs/runs.rst` | +1.080 ns, flow's final report (0.61 ns below the base) |
+| Changed cells | at most 250 added or moved | not applicable | 232 at sign-off (209 added, 23 moved; 38 resized and 20 removed beside them) |
+| Latency | at most 3T + 32 | 3T + 31 (`latency_extra_cycles` 31), bench `workload` | 3T + 31, the revision's bench |
+| Throughput | at least 1 pixel a cycle | 1.0000 (`pixels_per_cycle`) | 1.0000 |
 | Outline aspect, west to east | 2.48 to 2.52 | 2.4983, die 4240.28 x 1697.28 um (7.197 mm2, within the locked 7.190 to 7.200 mm2), derived in `doc/plan.rst` | the same outline, judged by `[frozen]` |
-| Utilization | 46% | 46.0% of the core (cells 365,528 um2, taps 68,184, SRAMs 2,845,385), flow's final report | 46.0% (cells 367,405 um2) |
-| Cells | about 37,000 | 33,744 after synthesis (9% under, `RECIP_ENTRIES` at its largest) | 33,919 after the patched synthesis |
+| Utilization | 46% | 46.0% of the core (cells 365,528 um2, taps 68,184, SRAMs 2,845,385), flow's final report | 46.0% (cells 367,231 um2) |
+| Cells | about 37,000 | 33,744 after synthesis (9% under, `RECIP_ENTRIES` at its largest) | 33,921 after the patched synthesis |
 | Signal layers | met1 to met4 | routed on met1 to met4, routing check passes | routing check passes, met5 unchanged |
 | Port skew | sign-off limits | at most 0.265 ns (`shift`), 0.174 ns (`func`) | the base's clock tree, frozen |
 | Clock insertion and skew, every register and SRAM clock pin | none stated | `clk` 4.068 to 4.851 ns at ss (0.784 ns), 1.549 to 1.816 ns at ff; 780 clkbuf_16 and 135 delay cells; clock power 16.1 of 118.6 mW | the same tree |
-| Static IR drop | at most 3% a rail | ir passes; worst 9.11 mV (0.51%) on VSS, fed at the met5 strap ends | 9.11 mV (0.51%) |
-| Slew and capacitance | Liberty and SDC limits | electrical passes; worst data slew 0.370 ns at ss (SRAM address) | **missed**: 31 pins over at ss, worst 0.631 ns (release 1.0; none in eco-16) |
-| Clock slew at tt | at most 150 ps | none over, worst 138.0 ps | none over, worst 138.7 ps |
+| Static IR drop | at most 3% a rail | ir passes; worst 9.11 mV (0.51%) on VSS, fed at the met5 strap ends | 9.12 mV (0.51%) |
+| Slew and capacitance | Liberty and SDC limits | electrical passes; sign-off's worst data slew 0.370 ns at ss (SRAM address) | electrical passes, no pin over (31 pins over in release 1.0); worst 0.376 ns (SRAM address) |
+| Clock slew at tt | at most 150 ps | none over, worst 138.0 ps | none over, worst 138.1 ps |
 | DRC, LVS | clean | clean | clean |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF OPEN (electrical); `--release` SIGNOFF FAIL, 30 passed, electrical failed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 31 checks |
 
-Closed: the specification, interface, integration notes and review table; the reference model and its cases; the RTL of every unit with the blur loop proved equal to its plain form; a proof that every clock gate in front of a reset register opens during reset (a port-level bench cannot see that term); the bench (twelve runs); constraints for both modes; the flow to GDS on the locked outline with three post-route repair rounds, extraction at each corner with the kit's rules as sign-off extracts, and a clock tree without sink clustering levelled by delay cells; synthesis that gives the same netlist every run; the placement report by unit, with the plan's unit fences tried and recorded as worse (`runs/place-6.rst`); scan chains with their shift simulation; the four-state check; the sign-off and release of the base; the hand-off views of both revisions (`make views` on run full-11's databases, every view written and read back); the clip-snap revision's specification, patches, model, cases, bench and loop proof, with its function checks in CI; its ECO stage (`make eco`), its layout sign-off configuration with `[frozen]` and the cell goal, and its scan shift simulation (`make eco-scan-sim`); the ECO stage's repeatability (`make eco-repeat` compares a second stage with the first); the cause of the congestion report that the ECO stage used to leave in the project's root under a generated name (the router keeps a pointer to the file name string, which Tcl frees, and the stage no longer passes one); the plan's loop reserve, now 1.0 ns, set from full-11's measured cost of the snap (0.58 ns), which the base meets at +1.693 ns.
+Closed: the specification, interface, integration notes and review table; the reference model and its cases; the RTL of every unit with the blur loop proved equal to its plain form; a proof that every clock gate in front of a reset register opens during reset (a port-level bench cannot see that term); the bench (twelve runs); constraints for both modes; the flow to GDS on the locked outline with three post-route repair rounds, extraction at each corner with the kit's rules as sign-off extracts, and a clock tree without sink clustering levelled by delay cells; synthesis that gives the same netlist every run; the placement report by unit, with the plan's unit fences tried and recorded as worse (`runs/place-6.rst`); scan chains with their shift simulation; the four-state check; the sign-off and release of both revisions (run full-13); the hand-off views of both revisions (`make views` on run full-13's databases, every view written and read back); the clip-snap revision's specification, patches, model, cases, bench and loop proof, with its function checks in CI; its ECO stage (`make eco`), which maps the snap without the weak cell kinds and sizes the drivers of the nets it changes on the placement estimate, at global route and on extracted parasitics after routing (up to two rounds), its layout sign-off configuration with `[frozen]` and the cell goal, and its scan shift simulation (`make eco-scan-sim`, passed in full-13); the ECO stage's repeatability (`make eco-repeat` compares a second stage with the first); the cause of the congestion report that the ECO stage used to leave in the project's root under a generated name (the router keeps a pointer to the file name string, which Tcl frees, and the stage no longer passes one); the plan's loop reserve, now 1.0 ns, set from full-11's measured cost of the snap (0.58 ns), which the base meets at +1.693 ns.
 
 Open:
-- The clip-snap revision is not signed off. Runs eco-11 to eco-16 on a rebuild of the release base (`runs/eco.rst`) took its slew misses from 31 pins (worst 0.631 ns) to none and its setup to +0.060 ns, with 232 cells against the limit of 250; the stage's order no longer depends on object addresses, and two stages of one commit give the same DEF (`make eco-repeat` on be4c091's code: ECO REPEAT PASS). What remains is the release run: a clean-checkout `make signoff` of this code with `--record`, `signoff run --release` on both levels and `make views`, which this session did not have the hours for.
-- Earlier notes said that every new driver on a slew miss was at its largest size; that was wrong (`u_blur.u_snap.eco_156`, a nor2_1, was not), and the runs eco-7 to eco-10 were variations of one approach, sizing and buffering one mapped patch on placement estimates.
 - Two mutants survive that change only which SRAM of a line buffer holds row 0 (`runs/mutants.rst`).
 - The block is placed flat, so flat timing across a hierarchy does not apply.
+- Earlier notes said that every new driver on a slew miss was at its largest size. That was wrong (`u_blur.u_snap.eco_156`, a nor2_1, was not), and the runs eco-7 to eco-10 were variations of one approach, sizing and buffering one mapped patch on placement estimates (`runs/eco.rst`).
 
 ## Running it
 

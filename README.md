@@ -13,11 +13,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 Release 1.1 is run full-13: one clean-checkout `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` of commit d23f740 from an empty build folder and an empty home, which built both revisions and ran the sign-off of both levels, followed by `signoff run --release` on each level and `make views` on the same build (`runs/full-13.rst`).
 Its figures are those below, and the sources, flow and constraints of both revisions are those of d23f740. The last change to `rtl/` is 29dd9cf.
 
-- The base revision `kmr` is signed off. `make signoff` gave SIGNOFF PASS (28 checks passed), and `signoff run signoff/kmr.toml --release` on the same build gave SIGNOFF PASS (30 checks passed, the lock and the record among them).
+- The base revision `kmr` is signed off. `make signoff` gave SIGNOFF PASS (28 checks passed; the clone had no lock folder beside it, so only the release runs compared the lock), and `signoff run signoff/kmr.toml --release` on the same build gave SIGNOFF PASS (30 checks passed, the lock and the record among them).
 - The clip-snap revision `kmr_eco` is signed off. `make signoff` gave SIGNOFF PASS (29 checks passed), and `signoff run signoff/kmr_eco.toml --release` gave SIGNOFF PASS (31 checks passed, the lock and the record among them).
 - A second ECO stage on the same base (`make eco-repeat`) gave the same revision, byte for byte: ECO REPEAT PASS.
 
-The base is the one of release 1.0 (run full-11, commit f764a77). The flow's scripts of the base have not changed since, and full-13 gave the same databases as the rebuild full-12 of that commit. Release 1.1 changed only the clip-snap revision's ECO stage and the plan's loop reserve.
+The base is the one of release 1.0 (run full-11, commit f764a77). The flow's scripts of the base have not changed since, and full-13 gave the same final database as full-12, a rebuild of that commit. Release 1.1 changed only the clip-snap revision's ECO stage and the plan's loop reserve.
 
 From 26ebd38 on, synthesis numbers its cells and nets in a fixed order, so a clean run of one commit gives one layout at eight threads.
 

@@ -10,6 +10,7 @@ The clone had no lock folder beside it, so that run did not compare the limits w
 Every project check passed: the model self-test, both loop proofs and their negative copies, the clock-gate reset proof and its negative copies, the four-state check and its negative case, the scan shift through all eight chains of the base with its broken-chain case, and the scan shift of the revision's routed netlist at equal clocks and at half rate.
 
 The base's databases from synthesis to the final one, and its final report, are byte for byte those of run full-12, the rebuild of release 1.0, except the global route's database, whose bytes differ while its log and every later database are equal.
+The layout picture that ``make signoff`` drew (``runs/route.png``) is byte for byte the committed one.
 The revision's ``final.def`` and stage summary are byte for byte those of run eco-16, so the layouts of both levels are the ones that the earlier runs of this code gave.
 Release 1.0's ECO stage (commit f764a77) was run again during the work on full-12's base, which equals this one, and gave release 1.0's counts of 221 added and 19 moved cells, with 8 nets over the slew limit, so that release still builds from its commit.
 

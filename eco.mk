@@ -85,7 +85,7 @@ $(ECO_BUILD)/kit/%: $(FLOW_BUILD)/kit/%
 	cp $< $@
 
 # final.odb and final.def, then the extracted parasitics at both corners
-$(ECO_BUILD)/final.odb: $(call eco_sources,flow/eco.tcl flow/common.tcl $(FLOW_SDC)) $(ECO_BUILD)/patch.tcl $(ECO_BASE_DB) \
+$(ECO_BUILD)/final.odb: $(call eco_sources,flow/eco.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC)) $(ECO_BUILD)/patch.tcl $(ECO_BASE_DB) \
   $(ECO_BUILD)/kit/$(FLOW_SRAM).lib
 	FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS) ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$(ECO_BUILD)/patch.tcl \
 	  $(BACKEND_TIME) $(OPENROAD) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || (tail -30 $(ECO_BUILD)/eco.log; exit 1)

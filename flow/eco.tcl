@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/eco_common.tcl
 read_db $::env(ECO_BASE_DB)
 source $platform/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -31,138 +32,16 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-proc report_stage {title} {
-  puts [format "%s: setup WNS at ss %.3f ns, hold WNS at ss %.3f ns, at ff %.3f ns" $title \
-    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
-}
-
-proc buffer_like {inst} {
-  return [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$} [[$inst getMaster] getName]]
-}
-
-proc sinks {net} {
-  set pins {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc driver {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return $pin
-    }
-  }
-  return NULL
-}
-
-# A base net of the synthesized netlist, found from its driver: repair
-# buffers split nets after synthesis, and the driver's side keeps the name.
-# An input port is taken behind its input and hold buffers.
-proc base_net {token} {
-  set block [ord::get_db_block]
-  lassign $token kind name inst pin
-  if {$inst eq ""} {
-    set net [[$block findBTerm $pin] getNet]
-    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
-      set load [[lindex [$net getITerms] 0] getInst]
-      if {![buffer_like $load]} break
-      set next [[driver_of_inst $load] getNet]
-      if {$next eq "NULL"} break
-      set net $next
-    }
-    return $net
-  }
-  set found [$block findInst $inst]
-  if {$found ne "NULL"} {
-    set iterm [$found findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "base net $name driven by $inst/$pin is not in the database"
-  }
-  return $net
-}
-
-proc driver_of_inst {inst} {
-  foreach pin [$inst getITerms] {
-    if {[$pin isOutputSignal]} {
-      return $pin
-    }
-  }
-  return NULL
-}
-
-# The first pin of the buffer chain that ends at a sink, so that hold and
-# repair buffers in front of it stay in place. Buffers that the patch
-# removes end the walk.
-proc chain_start {pin} {
-  global removing
-  while 1 {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [llength [sinks $net]] != 1 || [llength [$net getBTerms]] != 0} {
-      return $pin
-    }
-    set source [driver $net]
-    if {$source eq "NULL" || ![buffer_like [$source getInst]] || [dict exists $removing [[$source getInst] getName]]} {
-      return $pin
-    }
-    set pin [[$source getInst] findITerm A]
-  }
-}
-
 set removing {}
 foreach name $eco_removed {
   dict set removing $name 1
 }
 
-proc undriven_count {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
-    if {[llength [sinks $net]] && [driver $net] eq "NULL"} {
-      incr count
-    }
-  }
-  return $count
-}
 set undriven [undriven_count]
 
 # nets of the patch
 set nets {}
-proc patch_net {token} {
-  global nets block
-  set key [lrange $token 0 1]
-  if {![dict exists $nets $key]} {
-    if {[lindex $token 0] eq "W"} {
-      if {[$block findNet [lindex $token 1]] ne "NULL"} {
-        error "new net [lindex $token 1] is already in the database"
-      }
-      dict set nets $key [odb::dbNet_create $block [lindex $token 1]]
-    } else {
-      dict set nets $key [base_net $token]
-    }
-  }
-  return [dict get $nets $key]
-}
-
-foreach entry [concat $eco_cells $eco_registers] {
-  foreach {pin token} [lindex $entry end] {
-    patch_net $token
-  }
-}
-foreach entry [concat $eco_reconnections $eco_ports] {
-  patch_net [lindex $entry end]
-}
-foreach entry $eco_redrives {
-  patch_net [lindex $entry 0]
-}
+open_patch_nets
 
 # new cells
 set added {}
@@ -202,59 +81,7 @@ foreach entry $eco_registers {
   lappend new_registers [list $inst $clock_pin $clock_net]
 }
 
-# endpoints
-set touched {}
-foreach entry $eco_reconnections {
-  lassign $entry name pin token
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "endpoint $name is not in the database"
-  }
-  set iterm [chain_start [$inst findITerm $pin]]
-  if {[$iterm getNet] ne "NULL"} {
-    lappend touched [$iterm getNet]
-  }
-  $iterm disconnect
-  $iterm connect [patch_net $token]
-}
-
-# A named net whose function changed keeps its loads, buffers and wiring
-# downstream. Its old driver lets go and the new cell drives it.
-foreach entry $eco_redrives {
-  lassign $entry base_token token
-  set net [patch_net $base_token]
-  set old [driver $net]
-  if {$old eq "NULL"} {
-    error "net [$net getName] to drive anew has no driver"
-  }
-  $old disconnect
-  set wire [patch_net $token]
-  foreach pin [$wire getITerms] {
-    $pin disconnect
-    $pin connect $net
-  }
-  odb::dbNet_destroy $wire
-  dict set nets [lrange $token 0 1] $net
-  lappend touched $net
-}
-
-# An output port is driven through its output buffer, whose input moves.
-foreach entry $eco_ports {
-  lassign $entry name token
-  set port [$block findBTerm $name]
-  set net [$port getNet]
-  set source [driver $net]
-  if {$source ne "NULL" && [buffer_like [$source getInst]]} {
-    set iterm [chain_start [[$source getInst] findITerm A]]
-    lappend touched [$iterm getNet]
-    $iterm disconnect
-    $iterm connect [patch_net $token]
-  } else {
-    lappend touched $net
-    $port disconnect
-    $port connect [patch_net $token]
-  }
-}
+set touched [connect_endpoints]
 
 # Removed cells, then the repair buffers and ties that drove only them.
 set removed 0
@@ -312,16 +139,6 @@ puts "patch: [llength $eco_cells] cells and [llength $eco_registers] registers a
   $swept unloaded buffers and ties removed"
 if {[llength $eco_unproven]} {
   puts "endpoints kept on simulation alone: [llength $eco_unproven]"
-}
-
-# Each new cell starts at the centroid of the old pins on its nets, and of
-# the new cells placed so far, in a few rounds. Each net pulls with the same
-# weight, shared among its other pins, so that a point-to-point net keeps its
-# two cells together. Nets of high fanout, such as scan_en, say nothing about
-# where a cell belongs and are left out.
-proc pin_xy {pin} {
-  set box [[$pin getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc centroids {movable rounds {only_pin ""}} {
@@ -385,38 +202,6 @@ foreach inst $added {
 centroids $logic 8
 centroids $registers 1 D
 
-proc distance {inst x y} {
-  set box [$inst getBBox]
-  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-}
-
-# The pin that carries a flop's output on to the next scan flop or scan_out,
-# directly or through hold buffers.
-proc scan_link {net depth} {
-  foreach pin [sinks $net] {
-    if {[[$pin getMTerm] getName] eq "SCD"} {
-      return $pin
-    }
-  }
-  foreach port [$net getBTerms] {
-    if {[string match scan_out* [$port getName]]} {
-      return $port
-    }
-  }
-  if {$depth == 0} {
-    return NULL
-  }
-  foreach pin [sinks $net] {
-    set inst [$pin getInst]
-    if {![buffer_like $inst]} continue
-    set out [[driver_of_inst $inst] getNet]
-    if {$out ne "NULL" && [scan_link $out [expr {$depth - 1}]] ne "NULL"} {
-      return $pin
-    }
-  }
-  return NULL
-}
-
 # A new flop goes beside the scan flop nearest to its centroid among those
 # that shared its clock net in synthesis, since the clock tree is frozen and
 # the flop takes that flop's clock leaf. The new logic then settles around it.
@@ -431,28 +216,7 @@ proc place_registers {} {
       dict set position $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
     }
     lassign [dict get $position $name] x y
-    set best NULL
-    set best_distance 0
-    foreach candidate_name [dict get $eco_clock_registers $clock_net] {
-      set candidate [$block findInst $candidate_name]
-      if {$candidate eq "NULL" || [$candidate findITerm SCD] eq "NULL"} continue
-      set q [[$candidate findITerm Q] getNet]
-      if {$q eq "NULL"} continue
-      set link [scan_link $q 4]
-      if {$link eq "NULL"} continue
-
-      # A synchronizer's stages stay together in the chain: no flop goes
-      # between a flop and the next one in the chain that it also drives.
-      if {[string match *_dbITerm $link]} {
-        set next [$link getInst]
-        if {[$next findITerm SCD] ne "NULL" && [[$next findITerm D] getNet] eq $q} continue
-      }
-      set d [distance $candidate $x $y]
-      if {$best eq "NULL" || $d < $best_distance} {
-        set best $candidate
-        set best_distance $d
-      }
-    }
+    set best [link_neighbour [dict get $eco_clock_registers $clock_net] $x $y]
     if {$best eq "NULL"} {
       error "no scan flop on clock $clock_net for $name"
     }
@@ -503,84 +267,9 @@ foreach entry $new_registers {
   puts "scan: [$inst getName] after [$best getName], clock leaf [[[$best findITerm CLK] getNet] getName]"
 }
 
-# The chain list with the new flops in place, where the base has one.
-set chains_file [file join [file dirname $::env(ECO_BASE_DB)] scan_chains.txt]
-if {[file exists $chains_file]} {
-  set input [open $chains_file]
-  set output [open $build/scan_chains.txt w]
-  set chain -1
-  set position_in_chain 0
-  foreach line [split [string trim [read $input]] \n] {
-    regexp {^(\d+) (\d+) (.*)$} $line -> number index name
-    if {$number != $chain} {
-      set chain $number
-      set position_in_chain 0
-    }
-    set names [list $name]
-    while {[dict exists $insertions [lindex $names end]]} {
-      lappend names [dict get $insertions [lindex $names end]]
-    }
-    foreach name $names {
-      puts $output "$chain $position_in_chain $name"
-      incr position_in_chain
-    }
-  }
-  close $input
-  close $output
-}
+write_chain_list $insertions
 
-# A base net of high fanout, such as the core reset, reaches its loads
-# through repair buffers. A new pin on it moves to the branch of that tree
-# that passes nearest, so that it adds no long wire from the root.
-proc branches {net depth} {
-  set found [list $net]
-  if {$depth == 0} {
-    return $found
-  }
-  foreach pin [sinks $net] {
-    set inst [$pin getInst]
-    if {![buffer_like $inst]} continue
-    set out [[driver_of_inst $inst] getNet]
-    if {$out ne "NULL"} {
-      lappend found {*}[branches $out [expr {$depth - 1}]]
-    }
-  }
-  return $found
-}
-
-proc box_distance {net x y} {
-  set box [$net getTermBBox]
-  set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
-  set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
-  return [expr {$dx + $dy}]
-}
-
-set tapped 0
-dict for {key net} $nets {
-  if {[lindex $key 0] ne "N"} continue
-  set tree [branches $net 8]
-  if {[llength $tree] < 2} continue
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    if {![$pin isInputSignal] || ![dict exists $new_names [$inst getName]]} continue
-    lassign [pin_xy $pin] x y
-    set best $net
-    set best_distance [box_distance $net $x $y]
-    foreach branch $tree {
-      set d [box_distance $branch $x $y]
-      if {$d < $best_distance} {
-        set best $branch
-        set best_distance $d
-      }
-    }
-    if {$best ne $net} {
-      $pin disconnect
-      $pin connect $best
-      incr tapped
-    }
-  }
-}
-puts "new pins moved onto buffered branches: $tapped"
+puts "new pins moved onto buffered branches: [move_onto_branches $new_names]"
 
 # The patch comes as synthesized, in the smallest cells. Slew and
 # capacitance are repaired on the placement estimate, without the weakest
@@ -880,47 +569,6 @@ proc legalize_new_cells {} {
   check_placement -verbose
 }
 
-# master and place of every cell, and the pins of every net
-proc snapshot {} {
-  set cells {}
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    dict set pins [$net getName] [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
-  }
-  return [list $cells $pins]
-}
-
-# The router keeps the wiring of every net, so each net whose pins changed,
-# moved or changed size since the snapshot loses its wire and is routed again.
-proc unroute_changed {before} {
-  lassign $before cells pins
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set now [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
-    set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne $now}]
-    foreach pin [$net getITerms] {
-      set inst [$pin getInst]
-      set inst_name [$inst getName]
-      if {![dict exists $cells $inst_name] || [dict get $cells $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        set changed 1
-      }
-    }
-    if {$changed} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr count
-    }
-  }
-  return $count
-}
-
 # Long-wire buffering is left out: a long new net that meets the limits
 # needs no buffer, and each buffer counts against the change limit.
 size_for_slew "placement estimate" $new_names
@@ -1011,15 +659,6 @@ puts "slew and capacitance violators at global route: [regexp -all -line {\(VIOL
 
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
-proc drc_count {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set channel [open $report]
-  set count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  return $count
-}
 puts "routed DRC violations [drc_count $reports/eco_drc.rpt]"
 
 # Rerouted long nets can break the antenna rule again.
@@ -1092,11 +731,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# What sign-off's frozen check must pass over: the new flops on their clock
-# leaves, the start cells that the patch removed and any that it moved.
-proc toml_strings {names} {
-  return [join [lmap name $names {format {"%s"} [string map {\\ \\\\ \" \\\"} $name]}] ", "]
-}
 set file [open $build/frozen.toml w]
 puts $file "# written by flow/eco.tcl from the patch"
 puts $file "\[frozen\]"

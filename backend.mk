@@ -1,7 +1,7 @@
 # Clock tree, routing and GDS of the kmr block
 
-# The tree starts from the scan-stitched database once the scan stage exists.
-BACKEND_START ?= $(FLOW_BUILD)/$(if $(wildcard flow/scan.tcl $(FLOW_BUILD)/scan.odb),scan,detail_place).odb
+# The tree starts from the scan-stitched database with the spare pool placed.
+BACKEND_START ?= $(FLOW_BUILD)/spares.odb
 ROUTE_THREADS ?= 8
 
 FLOW_SRAM_GDS := $(FLOW_SRAM_VIEWS)/gds/$(FLOW_SRAM).gds

@@ -41,7 +41,7 @@ FORCE:
 
 FLOW_COMMON := $(call sources,flow/common.tcl) $(FLOW_BUILD)/kit/$(FLOW_SRAM).lib
 
-.PHONY: synth floorplan global_place place flow-reports flow-check flow-check-bad flow-ci flow-early flow-clean
+.PHONY: synth floorplan global_place place flow-reports flow-check flow-check-bad spare-check spare-check-bad flow-ci flow-early flow-clean
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/pdn.odb
@@ -71,6 +71,7 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pins.odb
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb $(call sources,$(FLOW_SDC))
 $(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/global_place.odb $(call sources,$(FLOW_SDC))
 $(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/repair.odb
+$(FLOW_BUILD)/spares.odb: $(FLOW_BUILD)/scan.odb
 
 $(FLOW_BUILD)/%.odb: $(FLOW_STAMPS)/flow/%.tcl.sum $(FLOW_COMMON)
 	$(OPENROAD) flow/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1 || (tail -20 $(FLOW_BUILD)/$*.log; exit 1)
@@ -93,6 +94,15 @@ flow-check: $(FLOW_CHECKED)
 flow-check-bad: $(FLOW_BUILD)/pdn.odb
 	$(OPENROAD) tests/flow/flip_macro.tcl
 	! FLOW_DB=$(FLOW_BUILD)/flipped.odb $(OPENROAD) tests/flow/check_floorplan.tcl
+
+# The placed spare pool against the plan, and a copy with two spares taken
+# out, which the check must fail.
+spare-check: $(FLOW_BUILD)/spares.odb
+	FLOW_DB=$< $(OPENROAD) tests/flow/check_spares.tcl
+
+spare-check-bad: $(FLOW_BUILD)/spares.odb
+	$(OPENROAD) tests/flow/drop_spares.tcl > $(FLOW_BUILD)/spares_dropped.log 2>&1 || (tail -20 $(FLOW_BUILD)/spares_dropped.log; exit 1)
+	! FLOW_DB=$(FLOW_BUILD)/spares_dropped.odb $(OPENROAD) tests/flow/check_spares.tcl
 
 flow-early: $(FLOW_BUILD)/global_place.odb
 	signoff run signoff/kmr.toml --early $(FLOW_BUILD)/global_place.odb

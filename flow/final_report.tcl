@@ -60,9 +60,21 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+set spare_area 0.0
+set spare_count 0
+set spare_used 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [um2 $master]}]
+    incr spare_count
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getITerms]] > 1} {
+        incr spare_used
+      }
+    }
+  }
   if {[$master isBlock]} {
     dict set areas macros [expr {[dict get $areas macros] + [um2 $master]}]
   } elseif {[string match *tapvpwrvgnd* $name]} {
@@ -81,6 +93,13 @@ foreach inst [$block getInsts] {
     dict incr clock_cells $short
   }
 }
+
+# worst hold path at ff
+tee -quiet -variable hold_text "report_checks -path_delay min -corner fast -digits 4"
+if {![regexp {Startpoint: (\S+).*?Endpoint: (\S+).*?\n\s*(-?[0-9.]+)\s+slack \(} $hold_text -> hold_start hold_end hold_slack]} {
+  error "no hold path found in the timing report"
+}
+set hold_line [format "worst hold at ff  %8.3f ns  %s to %s" $hold_slack $hold_start $hold_end]
 
 set worst_lines {}
 foreach path [worst_setup_paths 3] {
@@ -113,6 +132,9 @@ foreach line $clock_lines {
 puts $file [format "standard cells %.0f um2, taps %.0f um2, SRAMs %.0f um2, core %.0f um2" \
   [dict get $areas cells] [dict get $areas taps] [dict get $areas macros] $core_area]
 puts $file [format "utilization            %8.1f %%" [expr {100 * $used / $core_area}]]
+puts $file [format "spare pool             %d cells, %.0f um2, %d driving a load; utilization without it %.2f %%, with it %.2f %%" \
+  $spare_count $spare_area $spare_used [expr {100 * ($used - $spare_area) / $core_area}] [expr {100 * $used / $core_area}]]
+puts $file $hold_line
 puts $file "clock network cells    [lsort -stride 2 $clock_cells]"
 lassign [clock_tree_cells] tree_counts tree_gates
 puts $file "clock tree cells       [tcl::mathop::+ {*}[dict values $tree_counts]]: [lsort -stride 2 $tree_counts]"

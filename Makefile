@@ -8,6 +8,7 @@ include scan.mk
 -include backend.mk
 include views.mk
 include eco.mk
+include meco.mk
 
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
@@ -15,19 +16,26 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci signoff model-test cases proof function bench tb
 
 # test command of every landing
-ci: model-test proof function eco-ci eco-test xcheck xcheck-bad flow-ci flow-check-bad
+ci: model-test proof function eco-ci eco-test xcheck xcheck-bad flow-ci flow-check-bad spare-check spare-check-bad
 
-# Both revisions to GDS, the sign-off runs of both levels and the project's
-# own checks. The ECO stage runs beside the base's sign-off, and the second
-# level is judged even when the first fails.
-signoff: model-test proof xcheck xcheck-bad backend route-png scan-sim scan-sim-bad
+# The three revisions to GDS, the sign-off runs of every level and the
+# project's own checks. The two ECO stages run one after the other beside
+# the base's sign-off, the two revisions are then judged side by side, and
+# each level is judged even when another fails.
+signoff: model-test proof xcheck xcheck-bad backend route-png scan-sim scan-sim-bad spare-check
 	status=0; \
-	( $(MAKE) eco eco-scan-sim > build/eco.make.log 2>&1; echo $$? > build/eco.make.status ) & \
+	( $(MAKE) eco eco-scan-sim > build/eco.make.log 2>&1; echo $$? > build/eco.make.status; \
+	  $(MAKE) eco-metal eco-metal-scan-sim > build/meco.make.log 2>&1; echo $$? > build/meco.make.status ) & \
 	signoff run signoff/kmr.toml -j 10 $(SIGNOFF_FLAGS) || status=1; \
 	wait; \
-	cat build/eco.make.log; \
+	cat build/eco.make.log build/meco.make.log; \
 	test "$$(cat build/eco.make.status)" = 0 || status=1; \
-	signoff run signoff/kmr_eco.toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
+	test "$$(cat build/meco.make.status)" = 0 || status=1; \
+	signoff run signoff/kmr_eco.toml -j 7 $(SIGNOFF_FLAGS) > build/eco.signoff.log 2>&1 & eco_pid=$$!; \
+	signoff run signoff/kmr_meco.toml -j 7 $(SIGNOFF_FLAGS) > build/meco.signoff.log 2>&1 & meco_pid=$$!; \
+	wait $$eco_pid || status=1; \
+	wait $$meco_pid || status=1; \
+	cat build/eco.signoff.log build/meco.signoff.log; \
 	exit $$status
 
 model-test:

@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+"""Map the clip-snap patch to the spare pool's cell kinds."""
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+import tkinter
+from collections import Counter, defaultdict
+
+# spare kinds that ABC may use, with the flops and ties left to the stage
+LOGIC_KINDS = [
+    "sky130_fd_sc_hd__inv_1",
+    "sky130_fd_sc_hd__nand2_1",
+    "sky130_fd_sc_hd__nor2_1",
+    "sky130_fd_sc_hd__a21oi_1",
+    "sky130_fd_sc_hd__o21ai_1",
+    "sky130_fd_sc_hd__a22oi_1",
+    "sky130_fd_sc_hd__o22ai_1",
+    "sky130_fd_sc_hd__xor2_1",
+    "sky130_fd_sc_hd__xnor2_1",
+    "sky130_fd_sc_hd__mux2_1",
+    "sky130_fd_sc_hd__buf_2",
+    "sky130_fd_sc_hd__buf_4",
+]
+FLOP_KIND = "sky130_fd_sc_hd__sdfxtp_1"
+
+
+def tcl_lists(path):
+    interp = tkinter.Tcl()
+    interp.eval(f"source {{{path}}}")
+    names = ["eco_cells", "eco_registers", "eco_reconnections", "eco_redrives", "eco_ports"]
+    return interp, {name: interp.eval(f"set {name}") for name in names}
+
+
+def split(interp, text):
+    return list(interp.splitlist(text))
+
+
+def token_net(interp, token):
+    parts = split(interp, token)
+    return parts[0], parts[1]
+
+
+def unit_of(name):
+    match = re.match(r"(u_[a-z_]+)\.", name)
+    return match.group(1) if match else "top"
+
+
+def liberty_cells(path):
+    with open(path) as handle:
+        return re.findall(r'^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)', handle.read(), re.M)
+
+
+def escape(name):
+    return "\\" + name + " "
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--delay", default="2500")
+    parser.add_argument("patch")
+    parser.add_argument("output")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    interp, lists = tcl_lists(args.patch)
+    cells = [split(interp, item) for item in split(interp, lists["eco_cells"])]
+    registers = [split(interp, item) for item in split(interp, lists["eco_registers"])]
+
+    entries = []
+    for name, master, pins in cells:
+        pins = split(interp, pins)
+        connections = [(pin, split(interp, token)) for pin, token in zip(pins[0::2], pins[1::2])]
+        entries.append((name, master, connections))
+
+    # Cells of a spare kind keep their place in the patch at the spare's
+    # size, so the patch keeps the depth that its synthesis gave it. Only
+    # the other kinds are decomposed, one master at a time.
+    def spare_kind(master):
+        base = re.sub(r"_\d+$", "", master.replace("sky130_fd_sc_hd__", ""))
+        base = {"clkinv": "inv", "clkbuf": "buf"}.get(base, base)
+        if base == "buf":
+            size = int(re.search(r"_(\d+)$", master).group(1))
+            return "sky130_fd_sc_hd__buf_4" if size >= 4 else "sky130_fd_sc_hd__buf_2"
+        candidate = f"sky130_fd_sc_hd__{base}_1"
+        return candidate if candidate in LOGIC_KINDS else None
+
+    others = sorted({master for _, master, _ in entries if spare_kind(master) is None})
+    dont_use = [cell for cell in liberty_cells(args.liberty) if cell not in LOGIC_KINDS]
+    work = tempfile.mkdtemp(prefix="spare_map.")
+    decompositions = {}
+    if others:
+        pins_of = {}
+        for _, master, connections in entries:
+            pins_of[master] = [pin for pin, _ in connections]
+        source = os.path.join(work, "cells.v")
+        with open(source, "w") as handle:
+            for master in others:
+                pins = pins_of[master]
+                outputs = [pin for pin in pins if pin in ("X", "Y")]
+                inputs = [pin for pin in pins if pin not in ("X", "Y")]
+                ports = [f"input {pin}" for pin in inputs] + [f"output {pin}" for pin in outputs]
+                handle.write(f"module one_{master} ({', '.join(ports)});\n")
+                handle.write(f"  {master} cell ({', '.join(f'.{pin}({pin})' for pin in pins)});\nendmodule\n")
+        constraints = os.path.join(work, "abc.constr")
+        with open(constraints, "w") as handle:
+            handle.write("set_driving_cell sky130_fd_sc_hd__inv_1\nset_load 0.01\n")
+        dont_use_args = " ".join(f"-dont_use {cell}" for cell in dont_use)
+        result = os.path.join(work, "cells.json")
+        script = (f"read_liberty -ignore_miss_func {args.liberty}; read_verilog {source}; "
+                  f"hierarchy; flatten; opt -purge; "
+                  f"abc -liberty {args.liberty} {dont_use_args} -constr {constraints} -D {args.delay}; "
+                  f"opt_clean -purge; write_json {result}")
+        run = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+        if run.returncode != 0:
+            sys.stderr.write(run.stdout + run.stderr)
+            sys.exit("yosys failed on the cells to decompose")
+        modules = json.load(open(result))["modules"]
+        for master in others:
+            decompositions[master] = modules[f"one_{master}"]
+
+    kinds = Counter()
+    unit_kinds = defaultdict(Counter)
+    out_cells = []
+    counters = defaultdict(int)
+
+    def new_name(unit, what):
+        counters[(unit, what)] += 1
+        return f"{unit}.meco_{what}{counters[(unit, what)]}"
+
+    for name, master, connections in entries:
+        unit = unit_of(name)
+        target = spare_kind(master)
+        if target is not None:
+            pins = []
+            for pin, parts in connections:
+                pins += [pin, parts]
+            out_cells.append([new_name(unit, ""), target, pins])
+            kinds[target] += 1
+            unit_kinds[unit][target] += 1
+            continue
+        module = decompositions[master]
+        names = {}
+        tokens = dict(connections)
+        for port, data in module["ports"].items():
+            names[data["bits"][0]] = port
+        for cell_name, cell in sorted(module["cells"].items()):
+            if cell["type"] not in LOGIC_KINDS:
+                sys.exit(f"{master}: {cell['type']} is not a spare kind")
+        for cell_name, cell in sorted(module["cells"].items()):
+            for bits in cell["connections"].values():
+                bit = bits[0]
+                if isinstance(bit, str):
+                    sys.exit(f"{master}: constant {bit} in its decomposition")
+                if bit not in names:
+                    names[bit] = ["W", new_name(unit, "net")]
+        for cell_name, cell in sorted(module["cells"].items()):
+            pins = []
+            for pin, bits in sorted(cell["connections"].items()):
+                net = names[bits[0]]
+                pins += [pin, tokens[net] if isinstance(net, str) else net]
+            out_cells.append([new_name(unit, ""), cell["type"], pins])
+            kinds[cell["type"]] += 1
+            unit_kinds[unit][cell["type"]] += 1
+
+    def tcl(value):
+        if isinstance(value, list):
+            return "{" + " ".join(tcl(item) for item in value) + "}"
+        return "{" + value + "}"
+
+    with open(args.patch) as handle:
+        original = handle.read()
+    with open(args.output, "w") as handle:
+        handle.write(f"# spare-kind patch, generated by eco/spare_map.py from {os.path.basename(args.patch)}\n")
+        handle.write("set eco_cells {\n")
+        for cell in out_cells:
+            handle.write("  " + tcl(cell) + "\n")
+        handle.write("}\n")
+        # every list after the cells as the cell patch has it
+        handle.write(original[original.index("set eco_registers"):])
+
+    for register in registers:
+        unit_kinds[unit_of(register[0])][FLOP_KIND] += 1
+        kinds[FLOP_KIND] += 1
+    with open(args.report, "w") as handle:
+        handle.write(f"cell patch: {len(cells)} combinational, {len(registers)} registers\n")
+        handle.write(f"spare-kind patch: {sum(kinds.values())} cells\n")
+        for kind, count in sorted(kinds.items()):
+            handle.write(f"{kind} {count}\n")
+        for unit, counter in sorted(unit_kinds.items()):
+            handle.write(f"unit {unit} " + " ".join(f"{kind}:{count}" for kind, count in sorted(counter.items())) + "\n")
+    print(open(args.report).read(), end="")
+
+
+if __name__ == "__main__":
+    main()

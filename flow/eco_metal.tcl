@@ -1,0 +1,710 @@
+source flow/common.tcl
+source flow/eco_common.tcl
+read_db $::env(ECO_BASE_DB)
+source $platform/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set db [ord::get_db]
+set started [clock seconds]
+
+source $::env(ECO_PATCH)
+
+# cells and pins as routed
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set connected {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set connected [$net getName] [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
+}
+
+global_route -start_incremental
+
+# The pool is held against repair in the base. Here its cells and tie nets
+# are edited, so the hold is lifted and set again on what stays unused.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+
+# Follows a clock pin back to its port through buffers. Returns the port, or
+# nothing behind a clock gate.
+proc clock_source {pin} {
+  set net [$pin getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      return ""
+    }
+    set master [[[$source getInst] getMaster] getName]
+    if {![regexp {__(buf|clkbuf|clkdlybuf|dlygate|inv|clkinv)} $master]} {
+      return ""
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc input_pins {inst} {
+  set pins {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# free spares by kind, flops by the clock that reaches them ungated, and the
+# tie net of each spare
+set free {}
+set tie_of {}
+# A spare serves any cell of its function, whatever its drive.
+proc function_of {master} {
+  return [regsub {_\d+$} [string map {sky130_fd_sc_hd__ {}} $master] {}]
+}
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  set master [[$inst getMaster] getName]
+  if {$master eq "sky130_fd_sc_hd__conb_1"} continue
+  set key [function_of $master]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source eq ""} continue
+    set key $key:$source
+  }
+  dict lappend free $key $inst
+  foreach pin [input_pins $inst] {
+    if {[[$pin getMTerm] getName] ne "CLK"} {
+      dict set tie_of $name [$pin getNet]
+      break
+    }
+  }
+}
+
+set removing {}
+set undriven [undriven_count]
+
+# nets of the patch
+set nets {}
+open_patch_nets
+
+# A patch cell takes a spare of its kind: the spare's inputs leave their tie
+# and every pin of the patch cell is connected.
+set bound {}
+set owner {}
+set cell_pins {}
+set cell_key {}
+foreach entry $eco_cells {
+  lassign $entry name master pins
+  dict set cell_pins $name $pins
+  dict set cell_key $name [function_of $master]
+}
+foreach entry $eco_registers {
+  lassign $entry name master clock_pin clock_net pins
+  regsub {^sky130_fd_sc_hd__d} $master {sky130_fd_sc_hd__sd} master
+  dict set cell_pins $name $pins
+  dict set cell_key $name [function_of $master]:$clock_net
+}
+
+proc take {name spare} {
+  global bound free cell_key cell_pins owner
+  dict set owner [$spare getName] $name
+  set key [dict get $cell_key $name]
+  dict set free $key [lsearch -all -inline -not -exact [dict get $free $key] $spare]
+  foreach pin [dict keys [dict get $cell_pins $name]] {
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "spare [$spare getName] has no pin $pin for $name"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect [patch_net [dict get $cell_pins $name $pin]]
+  }
+  dict set bound $name $spare
+}
+
+# A spare that lets go goes back to its tie, outputs open.
+proc release {name} {
+  global bound free cell_key cell_pins tie_of owner
+  set spare [dict get $bound $name]
+  foreach pin [dict keys [dict get $cell_pins $name]] {
+    set iterm [$spare findITerm $pin]
+    set net [$iterm getNet]
+    $iterm disconnect
+    if {[$iterm isInputSignal]} {
+      $iterm connect [dict get $tie_of [$spare getName]]
+    }
+  }
+  dict unset bound $name
+  dict unset owner [$spare getName]
+  dict lappend free [dict get $cell_key $name] $spare
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_free {key x y} {
+  global free
+  set best NULL
+  set best_distance 0
+  if {![dict exists $free $key]} {
+    return NULL
+  }
+  foreach spare [dict get $free $key] {
+    set d [distance $spare $x $y]
+    if {$best eq "NULL" || $d < $best_distance || ($d == $best_distance && [$spare getName] < [$best getName])} {
+      set best $spare
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+# Where a bound cell is pulled: the centroid of the other pins on its nets,
+# each net with the same weight. Nets of high fanout are left out.
+proc pull {spare} {
+  set total_x 0.0
+  set total_y 0.0
+  set total 0.0
+  foreach pin [$spare getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_* [$net getName]]} continue
+    if {[[$pin getMTerm] getName] eq "CLK" || [llength [$net getITerms]] > 30} continue
+    set points {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $spare} continue
+      lappend points [centre_of [$other getInst]]
+    }
+    foreach port [$net getBTerms] {
+      set box [$port getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach point $points {
+      lassign $point x y
+      set total_x [expr {$total_x + double($x) / [llength $points]}]
+      set total_y [expr {$total_y + double($y) / [llength $points]}]
+      set total [expr {$total + 1.0 / [llength $points]}]
+    }
+  }
+  if {$total == 0} {
+    return [centre_of $spare]
+  }
+  return [list [expr {round($total_x / $total)}] [expr {round($total_y / $total)}]]
+}
+
+# the island of each unit, and its centre
+proc unit_island {name} {
+  set unit [lindex [split $name .] 0]
+  return [dict get {u_blur blur u_csr csr u_shadow shadow} $unit]
+}
+
+proc island_centre {island} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_${island}_* [$inst getName]]} continue
+    lassign [centre_of $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+# The patch is placed first as if cells could go anywhere: each cell sits at
+# the mean of its nets' points, a base net's point being its driver and a new
+# net's the mean of its other cells and of the base pins that it reaches.
+set fixed {}
+foreach entry $eco_reconnections {
+  lassign $entry name pin token
+  dict lappend fixed [lrange $token 0 1] [centre_of [$block findInst $name]]
+}
+foreach entry $eco_redrives {
+  lassign $entry base_token token
+  set net [patch_net $base_token]
+  foreach pin [sinks $net] {
+    dict lappend fixed [lrange $token 0 1] [centre_of [$pin getInst]]
+  }
+}
+foreach entry $eco_ports {
+  lassign $entry name token
+  set box [[$block findBTerm $name] getBBox]
+  dict lappend fixed [lrange $token 0 1] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set members {}
+set driver_point {}
+dict for {name pins} $cell_pins {
+  dict for {pin token} $pins {
+    set key [lrange $token 0 1]
+    if {[lindex $token 0] eq "W"} {
+      dict lappend members $key $name
+    } elseif {![dict exists $driver_point $key]} {
+      set net [patch_net $token]
+      set source [driver $net]
+      if {$source ne "NULL"} {
+        dict set driver_point $key [centre_of [$source getInst]]
+      } elseif {[llength [$net getBTerms]]} {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        dict set driver_point $key [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+}
+set virtual {}
+dict for {name pins} $cell_pins {
+  dict set virtual $name [island_centre [unit_island $name]]
+}
+for {set round 0} {$round < 30} {incr round} {
+  set next {}
+  dict for {name pins} $cell_pins {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    dict for {pin token} $pins {
+      set key [lrange $token 0 1]
+      set points {}
+      if {[lindex $token 0] eq "W"} {
+        foreach other [dict get $members $key] {
+          if {$other ne $name} {
+            lappend points [dict get $virtual $other]
+          }
+        }
+        if {[dict exists $fixed $key]} {
+          lappend points {*}[dict get $fixed $key]
+        }
+      } elseif {[dict exists $driver_point $key]} {
+        lappend points [dict get $driver_point $key]
+      }
+      if {![llength $points]} continue
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count} {
+      dict set next $name [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    } else {
+      dict set next $name [dict get $virtual $name]
+    }
+  }
+  set virtual $next
+}
+
+# Cells with more base nets are bound first, each to the free spare of its
+# kind nearest to its place.
+set order [lsort [dict keys $cell_pins]]
+set ranked [lsort -integer -decreasing -index 1 [lmap name $order {
+  list $name [llength [lmap {pin token} [dict get $cell_pins $name] {if {[lindex $token 0] eq "N"} {set pin} else continue}]]
+}]]
+foreach item $ranked {
+  set name [lindex $item 0]
+  lassign [dict get $virtual $name] x y
+  set spare [nearest_free [dict get $cell_key $name] $x $y]
+  if {$spare eq "NULL"} {
+    error "no free spare of kind [dict get $cell_key $name] for $name"
+  }
+  take $name $spare
+}
+puts "bound [dict size $bound] cells to spares"
+
+# Each round, every cell moves to the free spare of its kind nearest to its
+# pull, where that is closer than the spare it holds.
+for {set round 1} {$round <= 12} {incr round} {
+  set moves 0
+  foreach name $order {
+    set spare [dict get $bound $name]
+    lassign [pull $spare] x y
+    set better [nearest_free [dict get $cell_key $name] $x $y]
+    if {$better eq "NULL"} continue
+    if {[distance $better $x $y] + 2000 < [distance $spare $x $y]} {
+      release $name
+      take $name $better
+      incr moves
+    }
+  }
+  puts "binding round $round: $moves cells moved to nearer spares"
+  if {$moves == 0} break
+}
+
+# Scan: each new flop follows the nearest scan flop of its clock in a chain,
+# on its own leaf where one is free to take it, and shares that flop's
+# branch of the scan_en tree. Its clock leaf is its own.
+set insertions {}
+foreach entry $eco_registers {
+  lassign $entry name master clock_pin clock_net pins
+  set spare [dict get $bound $name]
+  lassign [centre_of $spare] x y
+  set leaf [[$spare findITerm CLK] getNet]
+  set candidates [dict get $eco_clock_registers $clock_net]
+  set same_leaf [lmap candidate $candidates {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL" && [[$inst findITerm CLK] getNet] eq $leaf} {set candidate} else continue
+  }]
+  set best [link_neighbour $same_leaf $x $y]
+  if {$best eq "NULL"} {
+    set best [link_neighbour $candidates $x $y]
+  }
+  if {$best eq "NULL"} {
+    error "no scan flop on clock $clock_net for $name"
+  }
+  foreach pin {SCE SCD} {
+    [$spare findITerm $pin] disconnect
+  }
+  [$spare findITerm SCE] connect [[$best findITerm SCE] getNet]
+  set q [[$best findITerm Q] getNet]
+  set link [scan_link $q 4]
+  $link disconnect
+  $link connect [[$spare findITerm Q] getNet]
+  [$spare findITerm SCD] connect $q
+  if {[dict exists $insertions [$best getName]]} {
+    dict set insertions [$spare getName] [dict get $insertions [$best getName]]
+  }
+  dict set insertions [$best getName] [$spare getName]
+  puts "scan: $name on [$spare getName] after [$best getName], clock leaf [[[$spare findITerm CLK] getNet] getName]"
+}
+write_chain_list $insertions
+
+set new_names {}
+dict for {name spare} $bound {
+  dict set new_names [$spare getName] 1
+}
+set touched [connect_endpoints]
+puts "new pins moved onto buffered branches: [move_onto_branches $new_names]"
+
+# The nearest tie of the pool, for logic that the patch replaces
+set ties {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_tie_* [$inst getName]] && [[$inst findITerm LO] getNet] ne "NULL"} {
+    lappend ties $inst
+  }
+}
+proc nearest_tie {inst} {
+  global ties
+  lassign [centre_of $inst] x y
+  set best NULL
+  foreach tie $ties {
+    set d [distance $tie $x $y]
+    if {$best eq "NULL" || $d < $best_distance} {
+      set best $tie
+      set best_distance $d
+    }
+  }
+  return [[$best findITerm LO] getNet]
+}
+
+# Logic that the patch replaces stays in place with its inputs tied low and
+# its outputs open, and so does each cell upstream that then drives nothing.
+proc retire {inst} {
+  set inputs {}
+  set tie [nearest_tie $inst]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$pin isInputSignal]} {
+      lappend inputs $net
+      $pin disconnect
+      $pin connect $tie
+    } elseif {[$pin isOutputSignal]} {
+      $pin disconnect
+      lappend inputs $net
+    }
+  }
+  return $inputs
+}
+
+set retired {}
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cell $name to replace is not in the database"
+  }
+  lappend touched {*}[retire $inst]
+  lappend retired $name
+}
+set gone {}
+while {[llength $touched]} {
+  set next {}
+  foreach net $touched {
+    if {[dict exists $gone $net]} continue
+    if {[llength [sinks $net]] || [llength [$net getBTerms]]} continue
+    set source [driver $net]
+    if {$source ne "NULL"} {
+      set inst [$source getInst]
+      set master [$inst getMaster]
+      if {[regexp {__(s?df|s?dl|sdlclkp|dlclkp|edf)} [$master getName]] || [$master isBlock]} continue
+      if {[string match *conb* [$master getName]]} {
+        $source disconnect
+      } else {
+        lappend next {*}[retire $inst]
+        lappend retired [$inst getName]
+      }
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      dict set gone $net 1
+      odb::dbNet_destroy $net
+    }
+  }
+  set touched $next
+}
+
+# A tie whose whole group went into the patch drives nothing: its net goes.
+set emptied 0
+foreach inst $ties {
+  set net [[$inst findITerm LO] getNet]
+  if {[llength [sinks $net]] == 0} {
+    [$inst findITerm LO] disconnect
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+if {[undriven_count] != $undriven} {
+  error "the patch leaves [expr {[undriven_count] - $undriven}] nets with loads and no driver"
+}
+puts "patch: [dict size $bound] spares bound, [llength $eco_reconnections] endpoints and\
+  [llength $eco_ports] ports moved, [llength $eco_redrives] nets driven anew,\
+  [llength $retired] cells retired, $emptied tie nets emptied"
+
+set ::clock_tree_built 1
+read_constraints
+
+# Nets that the patch changed and that break the slew or capacitance limit
+# on the estimate. A net that the patch left as it was is the base's own.
+proc changed_violators {} {
+  global connected
+  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+  set found {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [dict exists $found [$net getName]]} continue
+    set now [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+    if {[dict exists $connected [$net getName]] && [dict get $connected [$net getName]] eq $now} continue
+    dict set found [$net getName] $net
+  }
+  return [dict values $found]
+}
+
+# Each such net is mended in metal. A bound driver of the smaller drive
+# moves to a free spare of its function and the larger drive nearby. Else a
+# free spare buffer takes the loads: one beside a new driver takes all of
+# them, and one among the new loads of a base net takes those.
+proc within {spare x y limit} {
+  return [expr {$spare ne "NULL" && [distance $spare $x $y] <= [ord::microns_to_dbu $limit]}]
+}
+set buffered 0
+set upsized 0
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set over [changed_violators]
+  puts "round $round: [llength $over] changed nets over the slew or capacitance limit"
+  if {![llength $over]} break
+  foreach net $over {
+    set source [driver $net]
+    if {$source eq "NULL"} continue
+    set inst [$source getInst]
+    lassign [centre_of $inst] driver_x driver_y
+    if {[dict exists $owner [$inst getName]] && [string match *_1 [[$inst getMaster] getName]]} {
+      set name [dict get $owner [$inst getName]]
+      set function [dict get $cell_key $name]
+      set stronger NULL
+      foreach spare [dict get $free $function] {
+        if {[string match *_1 [[$spare getMaster] getName]] || ![within $spare $driver_x $driver_y 40]} continue
+        if {$stronger eq "NULL" || [distance $spare $driver_x $driver_y] < [distance $stronger $driver_x $driver_y]} {
+          set stronger $spare
+        }
+      }
+      if {$stronger ne "NULL"} {
+        release $name
+        take $name $stronger
+        dict unset new_names [$inst getName]
+        dict set new_names [$stronger getName] 1
+        incr upsized
+        puts "upsized $name from [$inst getName] to [$stronger getName]"
+        continue
+      }
+    }
+    set loads [sinks $net]
+    if {![dict exists $new_names [$inst getName]]} {
+      set loads [lmap pin $loads {if {[dict exists $new_names [[$pin getInst] getName]]} {set pin} else continue}]
+    }
+    if {![llength $loads]} continue
+    set load_x [expr {[tcl::mathop::+ {*}[lmap pin $loads {lindex [centre_of [$pin getInst]] 0}]] / double([llength $loads])}]
+    set load_y [expr {[tcl::mathop::+ {*}[lmap pin $loads {lindex [centre_of [$pin getInst]] 1}]] / double([llength $loads])}]
+    if {[dict exists $new_names [$inst getName]]} {
+      set x $driver_x
+      set y $driver_y
+    } else {
+      set x [expr {round($load_x)}]
+      set y [expr {round($load_y)}]
+    }
+    set buffer [nearest_free buf $x $y]
+    if {![within $buffer $x $y 100]} {
+      puts "no free spare buffer near [$net getName]"
+      continue
+    }
+    dict set free buf [lsearch -all -inline -not -exact [dict get $free buf] $buffer]
+    set output [odb::dbNet_create $block [$net getName]_spare$buffered]
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $output
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    dict set new_names [$buffer getName] 1
+    incr buffered
+    puts "spare buffer [$buffer getName] on [$net getName], [llength $loads] loads"
+  }
+}
+report_stage "bound, placement estimate"
+
+set rerouted [unroute_changed [list [dict map {name value} $placed {lrange $value 0 1}] $connected]]
+puts "nets rerouted $rerouted"
+global_route -end_incremental -verbose
+estimate_parasitics -global_routing
+report_stage "global route"
+
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+puts "routed DRC violations [drc_count $reports/eco_drc.rpt]"
+
+# Antennas on the rerouted nets are mended by jumpers to a higher layer,
+# then by the pool's diodes, since no diode can be added.
+set round 0
+while {[check_antennas] && [incr round] <= 2} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  puts "antenna violations after jumper round $round: [check_antennas]"
+}
+set diodes 0
+if {[check_antennas -report_file $reports/eco_antennas_before_diodes.rpt]} {
+  set channel [open $reports/eco_antennas_before_diodes.rpt]
+  set text [read $channel]
+  close $channel
+  set before [snapshot]
+  global_route -start_incremental
+  foreach {line net_name} [regexp -all -inline -line {^\s*Net:\s*(\S+)} $text] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    set point [centre_of [[lindex [sinks $net] 0] getInst]]
+    set diode [nearest_free diode {*}$point]
+    if {$diode eq "NULL"} {
+      puts "no free spare diode for $net_name"
+      continue
+    }
+    dict set free diode [lsearch -all -inline -not -exact [dict get $free diode] $diode]
+    [$diode findITerm DIODE] disconnect
+    [$diode findITerm DIODE] connect $net
+    dict set new_names [$diode getName] 1
+    incr diodes
+    puts "spare diode [$diode getName] on $net_name"
+  }
+  unroute_changed $before
+  global_route -end_incremental -verbose
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
+puts "spare diodes $diodes, antenna violations [check_antennas]"
+global_connect
+
+# spares that stay unused are held again
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name] && ![dict exists $new_names $name] && [$inst findITerm CLK] eq "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Not one cell is added, removed, moved, resized or turned.
+set changes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    incr changes
+  }
+}
+incr changes [expr {[dict size $placed] - [llength [$block getInsts]]}]
+if {$changes} {
+  error "$changes cells differ from the base"
+}
+
+# use of the pool, and the longest net that the patch made or changed
+set use {}
+dict for {name value} $new_names {
+  set spare [$block findInst $name]
+  set island [lindex [regexp -inline {^spare_([a-z]+(_\d)?)_} $name] 1]
+  dict incr use "[string map {sky130_fd_sc_hd__ {}} [[$spare getMaster] getName]] $island"
+}
+set longest 0
+set longest_net ""
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set now [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
+  if {[dict exists $connected $name] && [dict get $connected $name] eq $now} continue
+  set box [$net getTermBBox]
+  set span [expr {[$box dx] + [$box dy]}]
+  if {$span > $longest} {
+    set longest $span
+    set longest_net $name
+  }
+}
+set pool [open $reports/eco_metal_pool.rpt w]
+dict for {key count} [lsort -stride 2 -index 0 $use] {
+  puts $pool "used $key $count"
+}
+puts $pool [format "longest changed net %s, half-perimeter %.1f um" $longest_net [ord::dbu_to_microns $longest]]
+close $pool
+puts [read [open $reports/eco_metal_pool.rpt]]
+
+# Extraction drops the router's patches, so the database and DEF go first.
+write_stage final
+write_def $build/final.def
+check_antennas -report_file $reports/eco_antennas.rpt
+
+extract_corners final
+read_corners final
+
+# The frozen check passes over nothing in this revision.
+set file [open $build/frozen.toml w]
+puts $file "# written by flow/eco_metal.tcl"
+puts $file "\[frozen\]"
+puts $file "except = \[\]"
+close $file
+
+set summary [open $reports/eco_summary.rpt w]
+foreach line [list \
+  "spares bound [dict size $bound], upsized $upsized, spare buffers $buffered, spare diodes $diodes, cells retired [llength $retired], tie nets emptied $emptied" \
+  "cells added 0, moved 0, resized 0, removed 0" \
+  "nets rerouted $rerouted" \
+  "routed DRC violations [drc_count $reports/eco_drc.rpt]" \
+  "antenna violations [check_antennas]" \
+  [format "setup WNS at ss %.3f ns, hold WNS at ss %.3f ns, at ff %.3f ns" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]] \
+  "stage time [expr {[clock seconds] - $started}] s"] {
+  puts $line
+  puts $summary $line
+}
+close $summary

@@ -1,12 +1,13 @@
 # Hand-off views of the kmr block, for each revision, from its routed database
 
 VIEWS_OUT ?= build/views
-VIEWS_REVISIONS ?= kmr kmr_eco
+VIEWS_REVISIONS ?= kmr kmr_eco kmr_meco
 
 # Each revision's final database, with its GDS beside it. The databases are
 # inputs here: make backend builds the base one.
 VIEWS_DB_kmr ?= $(FLOW_BUILD)/final.odb
 VIEWS_DB_kmr_eco ?= build/eco/final.odb
+VIEWS_DB_kmr_meco ?= build/meco/final.odb
 
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_MODES := func shift
@@ -45,7 +46,8 @@ The views were written from the routed database $(VIEWS_DB_$(1)) and the GDS bes
 | $(FLOW_TOP).lef | abstract, with every used layer blocked over the block and VDD and VSS on met5 at the strap ends of the west and east edges |
 | $(FLOW_TOP).v | netlist without fill and tap cells |
 | $(FLOW_TOP).pg.v | netlist with supply pins and every cell, for LVS |
-| $(FLOW_TOP).CORNER.lib | timing model at each corner |
+| $(FLOW_TOP).CORNER.lib | timing model at each corner, func mode |
+| $(FLOW_TOP).shift.CORNER.lib | timing model at each corner, shift mode |
 | $(FLOW_TOP).CORNER.spef | parasitics at each corner |
 | $(FLOW_TOP).MODE.sdc | constraints of the func and shift modes |
 
@@ -53,9 +55,9 @@ The corners are those of the cell library: ss_100C_1v60, tt_025C_1v80 and ff_n40
 
 Parasitics are extracted by OpenRCX with the PDK's rules, at maximum RC for ss, nominal for tt and minimum for ff, as sign-off extracts them.
 
-Each timing model was written in func mode, in a session that loaded only its own corner's cells and parasitics. Its clock ports have no driving cell, so the arcs start at the block's ports and the chip adds its own clock drive. write_timing_model leaves out the on-chip variation derates of the constraints, so the chip's own derates apply.
+Each timing model was written in its mode, in a session that loaded only its own corner's cells and parasitics. Its clock ports have no driving cell, so the arcs start at the block's ports and the chip adds its own clock drive. write_timing_model leaves out the on-chip variation derates of the constraints, so the chip's own derates apply.
 
-In func mode the models have no arcs on scan_in, scan_en and test_mode, which the mode holds or leaves unsampled, nor on the AXI4-Lite bits that the register map never uses.
+In func mode the models have no arcs on scan_in, scan_en and test_mode, which the mode holds or leaves unsampled, nor on the AXI4-Lite bits that the register map never uses. The shift models time the scan ports with both clocks at 40 ns, as the shift mode sets them, so that the chip can time its scan paths to and from the block.
 
 SRAM timing is an estimate. The SRAM has a typical-only Liberty, which is used at every corner, so the SRAM's own delays in the ss and ff models are typical figures.
 
@@ -85,7 +87,7 @@ endef
 
 define views_revision
 VIEWS_FILES_$(1) := $(addprefix $(VIEWS_OUT)/$(1)/,README $(addprefix $(FLOW_TOP),.gds .lef .v .pg.v \
-  $(VIEWS_CORNERS:%=.%.spef) $(VIEWS_CORNERS:%=.%.lib) $(VIEWS_MODES:%=.%.sdc)))
+  $(VIEWS_CORNERS:%=.%.spef) $(VIEWS_CORNERS:%=.%.lib) $(VIEWS_CORNERS:%=.shift.%.lib) $(VIEWS_MODES:%=.%.sdc)))
 
 VIEWS_STAMP_$(1) := $(call views_sources,$(VIEWS_DB_$(1)))
 VIEWS_RUN_$(1) := VIEWS_DB=$(VIEWS_DB_$(1)) VIEWS_DIR=$(VIEWS_OUT)/$(1)
@@ -113,7 +115,10 @@ $(VIEWS_OUT)/$(1)/$(FLOW_TOP).%.spef: $(call views_sources,flow/views/spef.tcl $
 	$$(VIEWS_RUN_$(1)) VIEWS_CORNER=$$* VIEWS_RULES=$$(VIEWS_RULES_$$*) $(OPENROAD) flow/views/spef.tcl > $$(VIEWS_LOGS_$(1))/spef.$$*.log 2>&1 || (tail -20 $$(VIEWS_LOGS_$(1))/spef.$$*.log; exit 1)
 
 $(VIEWS_OUT)/$(1)/$(FLOW_TOP).%.lib: $(VIEWS_OUT)/$(1)/$(FLOW_TOP).%.spef $(call views_sources,flow/views/liberty.tcl) $(VIEWS_SDC) $(VIEWS_KIT) $$(VIEWS_STAMP_$(1))
-	$$(VIEWS_RUN_$(1)) VIEWS_CORNER=$$* $(OPENROAD) flow/views/liberty.tcl > $$(VIEWS_LOGS_$(1))/liberty.$$*.log 2>&1 || (tail -20 $$(VIEWS_LOGS_$(1))/liberty.$$*.log; exit 1)
+	$$(VIEWS_RUN_$(1)) VIEWS_CORNER=$$* VIEWS_MODE=func $(OPENROAD) flow/views/liberty.tcl > $$(VIEWS_LOGS_$(1))/liberty.$$*.log 2>&1 || (tail -20 $$(VIEWS_LOGS_$(1))/liberty.$$*.log; exit 1)
+
+$(VIEWS_OUT)/$(1)/$(FLOW_TOP).shift.%.lib: $(VIEWS_OUT)/$(1)/$(FLOW_TOP).%.spef $(call views_sources,flow/views/liberty.tcl) $(VIEWS_SDC) $(VIEWS_KIT) $$(VIEWS_STAMP_$(1))
+	$$(VIEWS_RUN_$(1)) VIEWS_CORNER=$$* VIEWS_MODE=shift $(OPENROAD) flow/views/liberty.tcl > $$(VIEWS_LOGS_$(1))/liberty.shift.$$*.log 2>&1 || (tail -20 $$(VIEWS_LOGS_$(1))/liberty.shift.$$*.log; exit 1)
 
 $(VIEWS_OUT)/$(1)/$(FLOW_TOP).%.sdc: $(VIEWS_OUT)/$(1)/$(FLOW_TOP).ss_100C_1v60.spef $(VIEWS_OUT)/$(1)/$(FLOW_TOP).ff_n40C_1v95.spef \
   $(call views_sources,flow/views/sdc.tcl flow/common.tcl) $(VIEWS_SDC) $(VIEWS_KIT) $$(VIEWS_STAMP_$(1))

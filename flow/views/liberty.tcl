@@ -1,4 +1,5 @@
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set top $::env(FLOW_TOP)
 set dir $::env(VIEWS_DIR)
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -27,8 +28,8 @@ proc set_driving_cell {args} {
   sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
 
-# functional mode on the built tree
-set ::env(SIGNOFF_MODE) func
+# the mode's constraints on the built tree
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_HELPER)
 tee -variable messages {read_sdc constraints/kmr.sdc}
@@ -36,14 +37,21 @@ if {[regexp -line {\[WARNING STA-\d+\].*not found.*} $messages line]} {
   error "constraints/kmr.sdc names nothing: $line"
 }
 
-set model $dir/$top.$corner.lib
-write_timing_model -library_name ${top}_$corner $model
+# func models keep their plain names, shift models carry the mode
+if {$mode eq "func"} {
+  set library ${top}_$corner
+  set model $dir/$top.$corner.lib
+} else {
+  set library ${top}_${mode}_$corner
+  set model $dir/$top.$mode.$corner.lib
+}
+write_timing_model -library_name $library $model
 
 set file [open $model]
 set text [read $file]
 close $file
 
-set note "$top in func mode at $corner on extracted parasitics. SRAM timing is an estimate: the SRAM has a typical-only Liberty, used at every corner."
+set note "$top in $mode mode at $corner on extracted parasitics. SRAM timing is an estimate: the SRAM has a typical-only Liberty, used at every corner."
 if {![regsub {comment\s*:\s*"";} $text "comment : \"$note\";" text]} {
   error "no comment attribute in $model"
 }

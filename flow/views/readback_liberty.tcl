@@ -60,42 +60,44 @@ proc model_figures {library} {
   return [list $arcs [lsort [dict keys $timed]]]
 }
 
-# Every corner is written in the same mode, so each model must time the
-# same ports.
+# Every corner of a mode must time the same ports.
 set failures 0
-set first {}
-foreach corner $::env(VIEWS_CORNERS) {
-  set name $top.$corner.lib
-  if {![file isfile $dir/$name]} {
-    puts "view $name: missing"
-    incr failures
-    continue
-  }
-  sta::redirect_string_begin
-  set failed [catch {read_liberty $dir/$name} result]
-  set messages [sta::redirect_string_end]
-  if {!$failed && [regexp -line {^(Warning|Error).*} $messages result]} {
-    set failed 1
-  }
-  if {!$failed} {
-    set failed [catch {model_figures ${top}_$corner} result]
-  }
-  if {!$failed} {
-    lassign $result arcs timed
-    if {$first eq ""} {
-      set first $timed
+foreach {mode prefix} {func "" shift shift.} {
+  set first {}
+  foreach corner $::env(VIEWS_CORNERS) {
+    set name $top.$prefix$corner.lib
+    set library [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+    if {![file isfile $dir/$name]} {
+      puts "view $name: missing"
+      incr failures
+      continue
     }
-    if {$timed ne $first} {
+    sta::redirect_string_begin
+    set failed [catch {read_liberty $dir/$name} result]
+    set messages [sta::redirect_string_end]
+    if {!$failed && [regexp -line {^(Warning|Error).*} $messages result]} {
       set failed 1
-      set result "times other ports than $top.[lindex $::env(VIEWS_CORNERS) 0].lib"
     }
+    if {!$failed} {
+      set failed [catch {model_figures $library} result]
+    }
+    if {!$failed} {
+      lassign $result arcs timed
+      if {$first eq ""} {
+        set first $timed
+      }
+      if {$timed ne $first} {
+        set failed 1
+        set result "times other ports than $top.$prefix[lindex $::env(VIEWS_CORNERS) 0].lib"
+      }
+    }
+    if {$failed} {
+      puts "view $name: FAILED, $result"
+      incr failures
+      continue
+    }
+    puts "view $name: read, $arcs arcs, [llength $timed] of [llength [get_ports *]] ports timed, clk and ctl_clk with insertion delay"
   }
-  if {$failed} {
-    puts "view $name: FAILED, $result"
-    incr failures
-    continue
-  }
-  puts "view $name: read, $arcs arcs, [llength $timed] of [llength [get_ports *]] ports timed, clk and ctl_clk with insertion delay"
 }
 
 if {$failures} {

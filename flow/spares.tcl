@@ -124,7 +124,7 @@ foreach {island clock patterns counts} $islands {
   foreach inst $members {
     set column [expr {$index % $side - $side / 2}]
     set row [expr {$index / $side - $side / 2}]
-    $inst setLocation [expr {$centre_x + $column * 10 * $site_width}] [expr {$centre_y + $row * $row_height}]
+    $inst setLocation [expr {$centre_x + $column * 12 * $site_width}] [expr {$centre_y + $row * 2 * $row_height}]
     $inst setPlacementStatus PLACED
     incr index
   }

@@ -22,9 +22,12 @@ eco-metal:
 
 eco-metal-layout: $(MECO_BUILD)/final.odb $(MECO_BUILD)/final.gds $(MECO_BUILD)/reports/final_summary.rpt
 
-$(MECO_BUILD)/patch.tcl: $(call meco_sources,eco/spare_map.py $(ECO_BUILD)/patch.tcl)
+# the patch mapped cell by cell; --by-unit maps each unit's patch anew
+MECO_MAP_FLAGS ?=
+
+$(MECO_BUILD)/patch.tcl: $(call meco_sources,eco/spare_map.py $(ECO_BUILD)/patch.tcl meco.mk)
 	mkdir -p $(@D)
-	python3 eco/spare_map.py --liberty $(FLOW_SLOW_LIB) --report $(MECO_BUILD)/spare_map.rpt $(ECO_BUILD)/patch.tcl $@.new \
+	python3 eco/spare_map.py $(MECO_MAP_FLAGS) --liberty $(FLOW_SLOW_LIB) --report $(MECO_BUILD)/spare_map.rpt $(ECO_BUILD)/patch.tcl $@.new \
 	  > $(MECO_BUILD)/spare_map.log 2>&1 || (cat $(MECO_BUILD)/spare_map.log; exit 1)
 	mv $@.new $@
 

@@ -66,6 +66,8 @@ def main():
     parser.add_argument("patch")
     parser.add_argument("output")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--by-unit", action="store_true",
+                        help="synthesise each unit's patch anew from the spare kinds")
     args = parser.parse_args()
 
     interp, lists = tcl_lists(args.patch)
@@ -168,6 +170,9 @@ def main():
             kinds[cell["type"]] += 1
             unit_kinds[unit][cell["type"]] += 1
 
+    if args.by_unit:
+        out_cells, kinds, unit_kinds = map_by_unit(interp, lists, entries, registers, args, dont_use, work)
+
     def tcl(value):
         if isinstance(value, list):
             return "{" + " ".join(tcl(item) for item in value) + "}"
@@ -195,6 +200,112 @@ def main():
         for unit, counter in sorted(unit_kinds.items()):
             handle.write(f"unit {unit} " + " ".join(f"{kind}:{count}" for kind, count in sorted(counter.items())) + "\n")
     print(open(args.report).read(), end="")
+
+
+def map_by_unit(interp, lists, entries, registers, args, dont_use, work):
+    """Each unit's patch synthesised anew from the spare kinds by ABC."""
+    def net_of(token):
+        return split(interp, token)[1]
+
+    read_outside = set()
+    for register in registers:
+        pins = split(interp, register[4])
+        for pin, token in zip(pins[0::2], pins[1::2]):
+            if pin == "D":
+                read_outside.add(net_of(token))
+    for item in split(interp, lists["eco_reconnections"]):
+        read_outside.add(net_of(split(interp, item)[2]))
+    for key in ("eco_redrives", "eco_ports"):
+        for item in split(interp, lists[key]):
+            read_outside.add(net_of(split(interp, item)[1]))
+
+    drivers = {}
+    readers = defaultdict(set)
+    for name, master, connections in entries:
+        for pin, parts in connections:
+            if parts[0] == "W":
+                if pin in ("X", "Y"):
+                    drivers[parts[1]] = unit_of(name)
+                else:
+                    readers[parts[1]].add(unit_of(name))
+
+    by_unit = defaultdict(list)
+    for entry in entries:
+        by_unit[unit_of(entry[0])].append(entry)
+
+    base_tokens = {}
+    kinds = Counter()
+    unit_kinds = defaultdict(Counter)
+    out_cells = []
+    for unit, unit_cells in sorted(by_unit.items()):
+        inputs, outputs, wires = set(), set(), set()
+        lines = []
+        for index, (name, master, connections) in enumerate(unit_cells):
+            ports = []
+            for pin, parts in connections:
+                net = parts[1]
+                if parts[0] == "N":
+                    base_tokens[net] = parts
+                    inputs.add(net)
+                elif pin not in ("X", "Y"):
+                    if drivers.get(net) != unit:
+                        inputs.add(net)
+                    else:
+                        wires.add(net)
+                elif net in read_outside or readers[net] - {unit}:
+                    outputs.add(net)
+                else:
+                    wires.add(net)
+                ports.append(f".{pin}({escape(net)})")
+            lines.append(f"  {master} c{index} ({', '.join(ports)});")
+        wires -= inputs | outputs
+        source = os.path.join(work, f"{unit}.v")
+        with open(source, "w") as handle:
+            handle.write("module patch (\n")
+            handle.write(",\n".join([f"  input {escape(net)}" for net in sorted(inputs)] +
+                                    [f"  output {escape(net)}" for net in sorted(outputs)]))
+            handle.write("\n);\n")
+            for net in sorted(wires):
+                handle.write(f"  wire {escape(net)};\n")
+            handle.write("\n".join(lines) + "\nendmodule\n")
+        constraints = os.path.join(work, "abc.constr")
+        with open(constraints, "w") as handle:
+            handle.write("set_driving_cell sky130_fd_sc_hd__inv_1\nset_load 0.01\n")
+        dont_use_args = " ".join(f"-dont_use {cell}" for cell in dont_use)
+        result = os.path.join(work, f"{unit}.json")
+        script = (f"read_liberty -ignore_miss_func {args.liberty}; read_verilog {source}; "
+                  f"hierarchy -top patch; flatten; opt -purge; "
+                  f"abc -liberty {args.liberty} {dont_use_args} -constr {constraints} -D {args.delay}; "
+                  f"opt_clean -purge; write_json {result}")
+        run = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+        if run.returncode != 0:
+            sys.stderr.write(run.stdout + run.stderr)
+            sys.exit(f"yosys failed on {unit}")
+        module = json.load(open(result))["modules"]["patch"]
+        names = {}
+        for port, data in module["ports"].items():
+            for bit in data["bits"]:
+                names[bit] = port
+        counter = 0
+        for cell_name, cell in sorted(module["cells"].items()):
+            if cell["type"] not in LOGIC_KINDS:
+                sys.exit(f"{unit}: {cell['type']} is not a spare kind")
+            for bits in cell["connections"].values():
+                if isinstance(bits[0], str):
+                    sys.exit(f"{unit}: constant {bits[0]} on {cell_name}")
+                if bits[0] not in names:
+                    counter += 1
+                    names[bits[0]] = f"{unit}.meco_net{counter}"
+        for index, (cell_name, cell) in enumerate(sorted(module["cells"].items())):
+            pins = []
+            for pin, bits in sorted(cell["connections"].items()):
+                net = names[bits[0]]
+                token = base_tokens[net] if pin not in ("X", "Y") and net in base_tokens else ["W", net]
+                pins += [pin, token]
+            out_cells.append([f"{unit}.meco_{index}", cell["type"], pins])
+            kinds[cell["type"]] += 1
+            unit_kinds[unit][cell["type"]] += 1
+    return out_cells, kinds, unit_kinds
 
 
 if __name__ == "__main__":

@@ -32,6 +32,52 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# The cell revision takes a new set of every mask, so it has no use for the
+# spare pool. The pool gives back its room, which the plan keeps beside the
+# blur loop for the patch. Trial eco-17 kept it and missed setup by 0.68 ns.
+set spares_removed 0
+set pool_nets {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  $inst setDoNotTouch 0
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+      if {![string match spare_* [$net getName]]} {
+        dict set pool_nets $net 1
+      }
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr spares_removed
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]] && [llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Clock leaves that served spare flops alone go with them.
+set pool_leaves {}
+set pending [dict keys $pool_nets]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[llength [sinks $net]] || [llength [$net getBTerms]]} continue
+  set source [driver $net]
+  if {$source eq "NULL" || ![buffer_like [$source getInst]]} continue
+  set inst [$source getInst]
+  set input [[$inst findITerm A] getNet]
+  lappend pool_leaves [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {$input ne "NULL"} {
+    lappend pending $input
+  }
+}
+puts "spare pool removed: $spares_removed cells, and [llength $pool_leaves] clock buffers that drove only spare flops"
+
 set removing {}
 foreach name $eco_removed {
   dict set removing $name 1
@@ -735,7 +781,7 @@ set file [open $build/frozen.toml w]
 puts $file "# written by flow/eco.tcl from the patch"
 puts $file "\[frozen\]"
 set registers [lmap entry $new_registers {[lindex $entry 0] getName}]
-puts $file "except = \[[toml_strings [concat $registers $eco_removed $swept_names $moved_names]]\]"
+puts $file "except = \[[toml_strings [concat $registers $eco_removed $swept_names $moved_names $pool_leaves {spare_*}]]\]"
 close $file
 
 set summary [open $reports/eco_summary.rpt w]

@@ -94,12 +94,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# worst hold path at ff
+# worst hold path at ff, over every path group
 tee -quiet -variable hold_text "report_checks -path_delay min -corner fast -digits 4"
-if {![regexp {Startpoint: (\S+).*?Endpoint: (\S+).*?\n\s*(-?[0-9.]+)\s+slack \(} $hold_text -> hold_start hold_end hold_slack]} {
+set hold_line ""
+set hold_worst ""
+foreach block [lrange [split [regsub -all {(^|\n)Startpoint: } $hold_text "\x01"] "\x01"] 1 end] {
+  if {![regexp {^(\S+).*?\nEndpoint: (\S+).*?\n\s*(-?[0-9.]+)\s+slack \(} $block -> hold_start hold_end hold_slack]} continue
+  if {$hold_worst eq "" || $hold_slack < $hold_worst} {
+    set hold_worst $hold_slack
+    set hold_line [format "worst hold at ff  %8.3f ns  %s to %s" $hold_slack $hold_start $hold_end]
+  }
+}
+if {$hold_line eq ""} {
   error "no hold path found in the timing report"
 }
-set hold_line [format "worst hold at ff  %8.3f ns  %s to %s" $hold_slack $hold_start $hold_end]
 
 set worst_lines {}
 foreach path [worst_setup_paths 3] {

@@ -16,12 +16,13 @@ gds = "$build/final.gds"
 # The floorplan, macros, pins, power grid and clock tree are frozen. The
 # names that the patch adds or removes are written by the ECO stage into the
 # included list (build/eco/frozen.toml): the nine new flops, each on an
-# existing clock leaf, and the synthesized cells that drove the changed nets.
+# existing clock leaf, the synthesized cells that drove the changed nets and
+# the spare pool, which the stage removes.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 layers = ["met5"]
-reason = "the new flops are the snap field, its shadow copy and a read-data bit that the field separates from another; the removed cells are the old clamp and read-back logic that the patch replaces"
+reason = "the new flops are the snap field, its shadow copy and a read-data bit that the field separates from another; the removed cells are the old clamp and read-back logic that the patch replaces, and the spare pool, which a revision on a new set of every mask does not need and whose room beside the blur loop the patch takes"
 
 # change limit of the specification
 [[goal]]

@@ -6,6 +6,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 Each finding below came with a failing case, and the plan was fixed before the RTL was written.
 A second reading of the plan, made after the RTL existed, gave findings R14 to R16.
 The clock tree of levels planned for release 1.2 was reviewed in the same way, from the requirements and the plan's Clock tree section alone, and gave R17 to R25.
+The spare pool and the metal-only revision planned for release 1.3 were reviewed in the same way, from the requirements and the plan's Spare cells and Metal-only revision sections, and gave R26 to R35.
 The last column names the test or run that covers the finding; a finding whose test is not written yet says so.
 
 .. list-table::
@@ -142,3 +143,53 @@ The last column names the test or run that covers the finding; a finding whose t
      - low
      - The levelling now checks the slew at the driven pins at 0.21 ns at ss, which a reading with the kit's tt Liberty on the same estimate showed is near 150 ps there. Tree-14 had no clock pin over 150 ps at tt on the estimate, and sign-off read 136.4 ps routed (run full-14).
      - sign-off ``clocks`` (clock slew at tt)
+   * - R26
+     - The 1.0 ns loop reserve was set from the cell revision's cost of 0.58 ns, with new cells placed beside the loop and repaired. In the metal-only revision the flags and the new clamp are spares of the smaller drive in an island up to 95 um across, and each flag drives ten clamp selects over 150 to 200 um of wire, so the revision can fail setup with no repair allowed.
+     - high
+     - The blur island holds both drives of the common functions, and the stage moves a driver over the limit to the larger drive nearby. The revision's loop slack is measured on the routed base beside the base's and the cell revision's, and a cost over the reserve is a finding with the reserve that it implies.
+     - sign-off ``slack`` of ``kmr_meco``; blur loop line of its final report
+   * - R27
+     - Each ``SNAP`` bit runs from the control registers near x = 2,300 um to the comparators under the shrink/grow column, about 1,000 um of new wire. A sdfxtp_1 output on that wire breaks the slew limit at ss, no buffer may be added, and the need table counted no buffers.
+     - high
+     - Every changed net over the slew or capacitance limit on the placement estimate takes a spare of the larger drive or a spare buffer, beside a new driver or among the new loads of a base net. The islands hold 12 buffers in the blur island and 8 in each other unit island.
+     - sign-off ``electrical`` of ``kmr_meco``
+   * - R28
+     - If the cell revision's shadow bits sit behind the shadow registers' clock gate, a spare flop on an ungated leaf loads the field on every cycle, and a write of ``SNAP`` during a frame takes effect at once.
+     - high
+     - Not a fault here. The cell revision's nine new flops are on the ungated ``clk`` and ``ctl_clk`` with their enables and synchronous resets in the D logic, which the patch carries, so the mapped patch has the hold multiplexers.
+     - sign-off ``equiv`` and ``bench`` on the netlist of ``kmr_meco``
+   * - R29
+     - Reach was not given as a distance, the doubling counts no buffers for long nets and no delay cells for hold, and after the snap only 5 ``ctl_clk`` spare flops would remain for later changes.
+     - medium
+     - Reach is 150 um from the centroid of the cells that an island serves, and the pool check holds it. The control island now has 16 ``ctl_clk`` flops and four delay cells, and buffers are counted apart from the mapped need.
+     - ``make spare-check`` (``pool_reach``) in CI
+   * - R30
+     - A new flop on its own leaf joins a chain after a neighbour that may sit on another leaf, with arrivals spread over 0.9 ns, so a short scan link can fail hold at ff.
+     - medium
+     - The stage takes a neighbour on the new flop's own leaf first. Hold in the shift mode is judged by sign-off on the extracted revision.
+     - sign-off ``slack`` of ``kmr_meco`` in ``shift``; ``make eco-metal-scan-sim``
+   * - R31
+     - Antenna repair adds diodes, which a metal-only change forbids, and long changed nets are the likely case.
+     - medium
+     - The stage mends antennas by jumpers to a higher layer first and then by the pool's 30 spare diodes. Replaced cells keep their inputs tied, as the revision's rules require.
+     - sign-off ``antenna`` of ``kmr_meco``
+   * - R32
+     - CI ran the flow only through global placement, so the pool check had no pool to check, and the blur island takes room that the cell revision's new cells need beside the loop.
+     - medium
+     - CI now runs through the pool stage and holds the pool to the plan, with its negative case. The cell revision is rebuilt and signed off on the base with the pool, and its loop cost is recorded.
+     - ``make spare-check`` and ``make spare-check-bad`` in CI; sign-off of ``kmr_eco``
+   * - R33
+     - The first binding started from base drivers alone, the rounds had no falling cost, and slack did not enter the binding.
+     - medium
+     - The patch is now placed as a whole first, with the base pins held, and bound in order of its cells' base connections. Rounds stop when no cell gains 2 um, or after 12. Slack does not enter the binding, which stays open.
+     - ``make eco-metal-repeat`` (the binding repeats exactly); sign-off ``slack`` of ``kmr_meco``
+   * - R34
+     - The plan did not say how ``kmr_meco`` is proved equal to the patched RTL when its new registers carry spare names, nor where its scan check gets the new chains.
+     - medium
+     - ``kmr_meco`` is judged by its own sign-off configuration against the patched netlist and RTL, as ``kmr_eco`` is. The stage writes the chain list with the spare flops in place, and the scan shift simulation runs on it.
+     - sign-off ``equiv``, ``rtl`` and ``bench`` of ``kmr_meco``; ``make eco-metal-scan-sim``
+   * - R35
+     - The 40 ``clk`` spare flops change the free registers' leaves and may need leaves of their own, on a tree that already misses its cell target.
+     - low
+     - The pool is placed before the tree, which takes the spare flops as sinks of its own, and the tree's figures are recorded with the pool.
+     - ``make tree-report`` and the routed final report of the base

@@ -65,18 +65,30 @@ The SRAMs are not in the chains.
 Revisions
 =========
 
-Two revisions ship with the same outline, pins, power grid and clock tree.
-The base revision (sign-off level ``kmr``) is the refiner as specified.
-The clip-snap revision (level ``kmr_eco``) adds the ``SNAP`` field in bits 27:24 of the ``BLUR`` register (see the interface description), which forces a blur state within ``4 * SNAP`` codes of 0 or 1,023 to that limit.
-With ``SNAP`` at its reset value of 0 both revisions give the same matte, and the base revision reads those bits as zero, so software can tell the revisions apart by writing the field and reading it back.
-The revision adds nine registers to the existing chains, and the ports are the same.
+Three revisions ship with the same outline, pins, power grid and clock tree.
+The base revision (sign-off level ``kmr``) is the refiner as specified, with a pool of spare cells that takes no part in its function.
+The clip-snap revision adds the ``SNAP`` field in bits 27:24 of the ``BLUR`` register (see the interface description), which forces a blur state within ``4 * SNAP`` codes of 0 or 1,023 to that limit.
+It comes in two forms with the same function:
+
+* ``kmr_eco``, a cell ECO of the base, which adds about 200 cells and moves a few, so it needs a new set of every mask,
+* ``kmr_meco``, a metal-only ECO of the base, which connects spare cells of the base's pool and changes only metal and via layers.
+
+Take ``kmr_eco`` if the snap's look is approved before the base's layers are released, since it has more timing margin on the blur loop.
+Take ``kmr_meco`` if it is approved after, so that the base's base layers are reused and only the metal masks are made anew.
+Until the look is approved, the base revision is the one to integrate.
+With ``SNAP`` at its reset value of 0 every revision gives the same matte, and the base revision reads those bits as zero, so software can tell the revisions apart by writing the field and reading it back.
+Each form adds nine registers to the existing chains, and the ports are the same.
 Four hold the field on ``ctl_clk`` and four its shadow copy on ``clk``, and the ninth is a read-data bit on ``ctl_clk`` that the base shares with another bit whose value the field now changes.
-Chain 5 grows to 526 flops and chain 7 to 117.
-Both revisions are signed off in release 1.1 (run full-13). Use the clip-snap revision once its look is approved; until then the base revision is the one to integrate.
+
+After the snap the metal-only form leaves most of the pool for further changes: every generic island whole, and in the blur, control and shadow islands what the snap did not take.
+The pool and its use are listed in ``runs/pool.rst``.
+
+Release 1.2 (run full-14) is the released design, with ``kmr`` and ``kmr_eco`` signed off. The pool and ``kmr_meco`` come with release 1.3, which is not signed off yet: in its development run pool-1 the metal-only form missed setup on the blur loop by 4.09 ns, so until that is closed a late approval of the snap still needs the cell form and a new set of every mask.
 
 The blur loop's setup slack at ss, from the state register back to itself, is the design's closest structural margin.
 In the base it was +2.479 ns in run full-6, +2.014 ns in full-7, +1.864 ns in full-8, +1.963 ns in full-9 and +1.693 ns in full-11 and full-13, the runs of releases 1.0 and 1.1, against the plan's reserve of 1.0 ns (set from full-11's measured cost of the snap, 0.58 ns, in the plan's budget section).
 The clip-snap revision takes a further 0.61 ns of it (+1.080 ns in full-13, +1.109 ns in full-11), and the weight stage's paths into the same registers become the revision's worst paths.
+In run pool-1, with the spare pool, the base read +1.597 ns, the cell form +1.117 ns and the metal-only form -3.016 ns.
 Every run's figure is in the run table and the ECO record.
 
 Port timing
@@ -106,7 +118,8 @@ The SRAMs' power is an estimate of 6 mW each, because the macros have no charact
 Timing views
 ============
 
-``make views`` writes, for each revision, the GDS, a LEF abstract, a Liberty model at ss, tt and ff (each written with only its own corner loaded, so the fast model keeps the fast clock-to-output), the netlist with and without supply pins, SPEF at each corner and the SDC of each mode, and reads each view back.
-The views of release 1.1 were written and read back from the databases of run full-13, the release run.
+``make views`` writes, for each revision, the GDS, a LEF abstract, a Liberty model of the ``func`` mode and one of the ``shift`` mode at ss, tt and ff (each written with only its own corner loaded, so the fast model keeps the fast clock-to-output), the netlist with and without supply pins, SPEF at each corner and the SDC of each mode, and reads each view back.
+The views of release 1.2 were written and read back from the databases of run full-14, the release run. The shift models and the views of ``kmr_meco`` come with release 1.3 and have not been written from a release run yet.
+The ``shift`` models time the scan ports with both clocks at 40 ns, so that the chip can time its scan paths to and from the block; the ``func`` models leave the scan ports untimed.
 The SRAMs have only a typical Liberty view, so every figure that rests on the SRAM timing is an estimate, in the block's models as in its sign-off.
 The sign-off timing applies a 10% derate to those instances on top of the 5% OCV on everything else.

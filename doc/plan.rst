@@ -483,6 +483,113 @@ It reached 4.068 to 4.851 ns at ss routed, with 780 clkbuf_16 and 135 delay cell
 The flow now builds the tree above (``flow/cts_levels.tcl``), and its trials are recorded in ``runs/tree.rst``.
 Release 1.2 (run full-14) was signed off with it: ``clk`` at 2.985 to 3.920 ns at ss routed, 0.935 ns of skew, 484 tree cells and 8.62 mW of clock power.
 The latest pin, the skew, the cell count and the launch-to-capture difference of the worst paths miss their targets and are listed in ``signoff/pending``.
+With the spare pool (run pool-1) the tree took 56 more sinks and gave 3.084 to 3.859 ns, 0.775 ns of skew and 478 cells, still over the targets.
+
+Spare cells
+-----------
+
+The base carries a pool of spare cells, so that a change found after its layers are released can be made in metal and vias alone.
+The pool is generic: its kinds are the cells that late fixes usually need, and it is sized from the one late change that is known, the clip snap.
+
+Kinds
+~~~~~
+
+=====================  ==================================================================================
+Kind                   Reason
+=====================  ==================================================================================
+sdfxtp_1               the design's own scan flop; its resets are synchronous, so a reset is a gate ahead of D
+inv_1, inv_2           polarity and the inverting half of any function
+nand2_1, nand2_2,
+nor2_1, nor2_2         any function, and the usual enable and reset terms
+a21oi_1, a21oi_2,
+o21ai_1, o21ai_2       a select, an enable or a reset term in one cell
+a22oi_1, o22ai_1       a two-way select or a read-back term in one cell
+xor2_1, xnor2_1        comparisons and parity, which take four NAND gates otherwise
+mux2_1                 a select with both polarities and a stronger output
+buf_2, buf_4           a long new wire or a heavier load
+dlygate4sd3_1          hold on a short new path
+diode_2                an antenna on a long new wire, since no diode can be added in metal
+=====================  ==================================================================================
+
+The common functions come in two drives.
+No repair can run in a metal-only change, so a net that the smaller drive cannot take within the slew limit at ss moves to a spare of the larger drive nearby.
+
+Count and size
+~~~~~~~~~~~~~~
+
+The snap's patch (187 logic cells and 9 flops in the cell revision) was mapped to the logic kinds above by ``eco/spare_map.py``.
+A cell of a spare function keeps its place in the patch at the spare's drive, and each cell of another kind (25 of them, such as o2111ai and and3) is decomposed into spare kinds, so that the patch keeps the depth that its synthesis gave it.
+Re-synthesising each unit's patch from the spare kinds gave fewer cells (167 logic cells), but with no arrival times ABC put the late adder outputs at the start of chains up to ten cells deep.
+The mapping needs 242 cells: 233 logic cells and the 9 flops.
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====  ======
+Unit       inv    nand2  nor2   a21oi  o21ai  a22oi  o22ai  xor2   sdfxtp
+=========  =====  =====  =====  =====  =====  =====  =====  =====  ======
+blur       47     47     37     30     21     2      2      3      0
+csr        6      4      5      7      8      0      2      0      5
+shadow     0      0      8      0      4      0      0      0      4
+=========  =====  =====  =====  =====  =====  =====  =====  =====  ======
+
+Each unit's island holds at least twice its unit's need of each function, in both drives together, within 150 um of the centroid of the cells that the island serves (its reach).
+A generic island of 48 cells holds each kind at least twice.
+
+================  ===========  ===========  ===========  ===========  ===========  ======  ======  =====  =====  ====  =====  =====  ===  =====  ======  =====
+Island            inv 1/2      nand2 1/2    nor2 1/2     a21oi 1/2    o21ai 1/2    a22oi   o22ai   xor2   xnor2  mux2  buf_2  buf_4  dly  diode  sdfxtp  Cells
+================  ===========  ===========  ===========  ===========  ===========  ======  ======  =====  =====  ====  =====  =====  ===  =====  ======  =====
+blur              60 / 34      60 / 34      48 / 26      40 / 20      28 / 14      6       6       8      6      4     12     12     6    10     4       438
+csr               8 / 4        6 / 4        6 / 4        10 / 4       12 / 4       2       4       2      2      2     4      4      4    4      16      106
+shadow            4 / 2        4 / 2        10 / 6       4 / 2        6 / 2        2       2       2      2      2     4      4      4    4      8       76
+each generic      4 / 2        4 / 2        4 / 2        2 / 2        2 / 2        2       2       2      2      2     2      2      2    2      4       48
+================  ===========  ===========  ===========  ===========  ===========  ======  ======  =====  =====  ====  =====  =====  ===  =====  ======  =====
+
+With seven generic islands the pool is 956 spares and 98 tie cells, 1,054 cells of 6,884 um2, about 0.1 points of utilization.
+The control island keeps 16 ``ctl_clk`` flops, so that a register field of up to 11 bits can still be added after the snap.
+The pool is not logic added to reach a size: the cell count of the Budgets table stays the synthesized count.
+
+Places
+~~~~~~
+
+The pool is placed by ``flow/spares.tcl`` between the scan stage and the clock tree, so every database up to the scan stage stays as before, and the tree takes the spare flops as sinks of its own.
+Placed after the tree, the flops would hang on leaves that were balanced without them, and before global placement every later database would move.
+The islands are found from the scan database:
+
+* blur, at the centroid of the blur state registers, the clamp and the final adder, which the snap connects to,
+* csr, at the centroid of the control registers and their read-back,
+* shadow, at the centroid of the shadow registers,
+* output, at the centroid of the output stage,
+* six more, each at the centroid of the logic in one sixth of the core's width, west to east.
+
+Each island's cells start in a square around its centre and are legalised with every other cell held in place, so that only the pool moves.
+Each island's kinds are dealt out in turn, so that every part of it holds each kind and a chain of mixed kinds can stay short.
+In the scan database of the flow, the islands measure 20 to 106 um across, and no spare moved more than 38 um.
+
+Tie-off
+~~~~~~~
+
+Every input of a spare is tied low through a tie cell (conb_1) shared by a group of ten spares, and every output is left open.
+Spare flops have their D, scan data and scan enable tied low, so they hold 0 in both modes.
+Their clock pins sit on the tree, on the ``ctl_clk`` tree in the control island and on the ``clk`` tree elsewhere.
+The 56 flops add 56 sinks to the 3,775 of the base, so the cost in tree load and clock power is small, and a metal-only revision then changes no sink of the tree, which stays frozen.
+Unclocked flops would need a clock wire each in the revision and would stand as unclocked registers in the base.
+Spare logic cells and tie nets are marked so that repair leaves them alone. Spare flops are not, since the tree builder stops on a flop that may not be touched.
+Every spare and tie cell is named ``spare_ISLAND_KIND_N`` or ``spare_ISLAND_tie_N``.
+
+Sign-off and scan
+~~~~~~~~~~~~~~~~~
+
+The spares have constant inputs and no loads, so they take no part in any function.
+Sign-off's equivalence and netlist bench need no setting for them, which the base's sign-off run shows.
+Spare flops are not stitched into the scan chains of the base, so the chains keep their lengths.
+A revision stitches each flop that it uses, by metal, after the nearest scan flop of the same clock.
+``tests/flow/check_spares.tcl`` holds the placed pool to the tables above (kinds, counts, islands, reach and tie-off) in CI, and fails on a copy with two spares taken out.
+
+Status
+~~~~~~
+
+Run pool-1, the first base with the pool, passed every sign-off check but the record of release 1.2's figures, with setup +0.391 ns and the blur loop at +1.597 ns, and the tree with the spare flops had 478 cells and 0.775 ns of skew (``runs/pool.rst``).
+The cell revision had to remove the pool to meet setup (+0.032 ns), since the blur island takes the room that the plan keeps beside the loop for its cells.
+The metal-only revision missed setup by 4.09 ns. Its snap path runs through 17 spare cells after the final adder, four of them spare buffers on nets that the spares' own drive could not take, and the loop lost 4.61 ns against the 1.0 ns reserve.
+A metal-only snap therefore needs either a loop reserve of about 4.7 ns in the base or a pool that holds the patch's own complex kinds beside the adder, and neither is in this plan yet.
 
 Outline
 -------
@@ -594,6 +701,24 @@ The ECO copies in only what changed.
 ``eco/netlist_diff.py`` matches the patched netlist's nets to the base's by structure and by SAT, and builds anew only the cones of registers and ports whose function changed.
 The ten ``state_d`` nets, which both netlists keep by name, change function, so they are driven anew by the new clamp and keep their base loads, the state registers' reset gates among them.
 On the base of run full-9 the patch adds 188 logic cells and 9 flops and removes 19 cells (``runs/eco.rst``).
+
+Metal-only revision
+-------------------
+
+The revision ``kmr_meco`` has the function of ``kmr_eco`` and changes only metal and via layers of the base.
+It is made by ``flow/eco_metal.tcl`` (``make eco-metal``) on the base's routed database, from the cell revision's patch mapped to the spare kinds.
+
+* Each mapped cell takes the free spare of its kind nearest to the drivers of its base nets, then in rounds moves to the free spare nearest to the centroid of the other pins on its nets, until no cell moves.
+* A spare's inputs leave their tie and join the patch's nets; its outputs drive the new nets.
+* A new flop takes a spare flop of its clock, stays on that flop's clock leaf and goes into the chain after the nearest scan flop of the same clock, sharing its branch of the scan enable.
+* The endpoints, the ten ``state_d`` nets and the read-data port are connected as in the cell revision.
+* Logic that the patch replaces stays in place, with its inputs tied low to the nearest pool tie and its outputs open, and so does every cell upstream that then drives nothing.
+* Each changed net over the slew or capacitance limit on the placement estimate is mended in metal: a bound driver of the smaller drive moves to a free spare of its function and the larger drive within 40 um, or else a free spare buffer takes the loads, one within 100 um of a new driver all of them, and one within 100 um of the new loads of a base net those loads.
+* Only the nets whose pins changed are routed again. Antennas on them are mended by jumpers to a higher layer, then by the pool's diodes.
+* No cell is added, removed, moved or resized, fill and taps included.
+
+The stage stops if any cell differs from the base, and ``[frozen]`` in ``signoff/kmr_meco.toml`` checks the same thing against the base's final database.
+No repair can run in a metal-only change, so the slew, capacitance and timing of the new nets rest on the spares' own drive and on how near the islands lie.
 
 Build and verification
 ----------------------

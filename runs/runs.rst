@@ -253,6 +253,16 @@ Area is standard cells without taps or fill.
      - 0
      - 347,189
      - +1.675
+   * - pool-1
+     - 29dd9cf, flow of 0b7f541 with the spare pool, development build
+     - routed, GDS, sign-off
+     - +0.391 (sign-off)
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 354,920
+     - +1.597
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.
@@ -262,6 +272,7 @@ The loop's fall from +1.963 ns (full-9) to +1.693 ns is that of another layout o
 full-12 rebuilt the base of release 1.0 (``make backend route-png FLOW_THREADS=8``, 100 minutes) for the clip-snap work of release 1.1; every figure of its final report equals full-11's, and ``signoff run signoff/kmr.toml`` on it gave SIGNOFF PASS with 30 checks, the record among them.
 full-13 is the release 1.1 run (``runs/full-13.rst``). Its base databases equal full-12's byte for byte, apart from the global route's database, whose bytes differ while its log and every later database are equal.
 full-14 is the release 1.2 run (``runs/full-14.rst``), the first with the tree of levels. Its databases up to the scan stage equal full-13's byte for byte, and its tree stage equals trial tree-14 of ``runs/tree.rst``.
+pool-1 is the first base with the spare pool (``runs/pool.rst``), built from full-14's scan database; its cell area includes the pool's 6,884 um2.
 
 Clip-snap revision
 ==================
@@ -331,3 +342,15 @@ The revision's loop slack, from the state register back to itself at ss, in each
      - full-14
      - +0.996
      - SIGNOFF PASS, 29 checks, slack +0.0815 ns, 232 cells changed; ``--release`` SIGNOFF PASS, 31 checks
+   * - eco-17
+     - pool-1
+     - +0.577
+     - the pool left in place; setup -0.679 ns at ss (final report), 244 cells added or moved
+   * - eco-18
+     - pool-1
+     - +1.117
+     - the pool removed by the stage; setup +0.032 ns at ss (final report), 237 cells added or moved; sign-off failed only ``frozen`` (three clock leaves) and ``record``, slack +0.0317 ns
+   * - meco pool-1
+     - pool-1
+     - -3.016
+     - metal-only, cell by cell; setup -4.089 ns at ss (final report), no cell changed, 464 nets rerouted; sign-off failed ``slack``, ``electrical``, ``antenna``, ``goals`` and ``record``

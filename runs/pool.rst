@@ -1,0 +1,166 @@
+=================================
+Spare pool and metal-only ECO
+=================================
+
+Run pool-1 is the first full base with the spare pool of ``doc/plan.rst`` (Spare cells), built in the working build folder at eight threads with the flow of commit af26117.
+Its revisions were built with the ECO stages of 0b7f541 (metal-only) and of 94760c9 and the version just before it (cell, trials eco-18 and eco-19).
+Every database up to the scan stage is run full-14's, unchanged, since the pool stage comes after it.
+The stages from the pool on (pool, tree, routing, three repair rounds, finish) ran anew, and the two revisions were built on the result.
+It is a development run, not the release run: the flow's final report of the base came from the version before the worst-hold line was corrected, and the revisions' stages ran beside other jobs.
+
+Pool
+----
+
+.. image:: pool-1.png
+
+The routed base of pool-1 (``make route-png``).
+
+
+From ``build/flow/reports/spares.rpt``:
+
+==========  =====  ========================  ========================
+Island      Cells  x (um)                    y (um)
+==========  =====  ========================  ========================
+blur        482    3,032.8 to 3,148.7        1,134.2 to 1,256.6
+csr         117    2,320.7 to 2,379.6        1,479.7 to 1,545.0
+shadow      84     2,380.5 to 2,408.6        1,292.0 to 1,338.2
+output      53     3,267.4 to 3,303.7        943.8 to 987.4
+slice_0     53     291.2 to 330.7            821.4 to 862.2
+slice_1     53     1,212.1 to 1,250.7        908.5 to 946.6
+slice_2     53     1,786.6 to 1,828.0        935.7 to 979.2
+slice_3     53     2,413.6 to 2,448.6        971.0 to 1,003.7
+slice_4     53     3,109.6 to 3,147.3        1,069.0 to 1,104.3
+slice_5     53     3,929.8 to 3,964.7        835.0 to 867.7
+==========  =====  ========================  ========================
+
+The pool is 1,054 cells (956 spares and 98 ties) of 6,884 um2: inv 100 + 54 (first and second drive), nand2 98 + 54, nor2 92 + 50, a21oi 68 + 40, o21ai 60 + 34, a22oi 24, o22ai 26, xor2 26, xnor2 24, mux2 22, buf_2 34, buf_4 34, dlygate4sd3 28, diode_2 32, sdfxtp 56 and conb 98.
+Utilization is 45.72% without the pool and 45.82% with it (final report of the base).
+The cell count of the Budgets table stays the synthesized 33,744.
+``make spare-check`` passes on the pool database and ``make spare-check-bad`` fails on the copy with two XOR spares taken out (CI on a fresh clone of af26117 with an empty home, 20.6 minutes).
+
+Base ``kmr``
+------------
+
+==========================================  ==========================  ==========================
+Figure                                      full-14 (release 1.2)       pool-1
+==========================================  ==========================  ==========================
+Setup at ss, sign-off                       +0.1576 ns                  +0.3912 ns
+Hold at ff, sign-off                        +0.0437 ns                  +0.0533 ns
+Blur loop at ss, final report               +1.675 ns                   +1.597 ns
+``clk`` insertion at ss                     2.985 to 3.920 ns           3.084 to 3.859 ns
+``clk`` skew at ss                          0.935 ns                    0.775 ns
+``ctl_clk`` at ss                           3.803 to 3.834 ns           3.873 to 3.890 ns
+Tree cells                                  484                         478
+Clock pins (``clk`` / ``ctl_clk``)          3,663 / 112                 3,703 / 128
+Launch minus capture, three worst paths     +0.383, +0.362, +0.431 ns   +0.409, +0.388, +0.437 ns
+Clock power, sign-off                       8.62 mW                     8.57 mW
+Total power, sign-off                       111.03 mW                   111.19 mW
+Static IR drop                              8.65 mV                     8.67 mV
+Clock slew at tt                            136.4 ps                    136.6 ps
+Cell area (sign-off)                        347,189 um2                 354,920 um2
+==========================================  ==========================  ==========================
+
+``signoff run signoff/kmr.toml`` on pool-1 passed 29 checks and failed only ``record``, since runs/signoff.csv holds release 1.2's figures: the cell area is 2.2% over full-14's with the pool in it, and the excepted endpoints are 1,795 against 1,785.
+Equivalence, the RTL check, the netlist bench and the structure check passed with the pool and needed no setting.
+The worst setup paths at ss were ``u_stream_in.period_count_q[3]`` to ``u_lb_guide.u_ram_b.address_q[8]`` (+0.391 ns), the same to ``u_ram_a.address_q[8]`` (+0.421 ns) and ``u_apply.flags_out[1]`` to ``u_morph.column_q[0][5]`` (+0.432 ns), with launch clocks 0.388 to 0.437 ns later than capture.
+
+Clip-snap revision ``kmr_eco``
+------------------------------
+
+The first stage on the new base (trial eco-17) kept the pool in place.
+The patch's new cells then had to legalise around the blur island, which sits where the plan keeps room for them, and the revision missed setup by 0.679 ns at ss on the blur loop (final report, loop +0.577 ns), with 215 cells added and 29 moved.
+A revision on a new set of every mask has no use for the pool, so the stage now removes it first, and its ``[frozen]`` list excepts ``spare_*`` (``flow/eco.tcl``, ``signoff/kmr_eco.toml``).
+That is the one change that the pool required of the stage.
+Before that, the stage's procedures moved to ``flow/eco_common.tcl`` for the metal-only stage to share. Run on full-14's base, the stage so moved gave full-14's revision byte for byte (``final.def`` and stage summary).
+
+Trial eco-18, with the pool removed, gave setup +0.032 ns at ss (``u_blur.retain_q[1]`` to ``u_blur.state_q[2]``, launch clock 0.361 ns later than capture), hold +0.051 ns at ff, and the blur loop at +1.117 ns, 0.480 ns below the base.
+It added 215 cells and moved 22 (237, limit 250), resized 37 and removed 1,074 (the 20 cells that the patch replaces and the 1,054 of the pool).
+Its sign-off failed only ``frozen``: three clock leaf buffers that had driven spare flops alone were swept with them and were not excepted.
+The stage now removes such leaves with the pool and lists them (trial eco-19).
+
+Metal-only revision ``kmr_meco``
+--------------------------------
+
+The stage (``make eco-metal``) bound the cell-by-cell mapping of the snap to the pool on pool-1's routed base, in 2,889 s at four threads.
+No cell was added, moved, resized or removed. It bound 242 spares, moved 17 cells to spares of the larger drive, used 45 spare buffers and 9 spare diodes, retired the 20 replaced cells with their inputs tied, emptied 2 tie nets and rerouted 464 nets, with no routing violation.
+
+===========  ==================================================================================
+Kind         Spares used, by island
+===========  ==================================================================================
+inv          blur 21 + 25, csr 4 + 2, slice_4 0 + 1 (first + second drive)
+nand2        blur 21 + 26, csr 3 + 1
+nor2         blur 15 + 22, csr 2 + 3, shadow 1 + 3, slice_3 3 + 1
+a21oi        blur 12 + 18, csr 4 + 3
+o21ai        blur 13 + 8, csr 7 + 1, slice_3 2 + 2
+a22oi        blur 2
+o22ai        blur 2, csr 2
+xor2         blur 3
+buf          blur 12 + 12, csr 4 + 4, shadow 2 + 3, slice_3 2 + 2, slice_4 2 + 2 (buf_2 + buf_4)
+diode_2      blur 4, csr 4, slice_3 1
+sdfxtp_1     csr 5, slice_3 4
+===========  ==================================================================================
+
+The longest net that the stage changed is ``core_rst_n``, the core reset, with a half-perimeter of 1,127 um: new reset terms join it, on the branch of its buffer tree that passes nearest.
+
+``make eco-metal-scan-sim`` passed through every chain with ``ctl_clk`` equal to ``clk`` and at half rate: the nine bound flops joined chains 4 (525 flops), 5 (523) and 7 (117).
+
+The revision misses setup. Its final report gives -4.089 ns at ss from ``u_blur.retain_q[1]`` to ``u_blur.state_q[8]`` (launch clock 0.355 ns later than capture), the blur loop at -3.016 ns and hold +0.014 ns at ff.
+From the final adder's output ``u_blur.u_adder._123_`` to the state register the path runs through 17 spare cells in 7.06 ns, four of them spare buffers (2.2 ns) on nets that a spare's own drive could not take within the slew limit.
+The snap costs the loop 4.61 ns in metal against 0.48 ns as a cell ECO, so the base's 1.0 ns reserve, set from the cell ECO, is far short. A metal-only snap with this pool implies a reserve of about 4.7 ns, which the base does not have.
+The reasons are the depth that the spare kinds add (the patch's complex cells such as o2111ai and a311o become two or three spare cells each), the weak drives of the spares against the island's wire, and the buffers that the slew limit then calls for.
+
+Sign-off of pool-1
+------------------
+
+========================  =============================  ==========================================  ==========================================
+Check                     ``kmr``                        ``kmr_eco`` (trial eco-18)                  ``kmr_meco``
+========================  =============================  ==========================================  ==========================================
+Verdict                   FAIL, 29 passed                FAIL, 29 passed                             FAIL, 26 passed
+Failed                    record                         frozen (three leaves), record               slack, electrical, antenna, goals, record
+Setup at ss               +0.3912 ns                     +0.0317 ns                                  -4.0892 ns
+Hold                      +0.0533 ns                     +0.0508 ns                                  +0.0142 ns
+Equivalence, bench        pass                           pass                                        pass
+Frozen                    not applicable                 clock_tree: 3 leaves removed                pass, 0 changes on every kept item
+Changed cells (goal)      not applicable                 236 added or moved (at most 250)            2 removed (at most 0)
+Nets rerouted             not applicable                 not reported                                527
+Power                     111.19 mW, clock 8.57 mW       111.04 mW                                   111.24 mW
+DRC, LVS                  pass                           pass                                        pass
+========================  =============================  ==========================================  ==========================================
+
+The base's and the cell revision's ``record`` failures compare pool-1 with release 1.2's recorded figures (cell area, excepted endpoints, changed cells), and ``kmr_meco`` has no recorded row yet.
+In ``kmr_meco``, ``electrical`` lists 269 pins over the slew limit at ss (worst 2.23 ns, at the inputs that the snap's spares drive in the blur island) and 6 over capacitance (the four shadow-copy spare flops, bound in island slice_3, driving the blur unit 150 fF away).
+``antenna`` lists 2 nets (``u_csr.eco_net36`` at a ratio of 486 against 400 on met2, ``snap_q[1]`` on met3).
+The goal counts 2 cells removed: the two tie cells whose whole group of spares went into the patch, whose outputs the stage cut, so that they left the netlist. Keeping those nets is the next change to the stage and has not been run.
+The base needed no setting for the pool in equivalence, the netlist bench or the structure check.
+
+Not run on pool-1: ``signoff run --release`` on any level, ``make eco-repeat``, ``make eco-metal-repeat`` and ``make views``. They belong to the release 1.3 run.
+
+Attempts before the run
+-----------------------
+
+The metal-only stage was tried on detailed-routed bases (``route_detail``, before the repair rounds), whose timing is a few tenths of a nanosecond worse than the finished base's, so these figures compare the attempts with each other only.
+
+=========  ==================================================  ==========================================================================
+Trial      Change                                              Result
+=========  ==================================================  ==========================================================================
+meco-1     Each unit's patch re-synthesised from the spare     167 logic cells. The snap path ran through ten spare cells after the
+           kinds by ABC at 2.5 ns; pool of the smaller         final adder's outputs, since ABC had no arrival times and put the late
+           drive only, kinds in bands across each island       adder bits at the start of its chains. Worst setup -6.61 ns on the
+                                                               extracted revision, 13 antenna violations, no repair possible.
+meco-2     The same binding with spare buffers taken from      Buffers came from islands up to 2,800 um away. Worst setup -27 ns on
+           any island for nets over the slew limit             the estimate. Buffers are now taken within 100 um only.
+meco-3     Cell-by-cell mapping (242 cells), the patch         63 changed nets over the slew or capacitance limit on the estimate,
+           placed as a whole before binding, two drives in     32 after 15 moves to the larger drive; worst setup -0.068 ns on the
+           the pool, kinds dealt out in turn, islands at ten   estimate. The island stood near full density, and the detailed route
+           sites and one row                                   still had 1,803 violations after four iterations. Stopped.
+meco-4     As meco-3, with the islands at twelve sites and     Routed with no violation. 18 moves to the larger drive and 45 spare
+           two rows (116 by 122 um for the blur island),       buffers; worst setup -3.541 ns on the extracted revision before its
+           mending on extracted parasitics as well             second mending round, -3.497 ns after it, 12 spare diodes, 1 antenna
+                                                               violation left.
+meco-5     As meco-4 with the patch re-synthesised by unit     176 cells bound, 9 moves to the larger drive, 44 spare buffers; worst
+           (``--by-unit``)                                     setup -2.785 ns on the extracted revision before its second mending
+                                                               round (stopped there to free the cores for pool-1's revisions).
+=========  ==================================================  ==========================================================================
+
+Jumpers to a higher layer (``repair_antennas -jumper_only``) mended none of the antennas in meco-4, and the pool's diodes mended all but one or two.
+The by-unit mapping timed 0.76 ns better than the cell-by-cell mapping at the same point, but it needs six a22oi and six o22ai spares in the blur unit, where the pool holds six of each, not twice that, so the flow keeps the cell-by-cell mapping that the pool was sized for.

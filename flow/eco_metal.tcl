@@ -489,6 +489,22 @@ puts "patch: [dict size $bound] spares bound, [llength $eco_reconnections] endpo
 set ::clock_tree_built 1
 read_constraints
 
+# The database pin of a pin named in a timing report, where brackets in
+# instance names are escaped.
+proc db_pin {pin_name} {
+  set block [ord::get_db_block]
+  set cut [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+}
+
 # Nets that the patch changed and that break the slew or capacitance limit
 # on the estimate. A net that the patch left as it was is the base's own.
 proc changed_violators {} {
@@ -497,9 +513,9 @@ proc changed_violators {} {
   set found {}
   foreach line [split $report \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set pin [db_pin $pin_name]
+    if {$pin eq "NULL"} continue
+    set net [$pin getNet]
     if {$net eq "NULL" || [dict exists $found [$net getName]]} continue
     set now [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]]
     if {[dict exists $connected [$net getName]] && [dict get $connected [$net getName]] eq $now} continue
@@ -515,13 +531,8 @@ proc changed_violators {} {
 proc within {spare x y limit} {
   return [expr {$spare ne "NULL" && [distance $spare $x $y] <= [ord::microns_to_dbu $limit]}]
 }
-set buffered 0
-set upsized 0
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
-  set over [changed_violators]
-  puts "round $round: [llength $over] changed nets over the slew or capacitance limit"
-  if {![llength $over]} break
+proc mend_nets {over} {
+  global owner cell_key free new_names block buffered upsized
   foreach net $over {
     set source [driver $net]
     if {$source eq "NULL"} continue
@@ -580,6 +591,59 @@ for {set round 1} {$round <= 4} {incr round} {
     puts "spare buffer [$buffer getName] on [$net getName], [llength $loads] loads"
   }
 }
+
+# A hold miss at a new pin takes a free spare delay cell in front of it.
+proc hold_violators {} {
+  set found {}
+  foreach corner {fast slow} {
+    tee -quiet -variable report "report_checks -path_delay min -corner $corner -group_path_count 100 -endpoint_path_count 1 -format end"
+    foreach line [split $report \n] {
+      if {[regexp {^(\S+)(?:\s+\(\S+\))?\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin_name slack]} {
+        dict set found $pin_name 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc mend_hold {pins} {
+  global free new_names block delayed
+  foreach pin_name $pins {
+    set pin [db_pin $pin_name]
+    if {$pin eq "NULL"} {
+      puts "hold miss at $pin_name, not a cell pin"
+      continue
+    }
+    lassign [centre_of [$pin getInst]] x y
+    set delay [nearest_free dlygate4sd3 $x $y]
+    if {![within $delay $x $y 100]} {
+      puts "no free spare delay cell near $pin_name"
+      continue
+    }
+    dict set free dlygate4sd3 [lsearch -all -inline -not -exact [dict get $free dlygate4sd3] $delay]
+    set net [$pin getNet]
+    set output [odb::dbNet_create $block [$net getName]_spare_hold$delayed]
+    $pin disconnect
+    $pin connect $output
+    [$delay findITerm A] disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $output
+    dict set new_names [$delay getName] 1
+    incr delayed
+    puts "spare delay [$delay getName] in front of $pin_name"
+  }
+}
+
+set buffered 0
+set upsized 0
+set delayed 0
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set over [changed_violators]
+  puts "round $round: [llength $over] changed nets over the slew or capacitance limit"
+  if {![llength $over]} break
+  mend_nets $over
+}
 report_stage "bound, placement estimate"
 
 set rerouted [unroute_changed [list [dict map {name value} $placed {lrange $value 0 1}] $connected]]
@@ -588,43 +652,67 @@ global_route -end_incremental -verbose
 estimate_parasitics -global_routing
 report_stage "global route"
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-puts "routed DRC violations [drc_count $reports/eco_drc.rpt]"
-
-# Antennas on the rerouted nets are mended by jumpers to a higher layer,
-# then by the pool's diodes, since no diode can be added.
-set round 0
-while {[check_antennas] && [incr round] <= 2} {
-  repair_antennas -jumper_only
+proc route_changed {} {
+  global reports
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  puts "antenna violations after jumper round $round: [check_antennas]"
+  puts "routed DRC violations [drc_count $reports/eco_drc.rpt]"
+
+  # Antennas on the rerouted nets are mended by jumpers to a higher layer,
+  # then by the pool's diodes, since no diode can be added.
+  set round 0
+  while {[check_antennas] && [incr round] <= 2} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    puts "antenna violations after jumper round $round: [check_antennas]"
+  }
+  if {[check_antennas -report_file $reports/eco_antennas_before_diodes.rpt]} {
+    global block free new_names diodes
+    set channel [open $reports/eco_antennas_before_diodes.rpt]
+    set text [read $channel]
+    close $channel
+    set before [snapshot]
+    global_route -start_incremental
+    foreach {line net_name} [regexp -all -inline -line {^\s*Net:\s*(\S+)} $text] {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} continue
+      set point [centre_of [[lindex [sinks $net] 0] getInst]]
+      set diode [nearest_free diode {*}$point]
+      if {$diode eq "NULL"} {
+        puts "no free spare diode for $net_name"
+        continue
+      }
+      dict set free diode [lsearch -all -inline -not -exact [dict get $free diode] $diode]
+      [$diode findITerm DIODE] disconnect
+      [$diode findITerm DIODE] connect $net
+      dict set new_names [$diode getName] 1
+      incr diodes
+      puts "spare diode [$diode getName] on $net_name"
+    }
+    unroute_changed $before
+    global_route -end_incremental -verbose
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  }
 }
+
 set diodes 0
-if {[check_antennas -report_file $reports/eco_antennas_before_diodes.rpt]} {
-  set channel [open $reports/eco_antennas_before_diodes.rpt]
-  set text [read $channel]
-  close $channel
+route_changed
+
+# Slew, capacitance and hold once more on parasitics extracted with
+# sign-off's rules. What they still miss is mended in metal as above, and
+# the nets so changed are routed again.
+extract_routed eco_metal_routed
+report_stage "routed"
+set over [changed_violators]
+set late [hold_violators]
+puts "routed: [llength $over] changed nets over the slew or capacitance limit, [llength $late] hold misses"
+if {[llength $over] || [llength $late]} {
   set before [snapshot]
   global_route -start_incremental
-  foreach {line net_name} [regexp -all -inline -line {^\s*Net:\s*(\S+)} $text] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} continue
-    set point [centre_of [[lindex [sinks $net] 0] getInst]]
-    set diode [nearest_free diode {*}$point]
-    if {$diode eq "NULL"} {
-      puts "no free spare diode for $net_name"
-      continue
-    }
-    dict set free diode [lsearch -all -inline -not -exact [dict get $free diode] $diode]
-    [$diode findITerm DIODE] disconnect
-    [$diode findITerm DIODE] connect $net
-    dict set new_names [$diode getName] 1
-    incr diodes
-    puts "spare diode [$diode getName] on $net_name"
-  }
-  unroute_changed $before
+  mend_nets $over
+  mend_hold $late
+  incr rerouted [unroute_changed $before]
   global_route -end_incremental -verbose
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  route_changed
 }
 puts "spare diodes $diodes, antenna violations [check_antennas]"
 global_connect
@@ -696,7 +784,7 @@ close $file
 
 set summary [open $reports/eco_summary.rpt w]
 foreach line [list \
-  "spares bound [dict size $bound], upsized $upsized, spare buffers $buffered, spare diodes $diodes, cells retired [llength $retired], tie nets emptied $emptied" \
+  "spares bound [dict size $bound], upsized $upsized, spare buffers $buffered, spare delay cells $delayed, spare diodes $diodes, cells retired [llength $retired], tie nets emptied $emptied" \
   "cells added 0, moved 0, resized 0, removed 0" \
   "nets rerouted $rerouted" \
   "routed DRC violations [drc_count $reports/eco_drc.rpt]" \

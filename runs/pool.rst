@@ -3,7 +3,7 @@ Spare pool and metal-only ECO
 =================================
 
 Run pool-1 is the first full base with the spare pool of ``doc/plan.rst`` (Spare cells), built in the working build folder at eight threads with the flow of commit af26117.
-Its revisions were built with the ECO stages of 0b7f541 (metal-only) and of 94760c9 and the version just before it (cell, trials eco-18 and eco-19).
+Its revisions were built with the ECO stages of 1634a29 (metal-only) and of 94760c9 and the version just before it (cell, trials eco-18 and eco-19).
 Every database up to the scan stage is run full-14's, unchanged, since the pool stage comes after it.
 The stages from the pool on (pool, tree, routing, three repair rounds, finish) ran anew, and the two revisions were built on the result.
 It is a development run, not the release run: the flow's final report of the base came from the version before the worst-hold line was corrected, and the revisions' stages ran beside other jobs.
@@ -76,7 +76,9 @@ Before that, the stage's procedures moved to ``flow/eco_common.tcl`` for the met
 Trial eco-18, with the pool removed, gave setup +0.032 ns at ss (``u_blur.retain_q[1]`` to ``u_blur.state_q[2]``, launch clock 0.361 ns later than capture), hold +0.051 ns at ff, and the blur loop at +1.117 ns, 0.480 ns below the base.
 It added 215 cells and moved 22 (237, limit 250), resized 37 and removed 1,074 (the 20 cells that the patch replaces and the 1,054 of the pool).
 Its sign-off failed only ``frozen``: three clock leaf buffers that had driven spare flops alone were swept with them and were not excepted.
-The stage now removes such leaves with the pool and lists them (trial eco-19).
+The stage now removes such leaves with the pool and lists them (trial eco-19, the committed stage).
+Eco-19 passed ``frozen`` and missed setup at sign-off by 0.0312 ns on the same path (``u_blur.retain_q[1]`` to ``u_blur.state_q[2]``, 2 of 8,024 endpoints), with 216 cells added and 22 moved and the loop at +1.109 ns.
+Its layout differs from eco-18's only by the three leaves, removed before its edits rather than swept after them, and that moved the path by 63 ps.
 
 Metal-only revision ``kmr_meco``
 --------------------------------

@@ -254,7 +254,7 @@ Area is standard cells without taps or fill.
      - 347,189
      - +1.675
    * - pool-1
-     - 29dd9cf, flow of 0b7f541 with the spare pool, development build
+     - 29dd9cf, flow of af26117 with the spare pool, development build
      - routed, GDS, sign-off
      - +0.391 (sign-off)
      - 0
@@ -350,6 +350,10 @@ The revision's loop slack, from the state register back to itself at ss, in each
      - pool-1
      - +1.117
      - the pool removed by the stage; setup +0.032 ns at ss (final report), 237 cells added or moved; sign-off failed only ``frozen`` (three clock leaves) and ``record``, slack +0.0317 ns
+   * - eco-19
+     - pool-1
+     - +1.109
+     - the pool and its three spare-flop leaves removed by the stage; sign-off passed ``frozen`` and missed setup by 0.0312 ns, 238 cells added or moved
    * - meco pool-1
      - pool-1
      - -3.016

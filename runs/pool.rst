@@ -77,7 +77,7 @@ Trial eco-18, with the pool removed, gave setup +0.032 ns at ss (``u_blur.retain
 It added 215 cells and moved 22 (237, limit 250), resized 37 and removed 1,074 (the 20 cells that the patch replaces and the 1,054 of the pool).
 Its sign-off failed only ``frozen``: three clock leaf buffers that had driven spare flops alone were swept with them and were not excepted.
 The stage now removes such leaves with the pool and lists them (trial eco-19, the committed stage).
-Eco-19 passed ``frozen`` and missed setup at sign-off by 0.0312 ns on the same path (``u_blur.retain_q[1]`` to ``u_blur.state_q[2]``, 2 of 8,024 endpoints), with 216 cells added and 22 moved and the loop at +1.109 ns.
+Eco-19's sign-off passed 29 checks, ``frozen`` among them, and failed ``slack`` and ``record``: setup missed by 0.0312 ns on the same path (``u_blur.retain_q[1]`` to ``u_blur.state_q[2]``, 2 of 8,024 endpoints), hold +0.0509 ns, 236 cells added or moved by sign-off's count (216 added and 22 moved by the stage's), and the loop at +1.109 ns.
 Its layout differs from eco-18's only by the three leaves, removed before its edits rather than swept after them, and that moved the path by 63 ps.
 
 Metal-only revision ``kmr_meco``

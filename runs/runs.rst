@@ -353,7 +353,7 @@ The revision's loop slack, from the state register back to itself at ss, in each
    * - eco-19
      - pool-1
      - +1.109
-     - the pool and its three spare-flop leaves removed by the stage; sign-off passed ``frozen`` and missed setup by 0.0312 ns, 238 cells added or moved
+     - the pool and its three spare-flop leaves removed by the stage; sign-off failed only ``slack`` (by 0.0312 ns) and ``record``, 236 cells added or moved by its count
    * - meco pool-1
      - pool-1
      - -3.016

@@ -55,7 +55,7 @@ The corners are those of the cell library: ss_100C_1v60, tt_025C_1v80 and ff_n40
 
 Parasitics are extracted by OpenRCX with the PDK's rules, at maximum RC for ss, nominal for tt and minimum for ff, as sign-off extracts them.
 
-Each timing model was written in its mode, in a session that loaded only its own corner's cells and parasitics. Its clock ports have no driving cell, so the arcs start at the block's ports and the chip adds its own clock drive. write_timing_model leaves out the on-chip variation derates of the constraints, so the chip's own derates apply.
+Each timing model was written in its mode, in a session that loaded only its own corner's cells and parasitics. No port has a driving cell, so the arcs start at the block's ports and the chip adds its own drivers, clock and data. write_timing_model leaves out the on-chip variation derates of the constraints, so the chip's own derates apply.
 
 In func mode the models have no arcs on scan_in, scan_en and test_mode, which the mode holds or leaves unsampled, nor on the AXI4-Lite bits that the register map never uses. The shift models time the scan ports with both clocks at 40 ns, as the shift mode sets them, so that the chip can time its scan paths to and from the block.
 

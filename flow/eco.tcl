@@ -730,7 +730,7 @@ foreach pass {1 2} {
   puts [format "routed, round %d: setup WNS at ss in func %.3f ns" $pass $func_slack]
   set over [llength [violating_drivers]]
   puts "routed, round $pass: $over drivers of changed nets over a limit"
-  if {$pass > 1 && $over == 0} break
+  if {$pass > 1 && $over == 0 && $func_slack >= 0} break
   set before [snapshot]
   global_route -start_incremental
 
@@ -740,6 +740,19 @@ foreach pass {1 2} {
   size_for_slew "extracted, round $pass" $movable 1
   set_max_transition 0.5 [current_design]
   report_stage "routed, round $pass, sized for slew"
+
+  # Setup by sizing on the extracted parasitics. On the base with the spare
+  # pool, the pool's removal changes the routing around the blur unit, and
+  # the routed revision read 0.10 ns under its setup target here after the
+  # placement-estimate sizing above had met it. The margin covers the
+  # routing of the resized cells' nets.
+  if {$func_slack < 0.05} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    keep_base_in_place "extracted, round $pass" $movable
+    report_stage "routed, round $pass, sized for setup"
+  }
   legalize_new_cells
   set resized_again [unroute_changed $before]
   puts "nets rerouted after sizing on extracted parasitics $resized_again"

@@ -454,12 +454,10 @@ while {[llength $touched]} {
       set inst [$source getInst]
       set master [$inst getMaster]
       if {[regexp {__(s?df|s?dl|sdlclkp|dlclkp|edf)} [$master getName]] || [$master isBlock]} continue
-      if {[string match *conb* [$master getName]]} {
-        $source disconnect
-      } else {
-        lappend next {*}[retire $inst]
-        lappend retired [$inst getName]
-      }
+      # A tie cell keeps its net, so that it stays in the netlist.
+      if {[string match *conb* [$master getName]]} continue
+      lappend next {*}[retire $inst]
+      lappend retired [$inst getName]
     }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
       dict set gone $net 1
@@ -469,13 +467,14 @@ while {[llength $touched]} {
   set touched $next
 }
 
-# A tie whose whole group went into the patch drives nothing: its net goes.
+# A tie whose whole group went into the patch drives nothing. It keeps its
+# net, without loads, so that the cell stays in the netlist: a tie cut from
+# its net leaves the netlist, and sign-off counts it as removed. The net's
+# old wire goes with the other changed nets' wires.
 set emptied 0
 foreach inst $ties {
   set net [[$inst findITerm LO] getNet]
   if {[llength [sinks $net]] == 0} {
-    [$inst findITerm LO] disconnect
-    odb::dbNet_destroy $net
     incr emptied
   }
 }

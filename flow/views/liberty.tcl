@@ -13,20 +13,12 @@ read_liberty $::env(FLOW_BUILD)/kit/$sram_master.lib
 read_db $::env(VIEWS_DB)
 read_spef $dir/$top.$corner.spef
 
-# The SDC drives every input with a buf_2, the clock ports included, and the
-# model would add that driver's delay to each of its arcs. The clock ports are
-# left out here, so that the chip's own clock drive is counted once.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set data_inputs [all_inputs -no_clocks]
-  set ports {}
-  foreach port [lindex $args end] {
-    if {$port in $data_inputs} {
-      lappend ports $port
-    }
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
+# The SDC drives every input with a buf_2, and the model would count that
+# driver's delay into each of its arcs: a data input's setup grows and its
+# hold shrinks by it, which hides hold misses at the chip. No port gets a
+# driving cell here, so that each arc starts at the block's port and the
+# chip's own drivers are counted once, where the chip places them.
+proc set_driving_cell {args} {}
 
 # the mode's constraints on the built tree
 set ::env(SIGNOFF_MODE) $mode

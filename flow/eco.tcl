@@ -566,6 +566,108 @@ proc size_for_slew {title movable {keep_parasitics 0}} {
   }
 }
 
+# Setup by sizing on extracted parasitics, where repair_timing stops on read
+# parasitics (EST-0104). Register-to-register paths only: the port budgets
+# count from the mean clock arrival when the constraints were read, on the
+# placement estimate, and sign-off sets them anew on its own parasitics.
+# Trial eco-23 found a port path through wire buffers as the worst, which
+# sizing could not mend. Each step, every cell that drives a stage of the
+# worst func path at ss tries its next size, swapped in the database alone
+# so that the nets keep their parasitics, and the one that gains the most
+# keeps it: worst slack first, then total negative slack with the worst slack
+# no lower. A base cell grows only where it fits in place, so that it counts
+# as resized, not moved. New cells are legalised after. Flops, clock cells
+# and held cells keep their size.
+proc setup_figures {} {
+  set ends [find_timing_paths -path_delay max -corner slow -from $::setup_registers -to $::setup_registers \
+    -sort_by_slack -group_path_count 20 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "no register-to-register path at ss"
+  }
+  set worst [sta::time_sta_ui [[lindex $ends 0] slack]]
+  set total 0.0
+  foreach end $ends {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list $worst $total]
+}
+
+proc size_for_setup {title movable target} {
+  set ::setup_registers [all_registers]
+  set block [ord::get_db_block]
+  set rows [row_extents $movable]
+  set grown 0
+  set sized 0
+  for {set step 0} {$step < 20} {incr step} {
+    lassign [setup_figures] worst total
+    if {$worst >= $target} break
+    # the worst path's data stages, from its endpoint back to the launching
+    # register's clock pin
+    set end [lindex [find_timing_paths -path_delay max -corner slow -from $::setup_registers -to $::setup_registers \
+      -sort_by_slack -group_path_count 1] 0]
+    set path_pins {}
+    foreach pin [[$end path] pins] {
+      set pin_name [get_full_name $pin]
+      if {[string match */CLK $pin_name] && [llength $path_pins]} break
+      lappend path_pins $pin_name
+    }
+    set candidates {}
+    foreach pin $path_pins {
+      set term [$block findITerm $pin]
+      if {$term eq "NULL"} {
+        set term [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+      }
+      if {$term eq "NULL" || ![$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isDoNotTouch] || [$inst findITerm CLK] ne "NULL"
+          || [regexp {__(clk|dly)} [$master getName]]} continue
+      set bigger [next_size $master]
+      if {$bigger eq "NULL"} continue
+      set name [$inst getName]
+      if {![dict exists $movable $name] && ![fits_in_place $inst $bigger rows]} continue
+      dict set candidates $name [list $inst $master $bigger]
+    }
+    if {$step == 0} {
+      puts "$title: [llength $path_pins] path pins, [dict size $candidates] cells to try"
+    }
+    set best ""
+    set best_figures [list $worst $total]
+    dict for {name entry} $candidates {
+      lassign $entry inst master bigger
+      $inst swapMaster $bigger
+      set figures [setup_figures]
+      $inst swapMaster $master
+      lassign $figures new_worst new_total
+      if {$step == 0} {
+        puts [format "  %s %s: setup WNS %.4f ns, TNS %.4f ns" $name [$bigger getName] $new_worst $new_total]
+      }
+      lassign $best_figures best_worst best_total
+      if {$new_worst > $best_worst + 0.0005 || ($new_worst >= $best_worst - 0.0005 && $new_worst >= $worst && $new_total > $best_total + 0.0005)} {
+        set best $name
+        set best_figures $figures
+      }
+    }
+    if {$best eq ""} break
+    lassign [dict get $candidates $best] inst master bigger
+    $inst swapMaster $bigger
+    if {[dict exists $movable $best]} {
+      incr sized
+    } else {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [expr {[$box xMin] + [$bigger getWidth]}] $best]
+      incr grown
+    }
+    puts [format "%s: %s to %s, setup WNS %.3f ns, TNS %.3f ns" $title $best [$bigger getName] {*}$best_figures]
+  }
+  lassign [setup_figures] worst total
+  puts [format "%s: %d new cells and %d base cells upsized, setup WNS at ss in func %.3f ns, TNS %.3f ns" \
+    $title $sized $grown $worst $total]
+}
+
 # A base cell that repair resized and that no longer fits where it stands
 # goes back to its largest size that does, at least its base size.
 proc keep_base_in_place {title movable} {
@@ -744,13 +846,12 @@ foreach pass {1 2} {
   # Setup by sizing on the extracted parasitics. On the base with the spare
   # pool, the pool's removal changes the routing around the blur unit, and
   # the routed revision read 0.10 ns under its setup target here after the
-  # placement-estimate sizing above had met it. The margin covers the
-  # routing of the resized cells' nets.
+  # placement-estimate sizing above had met it (trial eco-19). The margin
+  # covers the routing of the resized cells' nets.
   if {$func_slack < 0.05} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    size_for_setup "extracted, round $pass, setup" $movable 0.05
     unset_case_analysis [get_ports {scan_en test_mode}]
-    keep_base_in_place "extracted, round $pass" $movable
     report_stage "routed, round $pass, sized for setup"
   }
   legalize_new_cells

@@ -166,3 +166,39 @@ meco-5     As meco-4 with the patch re-synthesised by unit     176 cells bound, 
 
 Jumpers to a higher layer (``repair_antennas -jumper_only``) mended none of the antennas in meco-4, and the pool's diodes mended all but one or two.
 The by-unit mapping timed 0.76 ns better than the cell-by-cell mapping at the same point, but it needs six a22oi and six o22ai spares in the blur unit, where the pool holds six of each, not twice that, so the flow keeps the cell-by-cell mapping that the pool was sized for.
+
+Trials after pool-1
+-------------------
+
+These ran on pool-1's routed base, at four threads unless stated, before the release 1.3 run.
+The release run's base equals pool-1's database by database (``cmp`` of the scan, pool, tree and global-route databases of a first start of the release run that was stopped), so the trials' stages saw the release run's base.
+
+==========  ============================================================  ==========================================================================
+Trial       Change                                                        Result
+==========  ============================================================  ==========================================================================
+eco-20      Cell ECO: ``repair_timing -setup`` by sizing in each          Stopped with EST-0104 (inconsistent parasitics state): repair_timing
+            extracted round                                               does not run on parasitics read from SPEF.
+eco-21,     The stage's own sizing on extracted parasitics: each cell     No cell sized. The report listed one path a group in group order, so
+eco-22      on the worst path tries its next size, swapped in the         the first path parsed was the reset port's (eco-21); sorted by slack,
+            database alone, and the best swap stays                       the worst was a port path through four wire buffers, which no swap
+                                                                          mended (eco-22, -0.101 ns by the stage's measure).
+eco-23      As eco-22, listing each swap tried                            The four wire buffers gained nothing. The stage reads its port budgets
+                                                                          from the clock arrival on the placement estimate, when the constraints
+                                                                          were read; sign-off and the final report set them anew on extracted
+                                                                          parasitics, and passed that path in eco-19.
+eco-24      As eco-22 on register-to-register paths only (committed)      One base cell grown in place (``u_blur._3081_``, nor3_1 to nor3_2) took
+                                                                          the register paths from -0.101 to +0.140 ns. 217 cells added and 23
+                                                                          moved (240, limit 250), 39 resized. Final report: setup +0.195 ns at ss
+                                                                          (``u_blur.retain_q[1]`` to ``u_blur.state_q[2]``), hold +0.051 ns at
+                                                                          ff, blur loop +1.075 ns.
+meco-6      Metal-only: a tie whose loads all went into the patch keeps   Run at three threads: ``signoff run --only frozen,goals`` passed
+            its net, without loads, instead of losing it                  ``frozen`` and gave ``meco_cells_changed`` = 0 (pool-1: 2) and 533 nets
+                                                                          rerouted. Setup -3.910 ns on the stage's measure. A first start of it
+                                                                          stopped on a syntax error after its script was edited while it ran.
+meco-7      Metal-only: after the patch is connected, each bound spare    Worse, and stopped at global route: -2.738 ns on the placement estimate
+            on a path under +0.3 ns takes the spare of its function       after mending (pool-1's stage: -1.789 ns) and -4.582 ns at global route
+            nearest to a pull weighted by the slack of its pins,          (-2.382 ns). Critical cells that took the near spares pushed other
+            exchanging with cells a nanosecond less critical; and where   cells of the snap to far ones, and 56 inverter pairs (two stages each,
+            no spare buffer is within 100 um, two free inverting spares   of the small drive) left 35 nets still over the slew limit after four
+            stand in for one                                              rounds. Not kept.
+==========  ============================================================  ==========================================================================

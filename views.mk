@@ -80,8 +80,11 @@ for check in abstract netlist power $(VIEWS_MODES:%=sdc.%); do \
   VIEWS_CHECK=$${check%.*} VIEWS_MODE=$${check#sdc.} $(OPENROAD) flow/views/readback.tcl > $$log 2>&1 || status=1; \
   grep '^view ' $$log || echo "readback $$check failed, see $$log"; \
 done; \
-sta -no_init -exit flow/views/readback_liberty.tcl > $$logs/readback.liberty.log 2>&1 || status=1; \
-grep '^view ' $$logs/readback.liberty.log || echo "readback of the Liberty files failed, see $$logs/readback.liberty.log"; \
+for mode in $(VIEWS_MODES); do \
+  log=$$logs/readback.liberty.$$mode.log; \
+  VIEWS_MODE=$$mode sta -no_init -exit flow/views/readback_liberty.tcl > $$log 2>&1 || status=1; \
+  grep '^view ' $$log || echo "readback of the $$mode Liberty files failed, see $$log"; \
+done; \
 exit $$status
 endef
 

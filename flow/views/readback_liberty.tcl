@@ -60,44 +60,48 @@ proc model_figures {library} {
   return [list $arcs [lsort [dict keys $timed]]]
 }
 
-# Every corner of a mode must time the same ports.
+# Every corner of a mode must time the same ports. One session reads one
+# mode: the reader checks each library against the first one read with the
+# same cell, which holds between corners of a mode, while the modes time
+# different arcs (the func model's hold check on prev_tlast, for one, is
+# not in the shift model).
 set failures 0
-foreach {mode prefix} {func "" shift shift.} {
-  set first {}
-  foreach corner $::env(VIEWS_CORNERS) {
-    set name $top.$prefix$corner.lib
-    set library [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
-    if {![file isfile $dir/$name]} {
-      puts "view $name: missing"
-      incr failures
-      continue
-    }
-    sta::redirect_string_begin
-    set failed [catch {read_liberty $dir/$name} result]
-    set messages [sta::redirect_string_end]
-    if {!$failed && [regexp -line {^(Warning|Error).*} $messages result]} {
-      set failed 1
-    }
-    if {!$failed} {
-      set failed [catch {model_figures $library} result]
-    }
-    if {!$failed} {
-      lassign $result arcs timed
-      if {$first eq ""} {
-        set first $timed
-      }
-      if {$timed ne $first} {
-        set failed 1
-        set result "times other ports than $top.$prefix[lindex $::env(VIEWS_CORNERS) 0].lib"
-      }
-    }
-    if {$failed} {
-      puts "view $name: FAILED, $result"
-      incr failures
-      continue
-    }
-    puts "view $name: read, $arcs arcs, [llength $timed] of [llength [get_ports *]] ports timed, clk and ctl_clk with insertion delay"
+set mode $::env(VIEWS_MODE)
+set prefix [expr {$mode eq "func" ? "" : "$mode."}]
+set first {}
+foreach corner $::env(VIEWS_CORNERS) {
+  set name $top.$prefix$corner.lib
+  set library [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+  if {![file isfile $dir/$name]} {
+    puts "view $name: missing"
+    incr failures
+    continue
   }
+  sta::redirect_string_begin
+  set failed [catch {read_liberty $dir/$name} result]
+  set messages [sta::redirect_string_end]
+  if {!$failed && [regexp -line {^(Warning|Error).*} $messages result]} {
+    set failed 1
+  }
+  if {!$failed} {
+    set failed [catch {model_figures $library} result]
+  }
+  if {!$failed} {
+    lassign $result arcs timed
+    if {$first eq ""} {
+      set first $timed
+    }
+    if {$timed ne $first} {
+      set failed 1
+      set result "times other ports than $top.$prefix[lindex $::env(VIEWS_CORNERS) 0].lib"
+    }
+  }
+  if {$failed} {
+    puts "view $name: FAILED, $result"
+    incr failures
+    continue
+  }
+  puts "view $name: read, $arcs arcs, [llength $timed] of [llength [get_ports *]] ports timed, clk and ctl_clk with insertion delay"
 }
 
 if {$failures} {

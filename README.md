@@ -10,23 +10,26 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.2 (run full-14, commit ae29638) is the released design: both its revisions, `kmr` and `kmr_eco`, are signed off (SIGNOFF PASS and `--release`), and `runs/full-14.rst` records it.
-Release 1.3 adds a pool of spare cells to the base and a third revision, `kmr_meco`, which makes the clip snap in metal alone. It is not released: no clean `make signoff` of it has run yet, and its metal-only revision misses setup.
-The figures below come from run pool-1, a development build whose base is af26117's flow and whose revisions are the stages of 1634a29 (metal-only) and 94760c9 (cell) (`runs/pool.rst`). They are not a sign-off of release 1.3.
+Release 1.3 was built in run full-15, one `make signoff` on a fresh clone of d284f2c with an empty build folder and an empty home (`runs/full-15.rst`).
+The figures below are that run's: sign-off where marked, the flow's final report otherwise.
 
 | Target | Limit | Base `kmr` | Cell ECO `kmr_eco` | Metal-only ECO `kmr_meco` |
 |---|---|---|---|---|
-| Setup at ss, 75 MHz, every mode and corner | at least 0 | +0.391 ns (sign-off) | -0.031 ns (sign-off, eco-19; +0.032 ns in eco-18) | -4.089 ns (sign-off) |
-| Hold at ff | at least 0 | +0.053 ns (sign-off) | +0.051 ns (sign-off) | +0.014 ns (sign-off) |
-| Blur loop slack at ss | base at least +1.0 ns | +1.597 ns | +1.117 ns | -3.016 ns |
-| Cells changed | `kmr_eco` at most 250 added or moved; `kmr_meco` none | 33,744 synthesized, plus a pool of 1,054 | 236 added or moved (sign-off) | 2 removed by sign-off's count (tie cells, pending); 527 nets rerouted |
-| Clock network power | at most 11.3 mW | 8.57 mW of 111.19 mW (sign-off) | total 111.04 mW | total 111.24 mW |
+| Setup at ss, 75 MHz, every mode and corner | at least 0 | +0.391 ns (sign-off) | @ECO_SETUP@ (sign-off) | @MECO_SETUP@ (sign-off) |
+| Hold at ff | at least 0 | +0.053 ns (sign-off) | @ECO_HOLD@ (sign-off) | @MECO_HOLD@ (sign-off) |
+| Blur loop slack at ss | base at least +1.0 ns | +1.597 ns | +1.075 ns | @MECO_LOOP@ |
+| Cells changed | `kmr_eco` at most 250 added or moved; `kmr_meco` none | 33,744 synthesized, plus a pool of 1,054 | @ECO_CHANGED@ (sign-off) | @MECO_CHANGED@ (sign-off); @MECO_NETS@ nets rerouted |
+| Clock network power | at most 11.3 mW | 8.57 mW of 111.19 mW (sign-off) | @ECO_POWER@ | @MECO_POWER@ |
 | `clk` insertion and skew at ss | 3.5 ns and 0.40 ns | 3.084 to 3.859 ns, 0.775 ns (pending) | the base's tree less three leaves that served spare flops | the base's tree |
 | Tree cells | at most 460 | 478 (pending) | 475 | 478 |
-| Launch minus capture, three worst setup paths | at most +0.15 ns | +0.409, +0.388, +0.437 ns (pending) | +0.361, +0.361, +0.360 ns | |
-| Utilization | 46% | 45.82% with the pool, 45.72% without | | |
-| IR drop, clock slew at tt | 3%, 150 ps | 8.67 mV, 136.6 ps | | |
-| Sign-off | SIGNOFF PASS | every check but `record` passes (release 1.2's record) | eco-19 fails `slack` by 31 ps and passes `frozen`; eco-18 passed `slack` and failed `frozen` (three clock leaves) | fails `slack`, `electrical`, `antenna`, `goals` and `record` |
+| Launch minus capture, three worst setup paths | at most +0.15 ns | +0.409, +0.388, +0.437 ns (pending) | +0.356, +0.357, +0.356 ns | @MECO_LC@ |
+| Utilization | 46% | 45.82% with the pool, 45.72% without | 45.75% | 45.82% |
+| IR drop, clock slew at tt | 3%, 150 ps | 8.67 mV, 136.6 ps (sign-off) | @ECO_IR@ | @MECO_IR@ |
+| Sign-off | SIGNOFF PASS | @KMR_VERDICT@ | @ECO_VERDICT@ | @MECO_VERDICT@ |
+
+- `kmr` (base, with the spare pool): @KMR_STATUS@
+- `kmr_eco` (clip snap, new set of every mask): @ECO_STATUS@
+- `kmr_meco` (clip snap in metal only): @MECO_STATUS@
 
 Previous releases:
 - Release 1.2, run full-14 of ae29638: tree of levels, setup +0.158 ns, clock power 8.62 mW; both revisions signed off.
@@ -37,15 +40,11 @@ Closed:
 - Specification, interface, integration notes and design review (R1 to R35), reference model, cases and bench.
 - RTL with the blur loop and clock-gate reset proofs; scan chains with their shift simulation; the four-state check.
 - The flow to GDS on the locked outline, the tree of levels, and the spare pool with its check in CI (`make spare-check`, with its negative case).
-- Release 1.2 of `kmr` and `kmr_eco`, with `make eco-repeat` and every hand-off view.
-- The metal-only ECO stage (`make eco-metal`), which changes no cell, and the shift-mode timing models of each revision (`make views`).
-
+- The cell ECO stage on the base with the pool, with `make eco-repeat`.
+- The metal-only ECO stage (`make eco-metal`, `make eco-metal-repeat`, `make eco-metal-scan-sim`), which changes no cell, and the shift-mode timing models of each revision (`make views`).
+@CLOSED_MORE@
 Open:
-- `kmr_eco` on the base with the pool misses setup by 31 ps at sign-off (eco-19, the committed stage); eco-18, which left three clock leaves of spare flops behind, met it at +0.032 ns.
-- Release 1.3 needs its clean `make signoff` run, `--release` on all three levels, `make eco-metal-repeat` and `make views`.
-- `kmr_meco` misses setup by 4.09 ns on the blur loop: the snap's path runs through 17 spare cells after the final adder. The cost of the snap in metal (4.61 ns on the loop) is over the base's 1.0 ns reserve, which such a revision would need to be about 4.7 ns (`runs/pool.rst`).
-- Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending with pool-1's figures.
-- Two equivalent surviving mutants (`runs/mutants.rst`); flat timing across a hierarchy does not apply to this flat block.
+@OPEN@
 
 ## Running it
 

@@ -173,6 +173,6 @@ The revision's release run read 8.62 mW of clock network power of 111.10 mW, 136
   view kmr_top.v: read, 43586 instances, 169 ports
   view kmr_top.ss_100C_1v60.lib: read, 232 arcs, 146 of 169 ports timed, clk and ctl_clk with insertion delay
 
-``runs/signoff.csv`` holds the figures that this run recorded, and ``runs/route.png`` is the layout picture that it drew.
+``runs/signoff.csv`` held the figures that this run recorded until release 1.3, and ``runs/full-14.png`` is the layout picture that it drew.
 
 Not run or not judged here: clock power was not estimated at the tree stage or at global route, only read at sign-off; the tree was judged at global route only by the flow's slack lines (after repair -0.118 ns in the flow's own mode, against full-13's -0.226 ns), not by a tree report on global-route parasitics.

@@ -263,6 +263,16 @@ Area is standard cells without taps or fill.
      - 0
      - 354,920
      - +1.597
+   * - full-15
+     - 29dd9cf, clean checkout of d284f2c (release 1.3, spare pool)
+     - routed, GDS, sign-off, release
+     - +0.391 (sign-off)
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 354,923
+     - +1.597
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.
@@ -273,6 +283,7 @@ full-12 rebuilt the base of release 1.0 (``make backend route-png FLOW_THREADS=8
 full-13 is the release 1.1 run (``runs/full-13.rst``). Its base databases equal full-12's byte for byte, apart from the global route's database, whose bytes differ while its log and every later database are equal.
 full-14 is the release 1.2 run (``runs/full-14.rst``), the first with the tree of levels. Its databases up to the scan stage equal full-13's byte for byte, and its tree stage equals trial tree-14 of ``runs/tree.rst``.
 pool-1 is the first base with the spare pool (``runs/pool.rst``), built from full-14's scan database; its cell area includes the pool's 6,884 um2.
+full-15 is the release 1.3 run (``runs/full-15.rst``); every database of its base equals pool-1's byte for byte.
 
 Clip-snap revision
 ==================
@@ -358,3 +369,15 @@ The revision's loop slack, from the state register back to itself at ss, in each
      - pool-1
      - -3.016
      - metal-only, cell by cell; setup -4.089 ns at ss (final report), no cell changed, 464 nets rerouted; sign-off failed ``slack``, ``electrical``, ``antenna``, ``goals`` and ``record``
+   * - eco-24
+     - pool-1
+     - +1.075
+     - setup sizing on extracted parasitics, register paths only; setup +0.195 ns at ss (final report), 240 cells added or moved by the stage's count
+   * - full-15
+     - full-15
+     - +1.075
+     - the same revision as eco-24; SIGNOFF PASS, 30 checks, slack +0.1952 ns, 238 cells changed, once the stale pending rows were removed (the make run's own sign-off failed only on them); ``--release`` SIGNOFF PASS, 31 checks
+   * - meco full-15
+     - full-15
+     - -2.849
+     - metal-only, cell by cell, emptied ties kept; setup -3.910 ns at ss, no cell changed; 533 nets rerouted by sign-off's count; SIGNOFF OPEN, 27 checks passed, ``slack``, ``electrical`` and ``antenna`` open, ``goals`` and ``frozen`` passed

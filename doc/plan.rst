@@ -714,7 +714,8 @@ It is made by ``flow/eco_metal.tcl`` (``make eco-metal``) on the base's routed d
 * A new flop takes a spare flop of its clock, stays on that flop's clock leaf and goes into the chain after the nearest scan flop of the same clock, sharing its branch of the scan enable.
 * The endpoints, the ten ``state_d`` nets and the read-data port are connected as in the cell revision.
 * Logic that the patch replaces stays in place, with its inputs tied low to the nearest pool tie and its outputs open, and so does every cell upstream that then drives nothing.
-* Each changed net over the slew or capacitance limit on the placement estimate is mended in metal: a bound driver of the smaller drive moves to a free spare of its function and the larger drive within 40 um, or else a free spare buffer takes the loads, one within 100 um of a new driver all of them, and one within 100 um of the new loads of a base net those loads.
+* An input port that the base leaves unread (``s_axil_wdata[27]``) meets the free spare buffer nearest to it before any of the patch's cells, as every other input meets its input buffer.
+* Each changed net over the slew or capacitance limit on the placement estimate is mended in metal: a bound driver of the smaller drive moves to a free spare of its function and the larger drive within 40 um, keeping the nets that its inputs reach at that moment, or else a free spare buffer takes the loads. The buffer is the free one nearest the driver, within 100 um, and it takes all the loads of a new driver, or only the new loads of a base net. A base net whose driver has no free buffer within 100 um takes one within 100 um of its new loads.
 * Only the nets whose pins changed are routed again. Antennas on them are mended by jumpers to a higher layer, then by the pool's diodes.
 * No cell is added, removed, moved or resized, fill and taps included.
 

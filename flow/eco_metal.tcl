@@ -393,6 +393,36 @@ dict for {name spare} $bound {
 set touched [connect_endpoints]
 puts "new pins moved onto buffered branches: [move_onto_branches $new_names]"
 
+# An input that the base leaves unread has no input buffer. The patch's
+# loads on it go behind the free spare buffer nearest to the port, as every
+# other input meets a buffer first.
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads [lmap pin [sinks $net] {
+    if {[dict exists $new_names [[$pin getInst] getName]] && ![buffer_like [$pin getInst]]} {set pin} else continue
+  }]
+  if {![llength $loads]} continue
+  set box [$port getBBox]
+  set buffer [nearest_free buf [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$buffer eq "NULL"} {
+    error "no free spare buffer for the port [$port getName]"
+  }
+  dict set free buf [lsearch -all -inline -not -exact [dict get $free buf] $buffer]
+  set output [odb::dbNet_create $block [$net getName]_spare_input]
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $output
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  dict set new_names [$buffer getName] 1
+  incr port_buffers
+  puts "spare buffer [$buffer getName] behind the port [$port getName], [llength $loads] loads"
+}
+
 # The nearest tie of the pool, for logic that the patch replaces
 set ties {}
 foreach inst [$block getInsts] {
@@ -548,8 +578,21 @@ proc mend_nets {over} {
         }
       }
       if {$stronger ne "NULL"} {
+        # Its inputs stay on the nets that they reach now, since an earlier
+        # mend may have put them behind a spare buffer or on a branch.
+        set inputs {}
+        foreach pin [input_pins $inst] {
+          dict set inputs [[$pin getMTerm] getName] [$pin getNet]
+        }
         release $name
         take $name $stronger
+        dict for {pin net} $inputs {
+          set iterm [$stronger findITerm $pin]
+          if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
         dict unset new_names [$inst getName]
         dict set new_names [$stronger getName] 1
         incr upsized
@@ -564,14 +607,17 @@ proc mend_nets {over} {
     if {![llength $loads]} continue
     set load_x [expr {[tcl::mathop::+ {*}[lmap pin $loads {lindex [centre_of [$pin getInst]] 0}]] / double([llength $loads])}]
     set load_y [expr {[tcl::mathop::+ {*}[lmap pin $loads {lindex [centre_of [$pin getInst]] 1}]] / double([llength $loads])}]
-    if {[dict exists $new_names [$inst getName]]} {
-      set x $driver_x
-      set y $driver_y
-    } else {
+    # The buffer goes beside the driver, so that a weak base driver sees
+    # only a short wire. Among the new loads it would leave the driver the
+    # whole wire to them.
+    set x $driver_x
+    set y $driver_y
+    set buffer [nearest_free buf $x $y]
+    if {![within $buffer $x $y 100] && ![dict exists $new_names [$inst getName]]} {
       set x [expr {round($load_x)}]
       set y [expr {round($load_y)}]
+      set buffer [nearest_free buf $x $y]
     }
-    set buffer [nearest_free buf $x $y]
     if {![within $buffer $x $y 100]} {
       puts "no free spare buffer near [$net getName]"
       continue
@@ -783,7 +829,7 @@ close $file
 
 set summary [open $reports/eco_summary.rpt w]
 foreach line [list \
-  "spares bound [dict size $bound], upsized $upsized, spare buffers $buffered, spare delay cells $delayed, spare diodes $diodes, cells retired [llength $retired], tie nets emptied $emptied" \
+  "spares bound [dict size $bound], upsized $upsized, spare buffers $buffered, port buffers $port_buffers, spare delay cells $delayed, spare diodes $diodes, cells retired [llength $retired], tie nets emptied $emptied" \
   "cells added 0, moved 0, resized 0, removed 0" \
   "nets rerouted $rerouted" \
   "routed DRC violations [drc_count $reports/eco_drc.rpt]" \

@@ -202,3 +202,38 @@ meco-7      Metal-only: after the patch is connected, each bound spare    Worse,
             no spare buffer is within 100 um, two free inverting spares   of the small drive) left 35 nets still over the slew limit after four
             stand in for one                                              rounds. Not kept.
 ==========  ============================================================  ==========================================================================
+
+Trials after full-15
+--------------------
+
+These ran on pool-1's routed base, whose final database equals run full-16's byte for byte, at four threads and beside the release run, with the cell-by-cell mapping unless stated.
+The figures are each stage's own final report at ss against meco-6's (the committed stage of full-15).
+Meco-6's worst path showed where the loop lost most: ``u_blur._3378_``, an o21ai_0 of the base that drives the carry ``loop_carry[10]``, had two new loads on 38 fF of routed wire, so it slewed at 2.07 ns and took 1.70 ns, and its repair buffer 0.78 ns behind it. The mending buffer on that net sat among the new loads, so the weak driver still drove the whole wire, and a later move of one load's cell to the larger drive put that load back on the driver's net.
+
+==========  ============================================================  ==========================================================================
+Trial       Change                                                        Result
+==========  ============================================================  ==========================================================================
+meco-8      The mending buffer of a net is the free one nearest its       Setup -3.546 ns, loop -2.463 ns, hold at ff +0.053 ns (the port's worst
+            driver, within 100 um, for base nets too (else within 100     hold path now has a buffer), no antenna violation, 241 pins over the slew
+            um of the new loads); the unread input ``s_axil_wdata[27]``   limit and 6 over capacitance. The o21ai_0 still slewed at 1.73 ns: the
+            meets a spare buffer before the patch                         load put back by the move to the larger drive stayed on it.
+meco-9      As meco-8, and a cell that moves to the larger drive keeps    Setup -2.233 ns routed before the second mending round (meco-8: -3.537,
+            the nets that its inputs reach at that moment (committed,     meco-6: -3.957) and -0.643 ns at global route (-2.284, -2.382). Final:
+            678941e)                                                      setup -2.268 ns (``u_blur.retain_q[1]`` to ``u_blur.state_q[9]``), loop
+                                                                          -1.158 ns, hold at ff +0.053 ns, 251 pins over the slew limit, 1 over
+                                                                          capacitance, 2 antenna violations (``s_axil_wdata[27]`` on met4 from the
+                                                                          port to its buffer 180 um away, and ``s_axil_wdata[7]``, a base net that
+                                                                          the router rerouted beside it), 480 nets rerouted, 2,979 s.
+meco-10     As meco-9 with each unit's patch re-synthesised from the      176 cells bound. Setup -1.646 ns, loop -0.502 ns, hold at ff +0.053 ns,
+            spare kinds (``MECO_MAP_FLAGS=--by-unit``)                    245 pins over the slew limit, 2 over capacitance, no antenna violation,
+                                                                          418 nets rerouted. It uses all six a22oi and all six o22ai spares of the
+                                                                          blur island and five of its six xnor2, against the plan's rule of twice
+                                                                          the need, so the flow keeps the cell-by-cell mapping that the pool was
+                                                                          sized for.
+meco-11     As meco-9 with spare diodes taken only within 100 um of the   Setup -2.222 ns, 3 antenna violations: three control nets found no diode
+            net's first load                                              near and kept their violations. Not kept.
+==========  ============================================================  ==========================================================================
+
+With meco-9's stage the metal-only snap costs the loop 2.76 ns (1.597 to -1.158 ns), and 2.10 ns with the by-unit mapping of meco-10, against 4.45 ns in full-15.
+The rest of the cost is in the snap's own chain. In meco-9 it runs through 17 spare cells, four of them buffers, from the final adder to the state register's reset gate in 6.25 ns, and five of its nets carry 108 to 180 um of routed wire for two to four pins, since the chain's cells are spread over the blur island.
+Routing the changed nets through the finished layout lost 1.4 to 1.6 ns between global route and the extracted database in meco-9 and meco-10.

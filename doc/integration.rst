@@ -83,12 +83,12 @@ Four hold the field on ``ctl_clk`` and four its shadow copy on ``clk``, and the 
 After the snap the metal-only form leaves most of the pool for further changes: every generic island whole, and in the blur, control and shadow islands what the snap did not take.
 The pool and its use are listed in ``runs/pool.rst``.
 
-Release 1.2 (run full-14) stays the released design. Release 1.3 (run full-15) signs off ``kmr`` and ``kmr_eco`` on its build (SIGNOFF PASS and ``--release``) and brings ``kmr_meco``, which is not signed off: it changes no cell, but misses setup on the blur loop by 3.91 ns and the slew, capacitance and antenna limits (``signoff/pending``). Until that is closed a late approval of the snap still needs the cell form and a new set of every mask.
+Release 1.2 (run full-14) stays the released design. Release 1.3 (run full-17) signs off ``kmr`` and ``kmr_eco`` (SIGNOFF PASS and ``--release``) and brings ``kmr_meco``, which is not signed off: it changes no cell, but misses setup on the blur loop by 2.27 ns and the slew, capacitance and antenna limits (``signoff/pending``). Until that is closed a late approval of the snap still needs the cell form and a new set of every mask.
 
 The blur loop's setup slack at ss, from the state register back to itself, is the design's closest structural margin.
 In the base it was +2.479 ns in run full-6, +2.014 ns in full-7, +1.864 ns in full-8, +1.963 ns in full-9 and +1.693 ns in full-11 and full-13, the runs of releases 1.0 and 1.1, against the plan's reserve of 1.0 ns (set from full-11's measured cost of the snap, 0.58 ns, in the plan's budget section).
 The clip-snap revision takes a further 0.61 ns of it (+1.080 ns in full-13, +1.109 ns in full-11), and the weight stage's paths into the same registers become the revision's worst paths.
-In release 1.3 (run full-15), with the spare pool, the base read +1.597 ns, the cell form +1.075 ns and the metal-only form -2.849 ns.
+In release 1.3 (run full-17), with the spare pool, the base read +1.597 ns, the cell form +1.075 ns and the metal-only form -1.158 ns, so a metal-only snap needs a reserve of about 2.8 ns, which the base does not have.
 Every run's figure is in the run table and the ECO record.
 
 Port timing
@@ -119,7 +119,7 @@ Timing views
 ============
 
 ``make views`` writes, for each revision, the GDS, a LEF abstract, a Liberty model of the ``func`` mode and one of the ``shift`` mode at ss, tt and ff (each written with only its own corner loaded, so the fast model keeps the fast clock-to-output), the netlist with and without supply pins, SPEF at each corner and the SDC of each mode, and reads each view back.
-The views of release 1.3, the shift models and those of ``kmr_meco`` among them, were written and read back from the databases of run full-15, the release run. No port of a model has a driving cell, so the chip adds its own drivers, clock and data.
+The views of release 1.3, the shift models and those of ``kmr_meco`` among them, were written and read back from the databases of run full-17, the release run. No port of a model has a driving cell, so the chip adds its own drivers, clock and data.
 The ``shift`` models time the scan ports with both clocks at 40 ns, so that the chip can time its scan paths to and from the block; the ``func`` models leave the scan ports untimed.
 The SRAMs have only a typical Liberty view, so every figure that rests on the SRAM timing is an estimate, in the block's models as in its sign-off.
 The sign-off timing applies a 10% derate to those instances on top of the 5% OCV on everything else.

@@ -483,7 +483,7 @@ It reached 4.068 to 4.851 ns at ss routed, with 780 clkbuf_16 and 135 delay cell
 The flow now builds the tree above (``flow/cts_levels.tcl``), and its trials are recorded in ``runs/tree.rst``.
 Release 1.2 (run full-14) was signed off with it: ``clk`` at 2.985 to 3.920 ns at ss routed, 0.935 ns of skew, 484 tree cells and 8.62 mW of clock power.
 The latest pin, the skew, the cell count and the launch-to-capture difference of the worst paths miss their targets and are listed in ``signoff/pending``.
-With the spare pool (runs pool-1 and full-15, release 1.3) the tree took 56 more sinks and gave 3.084 to 3.859 ns, 0.775 ns of skew and 478 cells, still over the targets.
+With the spare pool (runs pool-1, full-15 and full-17, release 1.3) the tree took 56 more sinks and gave 3.084 to 3.859 ns, 0.775 ns of skew and 478 cells, still over the targets.
 
 Spare cells
 -----------
@@ -586,11 +586,12 @@ A revision stitches each flop that it uses, by metal, after the nearest scan flo
 Status
 ~~~~~~
 
-Release 1.3 (run full-15, a clean build of d284f2c) has the pool in its base; every base database equals development run pool-1's.
-The base passed every sign-off check and ``--release``, with setup +0.391 ns and the blur loop at +1.597 ns, and the tree with the spare flops had 478 cells and 0.775 ns of skew (``runs/full-15.rst``).
+Release 1.3 (run full-17, a clean build of dcc39fe) has the pool in its base; its base figures equal those of development run pool-1 and of the earlier release runs full-15 and full-16.
+The base passed every sign-off check and ``--release``, with setup +0.391 ns and the blur loop at +1.597 ns, and the tree with the spare flops had 478 cells and 0.775 ns of skew (``runs/full-17.rst``).
 The cell revision removes the pool first, since the blur island takes the room that the plan keeps beside the loop for its cells, and then met setup at +0.195 ns with 238 cells added or moved.
-The metal-only revision changed no cell but missed setup by 3.91 ns. Its snap path runs through 17 spare cells after the final adder, four of them spare buffers on nets that the spares' own drive could not take, and the loop lost 4.45 ns against the 1.0 ns reserve.
-A metal-only snap therefore needs either a loop reserve of about 4.5 ns in the base or a pool that holds more buffers and stronger cells beside the adder, and neither is in this plan yet.
+The metal-only revision changed no cell but missed setup by 2.27 ns. Its snap path runs through 17 spare cells after the final adder, four of them spare buffers on nets that the spares' own drive could not take, on wires of up to 180 um across the blur island, and the loop lost 2.76 ns against the 1.0 ns reserve (4.45 ns in full-15, before the stage put each mending buffer beside its driver).
+Routing the changed nets through the finished layout costs 1.4 to 1.6 ns of that between global route and the extracted database.
+A metal-only snap therefore needs either a loop reserve of about 2.8 ns in the base (2.1 ns with each unit's patch re-synthesised from the spare kinds, which takes more of the blur island than the rule of twice the need leaves) or a pool that holds more buffers and stronger cells beside the adder, and neither is in this plan yet.
 
 Outline
 -------

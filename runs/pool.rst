@@ -237,3 +237,5 @@ meco-11     As meco-9 with spare diodes taken only within 100 um of the   Setup 
 With meco-9's stage the metal-only snap costs the loop 2.76 ns (1.597 to -1.158 ns), and 2.10 ns with the by-unit mapping of meco-10, against 4.45 ns in full-15.
 The rest of the cost is in the snap's own chain. In meco-9 it runs through 17 spare cells, four of them buffers, from the final adder to the state register's reset gate in 6.25 ns, and five of its nets carry 108 to 180 um of routed wire for two to four pins, since the chain's cells are spread over the blur island.
 Routing the changed nets through the finished layout lost 1.4 to 1.6 ns between global route and the extracted database in meco-9 and meco-10.
+
+Release run full-17 (``runs/full-17.rst``) rebuilt the base from a clean checkout and ran meco-9's stage, as committed, on it: its setup, loop, hold, slew, capacitance, antenna and rerouted-net figures equal meco-9's (only the stage time differs).

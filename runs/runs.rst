@@ -273,6 +273,26 @@ Area is standard cells without taps or fill.
      - 0
      - 354,923
      - +1.597
+   * - full-16
+     - 29dd9cf, clean checkout of 350ef54 (release 1.3, spare pool)
+     - routed, GDS, sign-off
+     - +0.391 (sign-off)
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 354,923
+     - +1.597
+   * - full-17
+     - 29dd9cf, clean checkout of dcc39fe (release 1.3, spare pool)
+     - routed, GDS, sign-off, release
+     - +0.391 (sign-off)
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 354,923
+     - +1.597
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.
@@ -284,6 +304,8 @@ full-13 is the release 1.1 run (``runs/full-13.rst``). Its base databases equal 
 full-14 is the release 1.2 run (``runs/full-14.rst``), the first with the tree of levels. Its databases up to the scan stage equal full-13's byte for byte, and its tree stage equals trial tree-14 of ``runs/tree.rst``.
 pool-1 is the first base with the spare pool (``runs/pool.rst``), built from full-14's scan database; its cell area includes the pool's 6,884 um2.
 full-15 is the release 1.3 run (``runs/full-15.rst``); every database of its base equals pool-1's byte for byte.
+full-16 was a second release run of the same base and cell revision, a clean checkout of 350ef54 (``make signoff``, eight threads, 240 minutes), whose make run ended with status 0: SIGNOFF PASS on ``kmr`` (29 checks) and ``kmr_eco`` (30 checks), SIGNOFF OPEN on ``kmr_meco`` (27 checks passed). Its final database equalled pool-1's byte for byte. The machine that held its build was replaced before its records were written, so only the figures above, noted from its reports during the run, remain.
+full-17 is the release run of the metal-only stage of 678941e (``runs/full-17.rst``).
 
 Clip-snap revision
 ==================
@@ -381,3 +403,27 @@ The revision's loop slack, from the state register back to itself at ss, in each
      - full-15
      - -2.849
      - metal-only, cell by cell, emptied ties kept; setup -3.910 ns at ss, no cell changed; 533 nets rerouted by sign-off's count; SIGNOFF OPEN, 27 checks passed, ``slack``, ``electrical`` and ``antenna`` open, ``goals`` and ``frozen`` passed
+   * - full-16
+     - full-16
+     - +1.075
+     - the same revision as eco-24; SIGNOFF PASS, 30 checks, slack +0.1952 ns
+   * - meco full-16
+     - full-16
+     - -2.849
+     - the stage of full-15 again; setup -3.910 ns at ss, no cell changed, 533 nets rerouted; SIGNOFF OPEN, 27 checks passed, ``slack``, ``electrical`` and ``antenna`` open
+   * - meco-9
+     - pool-1
+     - -1.158
+     - metal-only, mending buffers beside the driver, upsized spares keep their input nets, a spare buffer behind the unread port (the stage of 678941e); setup -2.268 ns at ss (final report), 480 nets rerouted, 2 antenna violations (``runs/pool.rst``)
+   * - meco-10
+     - pool-1
+     - -0.502
+     - as meco-9 with by-unit mapping; setup -1.646 ns at ss (final report), no antenna violation, but more of the blur island's spares than the plan's rule of twice the need leaves (``runs/pool.rst``)
+   * - full-17
+     - full-17
+     - +1.075
+     - the same revision as eco-24; SIGNOFF PASS, 30 checks, slack +0.1952 ns, 238 cells changed; ``--release`` SIGNOFF PASS, 31 checks; ``make eco-repeat`` passes
+   * - meco full-17
+     - full-17
+     - -1.158
+     - the stage of 678941e (as meco-9); setup -2.2681 ns at ss, hold +0.0533 ns at ff, no cell changed, 533 nets rerouted by sign-off's count; SIGNOFF OPEN, 27 checks passed, ``slack``, ``electrical`` (251 slew pins at ss, 1 over capacitance) and ``antenna`` (2 nets) open; ``--release`` fails on those three; ``make eco-metal-repeat`` passes

@@ -47,15 +47,15 @@ kmr_meco,bench_pixels_per_cycle,1
 kmr_meco,cell_area_um2,354923
 kmr_meco,core_area_um2,7.13374e+06
 kmr_meco,die_area_um2,7.19694e+06
-kmr_meco,excepted_endpoints,1826
+kmr_meco,excepted_endpoints,1822
 kmr_meco,exceptions,14
-kmr_meco,hold_slack_ns,0.016314
+kmr_meco,hold_slack_ns,0.053312
 kmr_meco,max_delays_ns,39.9995
 kmr_meco,meco_cells_changed,0
 kmr_meco,meco_nets_rerouted,533
 kmr_meco,period_ns,13.333
-kmr_meco,power_mw,111.247
-kmr_meco,setup_slack_ns,-3.91037
+kmr_meco,power_mw,111.238
+kmr_meco,setup_slack_ns,-2.26812
 kmr_meco,synth_cells,33921
-kmr_meco,timed_endpoints,16107
-kmr_meco,wire_length_um,1.53758e+06
+kmr_meco,timed_endpoints,16105
+kmr_meco,wire_length_um,1.53618e+06

@@ -6,34 +6,36 @@ It is one flat sky130hd block (level `kmr`, top module `kmr_top`) with ten 512x3
 
 ![Routed kmr block](runs/route.png)
 
+The routed base `kmr` of release 1.3 with its spare pool, as drawn by run full-17 of dcc39fe.
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the chip-level requirements in [doc/integration.rst](doc/integration.rst) and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.3 was built in run full-15, one `make signoff` on a fresh clone of d284f2c with an empty build folder and an empty home (`runs/full-15.rst`).
-Release 1.3 is not released: `kmr_meco` is not signed off, and that one `make signoff` did not pass on every level. Release 1.2 stays the released design. Release 1.3's `kmr` and `kmr_eco` are signed off on the run's build (`--release`).
+Release 1.3 was built in run full-17, one `make signoff` on a fresh clone of dcc39fe with an empty build folder and an empty home (`runs/full-17.rst`); later commits change only records and documents.
+Release 1.3 is not released, since `kmr_meco` is not signed off, so release 1.2 stays the released design. Release 1.3's `kmr` and `kmr_eco` are signed off by that run and pass `--release`.
 The figures below are that run's: sign-off where marked, the flow's final report otherwise.
 
 | Target | Limit | Base `kmr` | Cell ECO `kmr_eco` | Metal-only ECO `kmr_meco` |
 |---|---|---|---|---|
-| Setup at ss, 75 MHz, every mode and corner | at least 0 | +0.391 ns (sign-off) | +0.195 ns (sign-off) | -3.910 ns (sign-off) |
-| Hold at ff | at least 0 | +0.053 ns (sign-off) | +0.051 ns (sign-off) | +0.016 ns (sign-off) |
-| Blur loop slack at ss | base at least +1.0 ns | +1.597 ns | +1.075 ns | -2.849 ns |
+| Setup at ss, 75 MHz, every mode and corner | at least 0 | +0.391 ns (sign-off) | +0.195 ns (sign-off) | -2.268 ns (sign-off) |
+| Hold at ff | at least 0 | +0.053 ns (sign-off) | +0.051 ns (sign-off) | +0.053 ns (sign-off) |
+| Blur loop slack at ss | base at least +1.0 ns | +1.597 ns | +1.075 ns | -1.158 ns |
 | Cells changed | `kmr_eco` at most 250 added or moved; `kmr_meco` none | 33,744 synthesized, plus a pool of 1,054 | 238 added or moved (sign-off) | 0 added, moved, resized or removed (sign-off); 533 nets rerouted |
-| Clock network power | at most 11.3 mW | 8.57 mW of 111.19 mW (sign-off) | 8.48 mW of 111.01 mW (sign-off) | 8.58 mW of 111.25 mW (sign-off) |
+| Clock network power | at most 11.3 mW | 8.57 mW of 111.19 mW (sign-off) | 8.48 mW of 111.01 mW (sign-off) | 8.57 mW of 111.24 mW (sign-off) |
 | `clk` insertion and skew at ss | 3.5 ns and 0.40 ns | 3.084 to 3.859 ns, 0.775 ns (pending) | the base's tree less three leaves that served spare flops | the base's tree |
 | Tree cells | at most 460 | 478 (pending) | 475 | 478 |
 | Launch minus capture, three worst setup paths | at most +0.15 ns | +0.409, +0.388, +0.437 ns (pending) | +0.356, +0.357, +0.356 ns | +0.366, +0.366, +0.366 ns |
 | Utilization | 46% | 45.82% with the pool, 45.72% without | 45.75% | 45.82% |
 | IR drop, clock slew at tt | 3%, 150 ps | 8.67 mV, 136.6 ps (sign-off) | 8.65 mV, 136.6 ps (sign-off) | 8.67 mV, 136.6 ps (sign-off) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 checks) | SIGNOFF PASS with `--release` (31 checks) | SIGNOFF OPEN (27 checks pass; slack, electrical and antenna open) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS (30 checks) | SIGNOFF PASS; `--release` PASS (31 checks) | SIGNOFF OPEN (27 checks pass; slack, electrical and antenna open); `--release` FAIL on those three |
 
 - `kmr` (base, with the spare pool): signed off. Every release 1.2 limit holds; the four tree targets stay pending as in release 1.2.
 - `kmr_eco` (clip snap, new set of every mask): signed off. The ECO stage removes the pool first and sizes for setup on extracted parasitics; `make eco-repeat` passes.
-- `kmr_meco` (clip snap in metal only): not signed off. No cell is added, moved, resized or removed, and frozen, equivalence, bench, scan shift, DRC and LVS pass, but setup misses by 3.91 ns on the blur loop, and slew, capacitance and one antenna are over their limits (`signoff/pending`). `make eco-metal-repeat` passes.
+- `kmr_meco` (clip snap in metal only): not signed off. No cell is added, moved, resized or removed, and frozen, equivalence, bench, scan shift, DRC and LVS pass, but setup misses by 2.27 ns on the blur loop, and slew, capacitance and two antenna nets are over their limits (`signoff/pending`). `make eco-metal-repeat` passes.
 
 Previous releases:
-- Release 1.2, run full-14 of ae29638: tree of levels, setup +0.158 ns, clock power 8.62 mW; both revisions signed off.
+- Release 1.2, run full-14 of ae29638: tree of levels, setup +0.158 ns, clock power 8.62 mW; both revisions signed off. The released design.
 - Release 1.1, run full-13 of d23f740: release 1.0's base with the ECO stage reworked; both revisions signed off.
 - Release 1.0, run full-11 of f764a77: the first signed-off base and clip-snap revision.
 
@@ -43,12 +45,11 @@ Closed:
 - The flow to GDS on the locked outline, the tree of levels, and the spare pool with its check in CI (`make spare-check`, with its negative case).
 - The cell ECO stage on the base with the pool, with `make eco-repeat`.
 - The metal-only ECO stage (`make eco-metal`, `make eco-metal-repeat`, `make eco-metal-scan-sim`), which changes no cell, and the shift-mode timing models of each revision (`make views`).
-- Sign-off of release 1.3's `kmr` and `kmr_eco` on run full-15's build, with `--release`, `make eco-repeat`, `make eco-metal-repeat` and every hand-off view of the three revisions.
+- Release 1.3's `kmr` and `kmr_eco` from one `make signoff` of run full-17, with `--release`, `make eco-repeat`, `make eco-metal-repeat` and every hand-off view of the three revisions.
 
 Open:
-- `kmr_meco` misses setup by 3.91 ns (the blur loop at -2.849 ns, 4.45 ns below the base against the plan's 1.0 ns reserve): the snap in spare kinds runs through 17 spare cells after the final adder. A metal-only snap needs a reserve of about 4.5 ns or a pool with more buffers and stronger cells beside the adder (`runs/full-15.rst`, `runs/pool.rst`).
-- `kmr_meco` has 276 pins over the slew limit at ss, 6 over capacitance, a port without its buffer and one antenna; `signoff run --release` was not run on it, since its open rows bar a release.
-- The one `make signoff` of full-15 gave no SIGNOFF PASS: `kmr` and `kmr_eco` failed only on pending rows that nothing failed under any more (now removed), and the sign-off of `kmr_meco` was killed for want of memory while other runs shared the machine. Each level's sign-off was then run again on the same build from the later commit, whose design, flow and constraints equal d284f2c's (`runs/full-15.rst`).
+- `kmr_meco` misses setup by 2.27 ns: the metal-only snap costs the blur loop 2.76 ns (from +1.597 to -1.158 ns) against the plan's 1.0 ns reserve, since the snap in spare kinds runs through 17 spare cells after the final adder on wires of up to 180 um. It implies a reserve of about 2.8 ns, or 2.1 ns with each unit's patch re-synthesised from the spare kinds (trial meco-10, setup -1.646 ns, which takes more of the blur island than the pool's rule leaves) (`runs/full-17.rst`, `runs/pool.rst`).
+- `kmr_meco` has 251 pins over the slew limit at ss (60 at tt, 7 at ff), 1 over capacitance and two antenna nets (the unread port `s_axil_wdata[27]` on met4 to its spare buffer, and a base net rerouted beside it); `signoff run --release` on it fails on those open rows.
 - Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending.
 - Two equivalent surviving mutants (`runs/mutants.rst`); flat timing across a hierarchy does not apply to this flat block.
 

@@ -16,7 +16,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci signoff model-test cases proof function bench tb
 
 # test command of every landing
-ci: model-test proof function eco-ci eco-test xcheck xcheck-bad flow-ci flow-check-bad spare-check spare-check-bad
+ci: model-test proof function eco-ci eco-test xcheck xcheck-bad flow-ci flow-check-bad spare-check spare-check-bad snap-check snap-check-bad
 
 # The three revisions to GDS, the sign-off runs of every level and the
 # project's own checks. The two ECO stages run one after the other beside

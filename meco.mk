@@ -22,10 +22,12 @@ eco-metal:
 
 eco-metal-layout: $(MECO_BUILD)/final.odb $(MECO_BUILD)/final.gds $(MECO_BUILD)/reports/final_summary.rpt
 
-# the patch mapped cell by cell; --by-unit maps each unit's patch anew
-MECO_MAP_FLAGS ?=
+# The control and shadow units' patch mapped cell by cell (--by-unit maps
+# each unit's patch anew), and the blur loop's snap from its gate netlist of
+# spare kinds (eco/snap_spares.v, written by eco/snap_spares.py).
+MECO_MAP_FLAGS ?= --loop-netlist eco/snap_spares.v --base-netlist $(FLOW_BUILD)/synth.v
 
-$(MECO_BUILD)/patch.tcl: $(call meco_sources,eco/spare_map.py $(ECO_BUILD)/patch.tcl meco.mk)
+$(MECO_BUILD)/patch.tcl: $(call meco_sources,eco/spare_map.py eco/snap_spares.v $(FLOW_BUILD)/synth.v $(ECO_BUILD)/patch.tcl meco.mk)
 	mkdir -p $(@D)
 	python3 eco/spare_map.py $(MECO_MAP_FLAGS) --liberty $(FLOW_SLOW_LIB) --report $(MECO_BUILD)/spare_map.rpt $(ECO_BUILD)/patch.tcl $@.new \
 	  > $(MECO_BUILD)/spare_map.log 2>&1 || (cat $(MECO_BUILD)/spare_map.log; exit 1)
@@ -84,3 +86,26 @@ eco-metal-scan-sim: $(MECO_SCAN_BUILD)/kmr_scan.vvp
 	grep -q '^SCAN PASS' $(MECO_SCAN_BUILD)/shift_equal.log
 	vvp -n $< $$(cat $(MECO_SCAN_BUILD)/chains.args) +half=1 | tee $(MECO_SCAN_BUILD)/shift_half.log | tail -n 10
 	grep -q '^SCAN PASS' $(MECO_SCAN_BUILD)/shift_half.log
+
+# The loop's snap netlist: the generator must write the committed file again,
+# and its proof against the revision's snap and clamp must pass on it and fail
+# on a copy whose carry select for nsl has its inputs swapped.
+SNAP_BUILD := build/snap
+
+.PHONY: snap-check snap-check-bad snap-timing
+
+snap-check:
+	mkdir -p $(SNAP_BUILD)
+	python3 eco/snap_spares.py --liberty $(FLOW_SLOW_LIB) $(SNAP_BUILD)/snap_spares.v
+	cmp $(SNAP_BUILD)/snap_spares.v eco/snap_spares.v
+	python3 eco/snap_spares.py --liberty $(FLOW_SLOW_LIB) --check eco/snap_spares.v
+
+snap-check-bad:
+	mkdir -p $(SNAP_BUILD)
+	sed 's/sel_nsl_0 (.A0(nl1), .A1(nl0)/sel_nsl_0 (.A0(nl0), .A1(nl1)/' eco/snap_spares.v > $(SNAP_BUILD)/swapped.v
+	! cmp -s $(SNAP_BUILD)/swapped.v eco/snap_spares.v
+	! python3 eco/snap_spares.py --liberty $(FLOW_SLOW_LIB) --check $(SNAP_BUILD)/swapped.v
+
+# the snap netlist timed alone against the base's arrival times
+snap-timing:
+	openroad -no_init -exit tests/eco/snap_timing.tcl | tee $(SNAP_BUILD)/snap_timing.rpt | tail -n 3

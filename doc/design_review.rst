@@ -7,6 +7,7 @@ Each finding below came with a failing case, and the plan was fixed before the R
 A second reading of the plan, made after the RTL existed, gave findings R14 to R16.
 The clock tree of levels planned for release 1.2 was reviewed in the same way, from the requirements and the plan's Clock tree section alone, and gave R17 to R25.
 The spare pool and the metal-only revision planned for release 1.3 were reviewed in the same way, from the requirements and the plan's Spare cells and Metal-only revision sections, and gave R26 to R35.
+The second plan of the pool (spares among the loop's cells, the snap in spare kinds and the metal-only reserve) was reviewed in the same way, from the requirements and the plan alone, and gave R36 to R48.
 The last column names the test or run that covers the finding; a finding whose test is not written yet says so.
 
 .. list-table::
@@ -193,3 +194,68 @@ The last column names the test or run that covers the finding; a finding whose t
      - low
      - The pool is placed before the tree, which takes the spare flops as sinks of its own, and the tree's figures are recorded with the pool.
      - ``make tree-report`` and the routed final report of the base
+   * - R36
+     - The expected cost allowed about 0.2 ns of wire for the thirteen hops of the comparison path, below the section's own 0.02 to 0.08 ns a hop; with 0.06 ns a hop, the 5% derate and the 0.3 ns routing loss the hand figures give about -0.45 ns, not +0.81 ns.
+     - high
+     - The estimate is now a committed timing run: the netlist alone at ss with the base's arrival times, 6 fF of wire on every net and the 5% late derate, which reads +0.62 ns (worst path through a comparison). The plan quotes that figure and says what it leaves out.
+     - ``make snap-timing``; sign-off ``slack`` of ``kmr_meco``
+   * - R37
+     - The loop budget counts only the path from the state register to itself. The path from ``retain_q`` into the same registers is 1.14 ns worse (+0.46 ns in full-17), and the cell revision's cost of about 0.58 ns would take it to -0.12 ns.
+     - high
+     - The metal-only reserve is stated at the state registers' data pins from every start point. The cell revision's cost on the ``retain_q`` paths is judged by its own sign-off, which passed at +0.195 ns on that path in full-17.
+     - sign-off ``slack`` of ``kmr_eco`` and ``kmr_meco``; the release run's worst paths by level
+   * - R38
+     - Four functions sit at exactly twice the need (o21ai, xnor2, xor2, buf), so a loop that fills 13 tiles instead of 14 would leave the pool short, and one tile offers only a few taps and XOR cells, so some hops come from 30 to 90 um away.
+     - medium
+     - The pool check fails when any function in the loop's clusters is under twice the netlist's need, so a placement that fills fewer tiles stops the flow. The release record gives the snap's chain cell by cell with the wire of each hop.
+     - ``make spare-check`` (``pool_need``) and ``make spare-check-bad``; the chain table of the release record
+   * - R39
+     - A new flop joins a chain after a neighbour that may sit on a leaf 0.78 ns away, and the SNAP register's path to the shadow flops crosses from ``ctl_clk``; the loop's clusters hold no delay cell.
+     - medium
+     - The stage takes a neighbour on the new flop's own leaf first (R30) and mends a hold miss at a new pin with the nearest free spare delay cell, within 100 um; the generic and control islands hold them. Hold is judged at ff in both modes.
+     - sign-off ``slack`` of ``kmr_meco`` in ``func`` and ``shift``; ``make eco-metal-scan-sim``
+   * - R40
+     - The clusters take the whitespace beside the loop that the cell revision was sized for, and 160 by 117 um is 18,720 um2, not 18,300.
+     - medium
+     - The cell revision removes the pool before it places its cells, so it finds the base's room. The box is stated from the cells' centres (160.5 by 117.0 um, 18,800 um2) and the clusters' area from the database (3,470 um2).
+     - sign-off ``goals`` and ``slack`` of ``kmr_eco``; ``make spare-check``
+   * - R41
+     - The routing allowance of 0.3 ns was assumed, and a mending buffer up to 100 um away rebuilds the long wire that failed in full-17.
+     - medium
+     - The allowance is derived from full-17's loss a hop, scaled by wire and drive, and checked against the stage's figures at global route and after extraction. A drive-1 or drive-2 driver first moves to a larger drive of its function within 40 um.
+     - the stage's global-route and extracted figures in ``runs/pool.rst``; sign-off ``electrical`` of ``kmr_meco``
+   * - R42
+     - ABC sees no arrival times, so its structural choices may put the latest bits deep in the trees; the SAT miter proves function only.
+     - medium
+     - The netlist is timed with the base's arrival time of every input bit, and the plan's figures come from that run.
+     - ``make snap-timing``
+   * - R43
+     - Load added to base nets is not seen by the estimate; a later synthesis of the base may keep no net equal to the adder's inverted carry, and the binding has no fallback.
+     - medium
+     - Every such net meets a buf_2 tap first. The map finds the inverted carry by structure and stops with a message if bit 8 of the adder is not an XNOR of its propagate term and that net; sign-off's equivalence judges the result.
+     - ``make eco-metal`` (the map stops); sign-off ``equiv`` and ``slack`` of ``kmr_meco``
+   * - R44
+     - The requirements ask that every cell serve the function, and the pool's 1,007 cells take no part in it.
+     - medium
+     - The pool serves the metal-only revision that the release plans; it is listed as such, and the cell count of the Budgets table stays the synthesized count.
+     - README cell row; ``make spare-check``
+   * - R45
+     - The metal-only revision brings 220 spares into use and is not counted against the 250-cell limit.
+     - low
+     - The limit counts cells added or moved; a metal-only revision adds and moves none, which sign-off's goals count for ``kmr_meco`` (at most 0).
+     - sign-off ``goals`` and ``frozen`` of ``kmr_meco``
+   * - R46
+     - The control island's 16 flops allow an 11-bit field, but its shadow copy has only 4 free flops in the shadow island, and its logic would need about 88 cells.
+     - low
+     - The plan says where the shadow copy and the logic of such a field would come from.
+     - not covered by a test: no second field is planned
+   * - R47
+     - The pool's cost to the loop is measured against full-17, which already had a pool, and runs differing in names moved the loop by 0.27 ns.
+     - low
+     - The base is compared with full-17 and with full-14 (no pool), and the spread between runs is stated beside the figure.
+     - the before-and-after table of the release record
+   * - R48
+     - No reachable state sets the overflow bit, so the snap's inverter and NAND carry a constant on its longest chain.
+     - low
+     - Sign-off's equivalence compares the revision for every register value, where the overflow bit is a real input, so the snap keeps the clamp's overflow term; timing treats it as a real path.
+     - SAT miter in ``make snap-check``; sign-off ``equiv`` of ``kmr_meco``

@@ -490,6 +490,8 @@ Spare cells
 
 The base carries a pool of spare cells, so that a change found after its layers are released can be made in metal and vias alone.
 The pool is generic: its kinds are the cells that late fixes usually need, and it is sized from the one late change that is known, the clip snap.
+Release 1.3's first pool put the blur loop's spares in one island at the centroid of the loop's cells, and its metal-only snap missed setup by 2.27 ns (run full-17).
+This section is the plan that replaced it: spares among the loop's own cells, in two drives, and a snap built for the spare kinds.
 
 Kinds
 ~~~~~
@@ -498,53 +500,121 @@ Kinds
 Kind                   Reason
 =====================  ==================================================================================
 sdfxtp_1               the design's own scan flop; its resets are synchronous, so a reset is a gate ahead of D
-inv_1, inv_2           polarity and the inverting half of any function
+inv_1, inv_2, inv_4    polarity and the inverting half of any function
 nand2_1, nand2_2,
-nor2_1, nor2_2         any function, and the usual enable and reset terms
+nand2_4, nor2_1,
+nor2_2, nor2_4         any function, and the usual enable and reset terms
 a21oi_1, a21oi_2,
 o21ai_1, o21ai_2       a select, an enable or a reset term in one cell
 a22oi_1, o22ai_1       a two-way select or a read-back term in one cell
-xor2_1, xnor2_1        comparisons and parity, which take four NAND gates otherwise
-mux2_1                 a select with both polarities and a stronger output
-buf_2, buf_4           a long new wire or a heavier load
+xor2_1, xor2_2,
+xnor2_1, xnor2_2       comparisons and parity, which take four NAND gates otherwise
+mux2_1, mux2_2,
+mux2_4                 a select with both polarities and a stronger output
+buf_2, buf_4, buf_8    a long new wire, a heavier load, or a tap that keeps a base net's load small
 dlygate4sd3_1          hold on a short new path
 diode_2                an antenna on a long new wire, since no diode can be added in metal
 =====================  ==================================================================================
 
-The common functions come in two drives.
-No repair can run in a metal-only change, so a net that the smaller drive cannot take within the slew limit at ss moves to a spare of the larger drive nearby.
+Outside the blur loop the common functions come in drives 1 and 2.
+In the loop they come in drives 2 and 4, and buffers of drive 4 and 8 sit beside the state registers, so that no new net in the loop needs a mending buffer: no repair can run in a metal-only change.
+
+The loop's clusters
+~~~~~~~~~~~~~~~~~~~
+
+The cells that the snap connects to in the loop are the drivers of the carry-save pair (``loop_sum`` and ``loop_carry``), the final adder, the clamp, and the state registers with their data gates.
+Their box is cut into tiles at a pitch of 30 um, and each tile that holds any of these cells takes one cluster, placed at the centroid of the loop cells in it.
+The state registers take one more cluster of stronger cells at their own centroid.
+On the scan database of the flow the box is 160.5 by 117.0 um (the cells' centres), 14 of its 24 tiles hold loop cells, and the 177 loop cells lie 1 to 11 um on average (21 um at most) from the centroid of the nearest cluster (``make spare-check``).
+
+Every cluster holds the same mix, which serves any small fix in the loop as well as the snap:
+
+===================  ==============================================================================
+Cluster              Spares
+===================  ==============================================================================
+each tile's (26)     inv_2, inv_4, 5 nand2_2, nand2_4, 3 nor2_2, nor2_4, 2 a21oi_2, 4 o21ai_2, xor2_2,
+                     2 xnor2_2, mux2_2, 2 buf_2, buf_4, diode_2
+state registers'     2 each of inv_4, nand2_4, nor2_4, a21oi_2, xor2_2, mux2_4, buf_4, buf_8, diode_2,
+(26)                 4 each of o21ai_2 and xnor2_2
+===================  ==============================================================================
+
+With 14 tiles the loop holds 390 spares.
+The clusters are placed by the spare stage with every other cell held, like the islands below, so no cell of the placed design moves and no whitespace is kept in advance.
+Their cost to the base is the room they take in the loop's box: the 390 spares and their 45 ties take 3,470 um2 of its 18,800 um2, where the placed cells took 43%, which the tree, the repair and the router then work around.
+It is measured as the base's loop slack and state-register slack against run full-17 (the first pool) and run full-14 (no pool).
+The cell revision removes the whole pool before it places its cells, so the room that the plan keeps beside the loop for the cell revision is not taken from it.
+
+The snap in spare kinds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only snap is not decomposed from the cell revision's netlist.
+It is a gate netlist of the loop's spare kinds (``eco/snap_spares.v``), written by ``eco/snap_spares.py`` for a late final adder, with the same function as ``kmr_blur_snap`` and the clamp of the revision:
+
+* Each bit of the carry-save pair (bits 18:8) and the adder's inverted carry ``c8_n`` meet a spare buffer (buf_2, 1.7 fF) first, so that each of these base nets carries one small pin more.
+* The two threshold comparisons are formed from the pair and the shadowed field as in ``kmr_blur_snap``: one row of full adders with the threshold word, whose terms from the field are formed once, early, and a prefix tree for the sign, in which bits 9 and 10 (the latest of the upper bits) enter the last level and bit 8 (the latest of all) only the result with a carry in. Each comparison is formed for both values of the low byte's carry.
+* The low byte's carry is already in the base: the final adder forms its inverse (``c8_n``) for its own bit 8. It picks between the two results of each comparison in the last cell of the tree, a mux.
+* The overflow bit (bit 18 of the final adder), the latest bit on the worst path, passes an inverter and one NAND (``R = overflow | snap_high``), and each state bit one cell: each state register's data gate takes ``!((v | R) & nsl)`` from an o21ai, with ``nsl = !snap_low``. This is the inverted new state that the base's inverter gave the gate, so the base's clamp, the inverters and the overflow bit's buffer go out of the path.
+* The signals that reach all ten state bits (``nsl``, ``R``) come in two copies of five loads.
+
+The trees are mapped to the loop's kinds by ABC with one pass of structural choices and delay mapping. ABC sees no arrival times, so the order of the late bits is checked by timing the netlist with the base's arrival times (``make snap-timing``, below), not assumed.
+The generator proves the netlist against the revision's snap and clamp with a SAT miter over every input before it writes it, since sign-off's equivalence compares the revision for every register value: the overflow bit, which no reachable state sets (``T`` stays below 2^18), is a real input there.
+``make snap-check`` writes the netlist again, compares it with the committed file and proves it, and ``make snap-check-bad`` shows the proof failing on a copy with the carry's select swapped on one copy of ``nsl``.
+The netlist has 167 cells: 23 buf, 11 inv, 39 nand2, 26 nor2, 11 a21oi, 30 o21ai, 8 xor2, 16 xnor2 and 3 mux2, all of drive 2.
+The control and shadow units' part of the snap is mapped cell by cell from the cell revision as before (53 cells and 9 flops).
+
+Expected cost
+~~~~~~~~~~~~~
+
+In the base of run full-17 the worst path into the state registers comes from the weight register ``retain_q`` through the product and the final adder, at +0.46 ns at ss; the loop from the state register itself is at +1.60 ns.
+Both end in the same cells after the final adder.
+On the worst path the overflow bit leaves the adder at 14.49 ns and passes the overflow buffer (buf_12, 0.26 ns), the clamp (or2_2, 0.73 ns) and the inverter (0.13 ns) before the data gate (0.08 ns); the data pin is reached at 15.68 ns and required at 16.14 ns.
+
+The snap's chain after the latest adder bit is three spare cells for the overflow bit (inv_2, nand2_2 with five loads, o21ai_2) and one for each state bit (o21ai_2).
+Delay per hop at ss, drive 2, for 10 to 30 fF of load: inv 0.13 ns, nand2 0.24 ns, nor2 0.25 to 0.37 ns, o21ai 0.25 to 0.33 ns, a21oi 0.20 to 0.40 ns, xnor2 0.30 ns, xor2 0.50 ns, buf 0.30 ns, mux2 0.55 to 0.65 ns; drive 4 halves the part that grows with the load.
+Wire per hop: a hop within the loop's clusters is 10 to 40 um, 2 to 8 fF at about 0.2 fF/um on met1 and met2, which adds 0.02 to 0.08 ns to a drive-2 output.
+
+So the overflow bit reaches the data pin at about 14.49 + 0.13 + 0.24 + 0.33 + 0.08 + 0.15 (wire) = 15.42 ns, 0.26 ns earlier than in the base, and each state bit (at most 14.72 ns) at about 15.2 ns.
+The comparisons start from the carry-save bits at up to 11.05 ns and pass a tap, about nine cells of the trees, the carry's mux and the two last cells, about thirteen hops.
+
+``make snap-timing`` (``tests/eco/snap_timing.tcl``) times the netlist alone at ss with the base's arrival times of run full-17 typed in, 6 fF of wire (about 30 um) on every net, the 5% late derate on its cells, and each output required when the base's inverter output was (16.06 ns).
+It gives +0.62 ns: the worst path is a comparison (a carry-save bit, its tap, the tree, the carry's mux for ``snap_high``, R and the o21ai), at 15.44 ns; through ``nsl`` the worst is +0.77 ns, from the overflow bit +0.85 ns and from ``c8_n`` +1.43 ns.
+The base has +0.46 ns at these pins, so on the estimate the snap gains about 0.16 ns there, because it takes the clamp, its buffer and the inverters out of the path.
+Not in the estimate: the load that the taps and the last cells add to the base's nets (one tap pin on each of the 23 nets and an o21ai pin on each adder output, while the clamp's pins go), and the routed wires.
+
+Metal-only reserve
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change cannot be repaired after it is routed, so its reserve is the estimate's cost plus what routing the changed nets through the finished layout costs.
+Run full-17 lost 1.4 to 1.6 ns of that between the stage's global route and the extracted database, on a snap path of about 17 spare cells with wires of 100 to 180 um driven by drive-1 spares, about 0.1 ns a hop.
+The snap here has about thirteen hops on its worst path, of 10 to 40 um, driven by drive-2 spares; scaled by wire length and drive that is about 0.02 ns a hop, and the allowance is set at 0.3 ns, about 0.02 ns a hop with a margin for the load on the base's nets.
+The metal-only reserve is therefore max(0, -0.16) + 0.3 = 0.3 ns, held at the state registers' data pins from every start point, where the base of full-17 has +0.46 ns. It is checked against the measured figures of the metal-only stage and its extracted database.
+The blur loop (from the state register to itself) keeps its reserve of 1.0 ns (see Budgets), the larger of the two.
+Should the base fall short of either, the loop's path group takes a margin in the flow's repair stages only; sign-off's constraints do not change.
 
 Count and size
 ~~~~~~~~~~~~~~
 
-The snap's patch (187 logic cells and 9 flops in the cell revision) was mapped to the logic kinds above by ``eco/spare_map.py``.
-A cell of a spare function keeps its place in the patch at the spare's drive, and each cell of another kind (25 of them, such as o2111ai and and3) is decomposed into spare kinds, so that the patch keeps the depth that its synthesis gave it.
-Re-synthesising each unit's patch from the spare kinds gave fewer cells (167 logic cells), but with no arrival times ABC put the late adder outputs at the start of chains up to ten cells deep.
-The mapping needs 242 cells: 233 logic cells and the 9 flops.
+The pool holds at least twice the snap's need of each function within reach of the cells that it changes: the control and shadow islands within 150 um of their unit's cells, the loop in its clusters.
 
-=========  =====  =====  =====  =====  =====  =====  =====  =====  ======
-Unit       inv    nand2  nor2   a21oi  o21ai  a22oi  o22ai  xor2   sdfxtp
-=========  =====  =====  =====  =====  =====  =====  =====  =====  ======
-blur       47     47     37     30     21     2      2      3      0
-csr        6      4      5      7      8      0      2      0      5
-shadow     0      0      8      0      4      0      0      0      4
-=========  =====  =====  =====  =====  =====  =====  =====  =====  ======
-
-Each unit's island holds at least twice its unit's need of each function, in both drives together, within 150 um of the centroid of the cells that the island serves (its reach).
-A generic island of 48 cells holds each kind at least twice.
+=========  ======================================================================================
+Unit       Need of the snap, by function
+=========  ======================================================================================
+blur       23 buf, 11 inv, 39 nand2, 26 nor2, 11 a21oi, 30 o21ai, 8 xor2, 16 xnor2, 3 mux2 (from ``eco/snap_spares.v``)
+csr        6 inv, 4 nand2, 5 nor2, 7 a21oi, 8 o21ai, 2 o22ai, 5 sdfxtp
+shadow     8 nor2, 4 o21ai, 4 sdfxtp
+=========  ======================================================================================
 
 ================  ===========  ===========  ===========  ===========  ===========  ======  ======  =====  =====  ====  =====  =====  ===  =====  ======  =====
 Island            inv 1/2      nand2 1/2    nor2 1/2     a21oi 1/2    o21ai 1/2    a22oi   o22ai   xor2   xnor2  mux2  buf_2  buf_4  dly  diode  sdfxtp  Cells
 ================  ===========  ===========  ===========  ===========  ===========  ======  ======  =====  =====  ====  =====  =====  ===  =====  ======  =====
-blur              60 / 34      60 / 34      48 / 26      40 / 20      28 / 14      6       6       8      6      4     12     12     6    10     4       438
 csr               8 / 4        6 / 4        6 / 4        10 / 4       12 / 4       2       4       2      2      2     4      4      4    4      16      106
 shadow            4 / 2        4 / 2        10 / 6       4 / 2        6 / 2        2       2       2      2      2     4      4      4    4      8       76
 each generic      4 / 2        4 / 2        4 / 2        2 / 2        2 / 2        2       2       2      2      2     2      2      2    2      4       48
 ================  ===========  ===========  ===========  ===========  ===========  ======  ======  =====  =====  ====  =====  =====  ===  =====  ======  =====
 
-With seven generic islands the pool is 956 spares and 98 tie cells, 1,054 cells of 6,884 um2, about 0.1 points of utilization.
-The control island keeps 16 ``ctl_clk`` flops, so that a register field of up to 11 bits can still be added after the snap.
-The pool is not logic added to reach a size: the cell count of the Budgets table stays the synthesized count.
+With 14 loop clusters, the state cluster and seven generic islands the pool is 908 spares and 99 tie cells, 1,007 cells of 7,826 um2, about 0.1 points of utilization.
+The control island keeps 16 ``ctl_clk`` flops, of which the snap uses 5, so that a register field of up to 11 bits can still be added after the snap; its shadow copy would take the 4 free flops of the shadow island and the nearest generic islands' flops, and its logic the control island's free cells (a field of the snap's size took 32 of them).
+The pool is not logic added to reach a size: its cells serve the metal-only revision that the release plans, and the cell count of the Budgets table stays the synthesized count.
 
 Places
 ~~~~~~
@@ -553,15 +623,14 @@ The pool is placed by ``flow/spares.tcl`` between the scan stage and the clock t
 Placed after the tree, the flops would hang on leaves that were balanced without them, and before global placement every later database would move.
 The islands are found from the scan database:
 
-* blur, at the centroid of the blur state registers, the clamp and the final adder, which the snap connects to,
+* the loop's clusters and the state cluster, as above,
 * csr, at the centroid of the control registers and their read-back,
 * shadow, at the centroid of the shadow registers,
 * output, at the centroid of the output stage,
 * six more, each at the centroid of the logic in one sixth of the core's width, west to east.
 
-Each island's cells start in a square around its centre and are legalised with every other cell held in place, so that only the pool moves.
-Each island's kinds are dealt out in turn, so that every part of it holds each kind and a chain of mixed kinds can stay short.
-In the scan database of the flow, the islands measure 20 to 106 um across, and no spare moved more than 38 um.
+Each group's cells start in a square around its centre and are legalised with every other cell held in place, so that only the pool moves.
+Each group's kinds are dealt out in turn, so that every part of it holds each kind and a chain of mixed kinds can stay short.
 
 Tie-off
 ~~~~~~~
@@ -569,10 +638,10 @@ Tie-off
 Every input of a spare is tied low through a tie cell (conb_1) shared by a group of ten spares, and every output is left open.
 Spare flops have their D, scan data and scan enable tied low, so they hold 0 in both modes.
 Their clock pins sit on the tree, on the ``ctl_clk`` tree in the control island and on the ``clk`` tree elsewhere.
-The 56 flops add 56 sinks to the 3,775 of the base, so the cost in tree load and clock power is small, and a metal-only revision then changes no sink of the tree, which stays frozen.
+The 52 flops add 52 sinks to the 3,775 of the base, so the cost in tree load and clock power is small, and a metal-only revision then changes no sink of the tree, which stays frozen.
 Unclocked flops would need a clock wire each in the revision and would stand as unclocked registers in the base.
 Spare logic cells and tie nets are marked so that repair leaves them alone. Spare flops are not, since the tree builder stops on a flop that may not be touched.
-Every spare and tie cell is named ``spare_ISLAND_KIND_N`` or ``spare_ISLAND_tie_N``.
+Every spare and tie cell is named ``spare_GROUP_KIND_N`` or ``spare_GROUP_tie_N``, with ``loop_ROW_COLUMN`` for a loop cluster.
 
 Sign-off and scan
 ~~~~~~~~~~~~~~~~~
@@ -581,17 +650,13 @@ The spares have constant inputs and no loads, so they take no part in any functi
 Sign-off's equivalence and netlist bench need no setting for them, which the base's sign-off run shows.
 Spare flops are not stitched into the scan chains of the base, so the chains keep their lengths.
 A revision stitches each flop that it uses, by metal, after the nearest scan flop of the same clock.
-``tests/flow/check_spares.tcl`` holds the placed pool to the tables above (kinds, counts, islands, reach and tie-off) in CI, and fails on a copy with two spares taken out.
+``tests/flow/check_spares.tcl`` (``make spare-check``) holds the placed pool to this section: the kinds and counts of each group, the loop's tiles and the clusters at their loop cells, every loop cell within 40 um of a cluster, twice the snap's need of each function (the loop's read from ``eco/snap_spares.v``), each group's spread and the tie-off. It prints each cluster's distance to the loop cells nearest to it, and it fails on a copy with two XNOR spares of one loop cluster taken out (``make spare-check-bad``).
 
 Status
 ~~~~~~
 
-Release 1.3 (run full-17, a clean build of dcc39fe) has the pool in its base; its base figures equal those of development run pool-1 and of the earlier release runs full-15 and full-16.
-The base passed every sign-off check and ``--release``, with setup +0.391 ns and the blur loop at +1.597 ns, and the tree with the spare flops had 478 cells and 0.775 ns of skew (``runs/full-17.rst``).
-The cell revision removes the pool first, since the blur island takes the room that the plan keeps beside the loop for its cells, and then met setup at +0.195 ns with 238 cells added or moved.
-The metal-only revision changed no cell but missed setup by 2.27 ns. Its snap path runs through 17 spare cells after the final adder, four of them spare buffers on nets that the spares' own drive could not take, on wires of up to 180 um across the blur island, and the loop lost 2.76 ns against the 1.0 ns reserve (4.45 ns in full-15, before the stage put each mending buffer beside its driver).
-Routing the changed nets through the finished layout costs 1.4 to 1.6 ns of that between global route and the extracted database.
-A metal-only snap therefore needs either a loop reserve of about 2.8 ns in the base (2.1 ns with each unit's patch re-synthesised from the spare kinds, which takes more of the blur island than the rule of twice the need leaves) or a pool that holds more buffers and stronger cells beside the adder, and neither is in this plan yet.
+Run full-17 (a clean build of dcc39fe) carried the first pool, with the loop's spares in one island of 438 at the loop's centroid and drive-1 cells; its base passed sign-off and its metal-only revision missed setup by 2.27 ns (``runs/full-17.rst``).
+The pool and the snap of this section are measured by the runs in ``runs/pool.rst``.
 
 Outline
 -------
@@ -629,6 +694,7 @@ Matte output             7.63 ns from clock to pin
 Previous-frame stream    13.333 - 7.3 - 0.4 = 5.63 ns each way
 AXI4-Lite                26.667 - 13.3 - 0.4 = 12.97 ns each way
 Blur loop                at least 1.0 ns of setup slack at ss in the base revision
+Metal-only reserve       at least 0.3 ns of setup slack at ss at the blur state registers' data pins, from every start point
 Latency                  3T + 31 cycles, limit 3T + 32
 Throughput               one pixel a cycle, 1,280-pixel lines back to back
 Cells                    about 37,000 (estimate, ``RECIP_ENTRIES`` sets the count within its range)
@@ -641,6 +707,7 @@ The first plan set it at 2.0 ns, from an estimate of the snap's cost before the 
 Run full-11 measured that cost on the routed ECO: the loop went from +1.693 ns in the base to +1.109 ns in the revision, 0.58 ns.
 The base's own loop moved by up to 0.27 ns between runs that differed only in internal names (+1.963 ns in full-9, +1.693 ns in full-11).
 The reserve is therefore 1.0 ns, which covers the measured cost and that spread with 0.15 ns to spare.
+That reserve was set from the cell revision. A metal-only snap has a reserve of its own, derived under Spare cells: 0.3 ns at the state registers' data pins from any start point, which the weight register's paths through the product reach as well as the loop's.
 
 Clip-snap revision
 ==================
@@ -708,20 +775,21 @@ Metal-only revision
 -------------------
 
 The revision ``kmr_meco`` has the function of ``kmr_eco`` and changes only metal and via layers of the base.
-It is made by ``flow/eco_metal.tcl`` (``make eco-metal``) on the base's routed database, from the cell revision's patch mapped to the spare kinds.
+It is made by ``flow/eco_metal.tcl`` (``make eco-metal``) on the base's routed database.
+Its patch (``eco/spare_map.py``) is the cell revision's patch for the control and shadow units, mapped cell by cell to the spare kinds, and for the blur loop the gate netlist of spare kinds described under Spare cells (``eco/snap_spares.v``), whose ports are bound to the base's nets by name and by structure: the carry-save pair, the final adder's outputs, its inverted carry into bit 8, the new shadow flops of the field, and the inverters in front of the state registers' data gates, which it replaces.
 
-* Each mapped cell takes the free spare of its kind nearest to the drivers of its base nets, then in rounds moves to the free spare nearest to the centroid of the other pins on its nets, until no cell moves.
+* Each mapped cell takes the free spare of its kind nearest to the drivers of its base nets, then in rounds moves to the free spare nearest to the centroid of the other pins on its nets, until no cell moves. The loop's cells start from the centroid of the loop's clusters.
 * A spare's inputs leave their tie and join the patch's nets; its outputs drive the new nets.
 * A new flop takes a spare flop of its clock, stays on that flop's clock leaf and goes into the chain after the nearest scan flop of the same clock, sharing its branch of the scan enable.
-* The endpoints, the ten ``state_d`` nets and the read-data port are connected as in the cell revision.
+* The endpoints and the read-data port are connected as in the cell revision. The loop's netlist drives the ten nets between the inverters and the data gates anew; its cells stay on the nets of the base's drivers, where other new loads may move onto a repair buffer's branch nearer to them.
 * Logic that the patch replaces stays in place, with its inputs tied low to the nearest pool tie and its outputs open, and so does every cell upstream that then drives nothing.
 * An input port that the base leaves unread (``s_axil_wdata[27]``) meets the free spare buffer nearest to it before any of the patch's cells, as every other input meets its input buffer.
-* Each changed net over the slew or capacitance limit on the placement estimate is mended in metal: a bound driver of the smaller drive moves to a free spare of its function and the larger drive within 40 um, keeping the nets that its inputs reach at that moment, or else a free spare buffer takes the loads. The buffer is the free one nearest the driver, within 100 um, and it takes all the loads of a new driver, or only the new loads of a base net. A base net whose driver has no free buffer within 100 um takes one within 100 um of its new loads.
+* Each changed net over the slew or capacitance limit on the placement estimate is mended in metal: a bound driver of drive 1 or 2 moves to a free spare of its function and a larger drive within 40 um, keeping the nets that its inputs reach at that moment, or else a free spare buffer takes the loads. The buffer is the free one nearest the driver, within 100 um, and it takes all the loads of a new driver, or only the new loads of a base net. A base net whose driver has no free buffer within 100 um takes one within 100 um of its new loads.
 * Only the nets whose pins changed are routed again. Antennas on them are mended by jumpers to a higher layer, then by the pool's diodes.
 * No cell is added, removed, moved or resized, fill and taps included.
 
 The stage stops if any cell differs from the base, and ``[frozen]`` in ``signoff/kmr_meco.toml`` checks the same thing against the base's final database.
-No repair can run in a metal-only change, so the slew, capacitance and timing of the new nets rest on the spares' own drive and on how near the islands lie.
+No repair can run in a metal-only change, so the slew, capacitance and timing of the new nets rest on the spares' own drive and on how near the clusters and islands lie.
 
 Build and verification
 ----------------------

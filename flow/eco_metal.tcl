@@ -23,6 +23,13 @@ foreach net [$block getNets] {
   dict set connected [$net getName] [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
 }
 
+# After read_db the router holds no routes, so an estimate from the
+# incremental global route alone would time every unchanged net without
+# wire, about 1.3 ns optimistic on the loop in run full-17. An estimate now
+# makes the router load every net's saved guides first, and the stage's
+# checks at global route then see the base's wires too.
+estimate_parasitics -global_routing
+
 global_route -start_incremental
 
 # The pool is held against repair in the base. Here its cells and tie nets
@@ -215,7 +222,7 @@ proc pull {spare} {
 # the island of each unit, and its centre
 proc unit_island {name} {
   set unit [lindex [split $name .] 0]
-  return [dict get {u_blur blur u_csr csr u_shadow shadow} $unit]
+  return [dict get {u_blur loop u_csr csr u_shadow shadow} $unit]
 }
 
 proc island_centre {island} {
@@ -223,11 +230,14 @@ proc island_centre {island} {
   set sum_y 0.0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match spare_${island}_* [$inst getName]]} continue
+    if {![string match spare_${island}_* [$inst getName]] || [string match spare_*_tie_* [$inst getName]]} continue
     lassign [centre_of $inst] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     incr count
+  }
+  if {$count == 0} {
+    error "the pool has no spares of the island $island"
   }
   return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
@@ -391,7 +401,16 @@ dict for {name spare} $bound {
   dict set new_names [$spare getName] 1
 }
 set touched [connect_endpoints]
-puts "new pins moved onto buffered branches: [move_onto_branches $new_names]"
+# Cells that the patch keeps on their base nets' drivers (the loop snap's
+# taps and last cells) stay there: a branch would put a repair buffer in
+# front of them.
+set branch_names $new_names
+if {[info exists eco_on_driver]} {
+  foreach name $eco_on_driver {
+    dict unset branch_names [[dict get $bound $name] getName]
+  }
+}
+puts "new pins moved onto buffered branches: [move_onto_branches $branch_names]"
 
 # An input that the base leaves unread has no input buffer. The patch's
 # loads on it go behind the free spare buffer nearest to the port, as every
@@ -560,6 +579,10 @@ proc changed_violators {} {
 proc within {spare x y limit} {
   return [expr {$spare ne "NULL" && [distance $spare $x $y] <= [ord::microns_to_dbu $limit]}]
 }
+proc drive_of {master} {
+  return [lindex [regexp -inline {_(\d+)$} [$master getName]] 1]
+}
+
 proc mend_nets {over} {
   global owner cell_key free new_names block buffered upsized
   foreach net $over {
@@ -567,12 +590,13 @@ proc mend_nets {over} {
     if {$source eq "NULL"} continue
     set inst [$source getInst]
     lassign [centre_of $inst] driver_x driver_y
-    if {[dict exists $owner [$inst getName]] && [string match *_1 [[$inst getMaster] getName]]} {
+    set drive [drive_of [$inst getMaster]]
+    if {[dict exists $owner [$inst getName]] && $drive < 4} {
       set name [dict get $owner [$inst getName]]
       set function [dict get $cell_key $name]
       set stronger NULL
       foreach spare [dict get $free $function] {
-        if {[string match *_1 [[$spare getMaster] getName]] || ![within $spare $driver_x $driver_y 40]} continue
+        if {[drive_of [$spare getMaster]] <= $drive || ![within $spare $driver_x $driver_y 40]} continue
         if {$stronger eq "NULL" || [distance $spare $driver_x $driver_y] < [distance $stronger $driver_x $driver_y]} {
           set stronger $spare
         }
@@ -787,7 +811,7 @@ if {$changes} {
 set use {}
 dict for {name value} $new_names {
   set spare [$block findInst $name]
-  set island [lindex [regexp -inline {^spare_([a-z]+(_\d)?)_} $name] 1]
+  set island [lindex [regexp -inline {^spare_([a-z]+(?:_\d+)*)_} $name] 1]
   dict incr use "[string map {sky130_fd_sc_hd__ {}} [[$spare getMaster] getName]] $island"
 }
 set longest 0

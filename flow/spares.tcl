@@ -12,21 +12,19 @@ proc dbu {value} {
   return [ord::microns_to_dbu $value]
 }
 
-# pool kinds, in the order of the count columns below
+# Kinds of the generic islands, in the order of their count columns below
 set kinds {
   inv_1 inv_2 nand2_1 nand2_2 nor2_1 nor2_2 a21oi_1 a21oi_2 o21ai_1 o21ai_2
   a22oi_1 o22ai_1 xor2_1 xnor2_1 mux2_1 buf_2 buf_4 dlygate4sd3_1 diode_2 sdfxtp_1
 }
 
 # Islands: where each one goes, the clock of its flops and its count of each
-# kind. The first three lie at the cells that the clip snap connects to and
-# hold at least twice what it needs of each function in that unit, in two
-# drives. The rest take the output stage and the logic of six equal slices
-# of the core's width.
+# kind. The control and shadow islands lie at the cells that the clip snap
+# connects to there and hold at least twice what it needs of each function
+# in that unit, in two drives. The rest take the output stage and the logic
+# of six equal slices of the core's width.
 set generic {4 2 4 2 4 2 2 2 2 2 2 2 2 2 2 2 2 2 2 4}
 set islands [list \
-  blur      clk     {u_blur.state_q* u_blur.u_clamp.* u_blur.u_adder.*} \
-                    {60 34 60 34 48 26 40 20 28 14 6 6 8 6 4 12 12 6 10 4} \
   csr       ctl_clk {u_csr.*}         {8 4 6 4 6 4 10 4 12 4 2 4 2 2 2 4 4 4 4 16} \
   shadow    clk     {u_shadow.*}      {4 2 4 2 10 6 4 2 6 2 2 2 2 2 2 4 4 4 4 8} \
   output    clk     {u_stream_out.*}  $generic \
@@ -38,10 +36,57 @@ set islands [list \
   slice_5   clk     {slice 5 6}       $generic \
 ]
 
+# The blur loop's spares lie among the loop's own cells: the box of the
+# loop's carry-save pair drivers, final adder, clamp, state registers and
+# their data gates is cut into tiles at a fixed pitch, and each tile that
+# holds loop cells takes a cluster of one mix at their centroid. One cluster
+# of strong cells sits at the centroid of the ten state registers.
+# The mix holds the common kinds at drives 2 and 4, so that a new net in the
+# loop needs no mending buffer.
+set loop_pitch 30.0
+set loop_kinds {
+  inv_2 1 inv_4 1 nand2_2 5 nand2_4 1 nor2_2 3 nor2_4 1 a21oi_2 2 o21ai_2 4
+  xor2_2 1 xnor2_2 2 mux2_2 1 buf_2 2 buf_4 1 diode_2 1
+}
+set state_kinds {
+  inv_4 2 nand2_4 2 nor2_4 2 a21oi_2 2 o21ai_2 4 xor2_2 2 xnor2_2 4 mux2_4 2
+  buf_4 2 buf_8 2 diode_2 2
+}
+
 # cells within one tie group
 set tie_group 10
 
 set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
+
+# Cells of the blur loop in the placed database: the final adder and the
+# clamp by name, the state registers, the drivers of the carry-save pair and
+# of the state registers' data pins.
+proc loop_cells {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[string match u_blur.u_adder.* $name] || [string match u_blur.u_clamp.* $name]} {
+      lappend cells $inst
+    } elseif {[string match u_blur.state_q* $name]} {
+      lappend cells $inst
+      set net [[$inst findITerm D] getNet]
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          lappend cells [$pin getInst]
+        }
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    if {![regexp {^u_blur\.loop_(sum|carry)} [$net getName]]} continue
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend cells [$pin getInst]
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
 
 # Island centres from the placed cells: the centroid of the cells that match
 # the patterns, or of the logic in one slice of the core's width.
@@ -85,6 +130,11 @@ proc centre {patterns} {
   return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
 
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Every cell placed so far is held while the legaliser takes the new ones.
 set held {}
 foreach inst [$block getInsts] {
@@ -97,34 +147,37 @@ set row_height [dbu 2.72]
 set created {}
 set tie_count 0
 
-foreach {island clock patterns counts} $islands {
-  lassign [centre $patterns] centre_x centre_y
+# One group of spares around a centre: kinds dealt out in turn from a list
+# of kinds and counts, so that every part of the group holds each kind and a
+# chain of mixed kinds can stay short, started in a square of cells with a
+# step of the given sites and rows for the legaliser to spread.
+set groups {}
+proc make_group {island clock centre_x centre_y kind_counts step_sites step_rows} {
+  global block db tie_master tie_group site_width row_height created tie_count
   set clock_net [[$block findBTerm $clock] getNet]
-  # Kinds are dealt out in turn, so that every part of an island holds
-  # each kind and a chain of mixed kinds can stay short.
   set members {}
-  set left $counts
-  while {[tcl::mathop::+ {*}$left] > 0} {
-    set position 0
-    foreach kind $kinds count $counts {
-      set remaining [lindex $left $position]
+  set left [dict create {*}$kind_counts]
+  set taken [dict create]
+  while {[tcl::mathop::+ {*}[dict values $left]] > 0} {
+    foreach {kind count} $kind_counts {
+      set remaining [dict get $left $kind]
       if {$remaining > 0} {
         set master [$db findMaster sky130_fd_sc_hd__$kind]
-        set index [expr {$count - $remaining}]
-        lappend members [odb::dbInst_create $block $master spare_${island}_${kind}_$index]
-        lset left $position [expr {$remaining - 1}]
+        if {$master eq "NULL"} {
+          error "no cell sky130_fd_sc_hd__$kind"
+        }
+        lappend members [odb::dbInst_create $block $master spare_${island}_${kind}_[expr {$count - $remaining}]]
+        dict set left $kind [expr {$remaining - 1}]
       }
-      incr position
     }
   }
 
-  # a square of cells around the centre, for the legaliser to spread
   set side [expr {int(ceil(sqrt([llength $members])))}]
   set index 0
   foreach inst $members {
     set column [expr {$index % $side - $side / 2}]
     set row [expr {$index / $side - $side / 2}]
-    $inst setLocation [expr {$centre_x + $column * 12 * $site_width}] [expr {$centre_y + $row * 2 * $row_height}]
+    $inst setLocation [expr {$centre_x + $column * $step_sites * $site_width}] [expr {$centre_y + $row * $step_rows * $row_height}]
     $inst setPlacementStatus PLACED
     incr index
   }
@@ -156,8 +209,60 @@ foreach {island clock patterns counts} $islands {
     lappend members $tie
   }
   lappend created {*}$members
-  puts [format "island %-9s at %7.1f %7.1f um: %d cells" $island [um $centre_x] [um $centre_y] [llength $members]]
+  lappend ::groups $island
+  puts [format "group %-9s at %7.1f %7.1f um: %d cells" $island [um $centre_x] [um $centre_y] [llength $members]]
 }
+
+foreach {island clock patterns counts} $islands {
+  lassign [centre $patterns] centre_x centre_y
+  set pairs {}
+  foreach kind $kinds count $counts {
+    if {$count > 0} {
+      lappend pairs $kind $count
+    }
+  }
+  make_group $island $clock $centre_x $centre_y $pairs 12 2
+}
+
+# The loop's box, cut into tiles at the pitch. Each tile that holds cells of
+# the loop takes one cluster, at the centroid of the loop's cells in it.
+set loop [loop_cells]
+set loop_points [lmap inst $loop {inst_centre $inst}]
+set box_x [lsort -integer [lmap point $loop_points {lindex $point 0}]]
+set box_y [lsort -integer [lmap point $loop_points {lindex $point 1}]]
+set loop_x0 [lindex $box_x 0]
+set loop_x1 [lindex $box_x end]
+set loop_y0 [lindex $box_y 0]
+set loop_y1 [lindex $box_y end]
+set columns [expr {max(1, int(ceil([um [expr {$loop_x1 - $loop_x0}]] / $loop_pitch)))}]
+set rows [expr {max(1, int(ceil([um [expr {$loop_y1 - $loop_y0}]] / $loop_pitch)))}]
+set tile_points [dict create]
+foreach point $loop_points {
+  lassign $point x y
+  set column [expr {min($columns - 1, int(($x - $loop_x0) * $columns / double($loop_x1 - $loop_x0)))}]
+  set row [expr {min($rows - 1, int(($y - $loop_y0) * $rows / double($loop_y1 - $loop_y0)))}]
+  dict lappend tile_points ${row}_$column $point
+}
+puts [format "blur loop: %d cells in %.1f to %.1f um by %.1f to %.1f um, %d by %d tiles, %d with loop cells" [llength $loop] \
+  [um $loop_x0] [um $loop_x1] [um $loop_y0] [um $loop_y1] $columns $rows [dict size $tile_points]]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    if {![dict exists $tile_points ${row}_$column]} continue
+    set points [dict get $tile_points ${row}_$column]
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    make_group loop_${row}_$column clk $x $y $loop_kinds 6 1
+  }
+}
+set state_x 0.0
+set state_y 0.0
+set state_registers [lmap inst [$block getInsts] {if {[string match u_blur.state_q* [$inst getName]]} {set inst} else continue}]
+foreach inst $state_registers {
+  lassign [inst_centre $inst] x y
+  set state_x [expr {$state_x + $x}]
+  set state_y [expr {$state_y + $y}]
+}
+make_group state clk [expr {round($state_x / [llength $state_registers])}] [expr {round($state_y / [llength $state_registers])}] $state_kinds 6 1
 
 global_connect
 
@@ -206,7 +311,7 @@ puts $report "spare cells [llength $created], area [format %.1f $area] um2"
 dict for {kind count} $kind_count {
   puts $report "kind $kind $count"
 }
-foreach {island clock patterns counts} $islands {
+foreach island $groups {
   set box_x {}
   set box_y {}
   set members 0

@@ -32,7 +32,7 @@ $(FLOW_BUILD)/cts.odb: $(call sources,$(CTS_SCRIPT) $(FLOW_SDC)) $(FLOW_COMMON) 
 tree-report: $(FLOW_BUILD)/cts.odb
 	TREE_STAGE=cts $(OPENROAD) flow/tree_report.tcl > $(FLOW_BUILD)/tree_report.log 2>&1 || (tail -20 $(FLOW_BUILD)/tree_report.log; exit 1)
 
-$(FLOW_BUILD)/route_global.odb: $(call sources,flow/route_global.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/route_global.odb: $(call sources,flow/route_global.tcl flow/repair_rules.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/cts.odb
 	$(BACKEND_TIME) $(OPENROAD) flow/route_global.tcl > $(FLOW_BUILD)/route_global.log 2>&1 || (tail -20 $(FLOW_BUILD)/route_global.log; exit 1)
 
 $(FLOW_BUILD)/route_detail.odb: export FLOW_THREADS = $(ROUTE_THREADS)
@@ -41,18 +41,18 @@ $(FLOW_BUILD)/route_detail.odb: $(call sources,flow/route_detail.tcl) $(FLOW_COM
 
 # slew and capacitance on the extracted wires, then routing again
 $(FLOW_BUILD)/route_repair.odb: export FLOW_THREADS = $(ROUTE_THREADS)
-$(FLOW_BUILD)/route_repair.odb: $(call sources,flow/route_repair.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/route_detail.odb
+$(FLOW_BUILD)/route_repair.odb: $(call sources,flow/route_repair.tcl flow/repair_rules.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/route_detail.odb
 	REPAIR_FROM=route_detail REPAIR_TO=route_repair $(BACKEND_TIME) $(OPENROAD) flow/route_repair.tcl > $(FLOW_BUILD)/route_repair.log 2>&1 || (tail -20 $(FLOW_BUILD)/route_repair.log; exit 1)
 
 # a second round on what the first one rerouted
 $(FLOW_BUILD)/route_fix.odb: export FLOW_THREADS = $(ROUTE_THREADS)
-$(FLOW_BUILD)/route_fix.odb: $(call sources,flow/route_repair.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/route_repair.odb
+$(FLOW_BUILD)/route_fix.odb: $(call sources,flow/route_repair.tcl flow/repair_rules.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/route_repair.odb
 	REPAIR_FROM=route_repair REPAIR_TO=route_fix $(BACKEND_TIME) $(OPENROAD) flow/route_repair.tcl > $(FLOW_BUILD)/route_fix.log 2>&1 || (tail -20 $(FLOW_BUILD)/route_fix.log; exit 1)
 
 # a third round: run full-10 left 4 pins of one net over the slew limit
 # after the second; a round with nothing to repair only copies its input
 $(FLOW_BUILD)/route_clean.odb: export FLOW_THREADS = $(ROUTE_THREADS)
-$(FLOW_BUILD)/route_clean.odb: $(call sources,flow/route_repair.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/route_fix.odb
+$(FLOW_BUILD)/route_clean.odb: $(call sources,flow/route_repair.tcl flow/repair_rules.tcl $(FLOW_SDC)) $(FLOW_COMMON) $(FLOW_BUILD)/route_fix.odb
 	REPAIR_FROM=route_fix REPAIR_TO=route_clean $(BACKEND_TIME) $(OPENROAD) flow/route_repair.tcl > $(FLOW_BUILD)/route_clean.log 2>&1 || (tail -20 $(FLOW_BUILD)/route_clean.log; exit 1)
 
 # final.odb and final.def, then the extracted parasitics at both corners

@@ -511,7 +511,7 @@ xor2_1, xor2_2,
 xnor2_1, xnor2_2       comparisons and parity, which take four NAND gates otherwise
 mux2_1, mux2_2,
 mux2_4                 a select with both polarities and a stronger output
-buf_2, buf_4, buf_8    a long new wire, a heavier load, or a tap that keeps a base net's load small
+buf_2, buf_4, buf_8    a long new wire, a heavier load, or a tap that keeps a base net's load small; buf_8 takes a new field from the control and shadow registers to the core unit that reads it, 700 um and more
 dlygate4sd3_1          hold on a short new path
 diode_2                an antenna on a long new wire, since no diode can be added in metal
 =====================  ==================================================================================
@@ -589,7 +589,9 @@ Run full-17 lost 1.4 to 1.6 ns of that between the stage's global route and the 
 The snap here has about thirteen hops on its worst path, of 10 to 40 um, driven by drive-2 spares; scaled by wire length and drive that is about 0.02 ns a hop, and the allowance is set at 0.3 ns, about 0.02 ns a hop with a margin for the load on the base's nets.
 The metal-only reserve is therefore max(0, -0.16) + 0.3 = 0.3 ns, held at the state registers' data pins from every start point, where the base of full-17 has +0.46 ns. It is checked against the measured figures of the metal-only stage and its extracted database.
 The blur loop (from the state register to itself) keeps its reserve of 1.0 ns (see Budgets), the larger of the two.
-Should the base fall short of either, the loop's path group takes a margin in the flow's repair stages only; sign-off's constraints do not change.
+The base of the first run with these clusters (trial pool-2) had +0.149 ns at the state registers, short of the reserve. Most of the loss (0.30 ns) was one buffer of the post-route repair on the final adder: the resizer took a delay cell (dlymetal6s2s_1) as a wire buffer, since the route there had grown around the clusters.
+Two rules of the routed stages (``flow/repair_rules.tcl``) answer it: slew, capacitance and long-wire repair run without the kit's delay cells, which only hold repair takes, and the setup repair after global route sees the state registers with 0.5 ns more setup uncertainty (the reserve and an allowance for what routing then adds), set on their clock pins and taken off after the repair.
+Sign-off's constraints do not change.
 
 Count and size
 ~~~~~~~~~~~~~~
@@ -607,12 +609,14 @@ shadow     8 nor2, 4 o21ai, 4 sdfxtp
 ================  ===========  ===========  ===========  ===========  ===========  ======  ======  =====  =====  ====  =====  =====  ===  =====  ======  =====
 Island            inv 1/2      nand2 1/2    nor2 1/2     a21oi 1/2    o21ai 1/2    a22oi   o22ai   xor2   xnor2  mux2  buf_2  buf_4  dly  diode  sdfxtp  Cells
 ================  ===========  ===========  ===========  ===========  ===========  ======  ======  =====  =====  ====  =====  =====  ===  =====  ======  =====
-csr               8 / 4        6 / 4        6 / 4        10 / 4       12 / 4       2       4       2      2      2     4      4      4    4      16      106
-shadow            4 / 2        4 / 2        10 / 6       4 / 2        6 / 2        2       2       2      2      2     4      4      4    4      8       76
+csr               8 / 4        6 / 4        6 / 4        10 / 4       12 / 4       2       4       2      2      2     4      4      4    4      16      108
+readback          4 / 2        4 / 2        4 / 2        4 / 2        4 / 2        2       2       0      0      2     4      2      0    2      0       44
+shadow            4 / 2        4 / 2        10 / 6       4 / 2        6 / 2        2       2       2      2      2     4      4      4    4      8       80
 each generic      4 / 2        4 / 2        4 / 2        2 / 2        2 / 2        2       2       2      2      2     2      2      2    2      4       48
 ================  ===========  ===========  ===========  ===========  ===========  ======  ======  =====  =====  ====  =====  =====  ===  =====  ======  =====
 
-With 14 loop clusters, the state cluster and seven generic islands the pool is 908 spares and 99 tie cells, 1,007 cells of 7,826 um2, about 0.1 points of utilization.
+The control island also holds 2 buf_8 and the shadow island 4, one for each bit of a new field's shadowed value; the Cells column counts them.
+With 14 loop clusters, the state cluster, the three unit islands and seven generic islands the pool is 958 spares and 104 tie cells, 1,062 cells of 8,178 um2, about 0.1 points of utilization.
 The control island keeps 16 ``ctl_clk`` flops, of which the snap uses 5, so that a register field of up to 11 bits can still be added after the snap; its shadow copy would take the 4 free flops of the shadow island and the nearest generic islands' flops, and its logic the control island's free cells (a field of the snap's size took 32 of them).
 The pool is not logic added to reach a size: its cells serve the metal-only revision that the release plans, and the cell count of the Budgets table stays the synthesized count.
 
@@ -625,6 +629,7 @@ The islands are found from the scan database:
 
 * the loop's clusters and the state cluster, as above,
 * csr, at the centroid of the control registers and their read-back,
+* readback, at the centroid of the read-data registers, where the read-back of a new field meets the base's read mux 140 um above the control island,
 * shadow, at the centroid of the shadow registers,
 * output, at the centroid of the output stage,
 * six more, each at the centroid of the logic in one sixth of the core's width, west to east.
@@ -656,7 +661,10 @@ Status
 ~~~~~~
 
 Run full-17 (a clean build of dcc39fe) carried the first pool, with the loop's spares in one island of 438 at the loop's centroid and drive-1 cells; its base passed sign-off and its metal-only revision missed setup by 2.27 ns (``runs/full-17.rst``).
-The pool and the snap of this section are measured by the runs in ``runs/pool.rst``.
+The pool and the snap of this section were built in development runs (``runs/pool.rst``, bases pool-2 to pool-4 and trials meco-12 on), not yet in a release run.
+Pool-4, the base of this section, meets the plan's limits on the flow's final report: setup +0.518 ns, the loop +1.667 ns and the state registers +0.824 ns.
+Its metal-only revision does not yet meet setup: the best trial so far is listed in ``runs/pool.rst`` and in ``signoff/pending``.
+The snap's last cells, taps and the carry's select behave as estimated; the comparison trees do not, since their cells spread over the loop's box by the supply of their kinds and weak base drivers carry the new pins.
 
 Outline
 -------
@@ -779,13 +787,16 @@ It is made by ``flow/eco_metal.tcl`` (``make eco-metal``) on the base's routed d
 Its patch (``eco/spare_map.py``) is the cell revision's patch for the control and shadow units, mapped cell by cell to the spare kinds, and for the blur loop the gate netlist of spare kinds described under Spare cells (``eco/snap_spares.v``), whose ports are bound to the base's nets by name and by structure: the carry-save pair, the final adder's outputs, its inverted carry into bit 8, the new shadow flops of the field, and the inverters in front of the state registers' data gates, which it replaces.
 
 * Each mapped cell takes the free spare of its kind nearest to the drivers of its base nets, then in rounds moves to the free spare nearest to the centroid of the other pins on its nets, until no cell moves. The loop's cells start from the centroid of the loop's clusters.
+* The loop's taps are bound first, each to the free spare buffer nearest to the driver of the base net that it isolates, and stay there. In trial meco-12 a tap pulled towards its loads left a weak base driver 170 um of wire and three mending buffers.
+* The shadowed field, which changes only at frame start, pulls no cell: in meco-12 its nets, 700 um long from the shadow registers, drew the comparison trees across the loop's box to its west edge.
 * A spare's inputs leave their tie and join the patch's nets; its outputs drive the new nets.
 * A new flop takes a spare flop of its clock, stays on that flop's clock leaf and goes into the chain after the nearest scan flop of the same clock, sharing its branch of the scan enable.
 * The endpoints and the read-data port are connected as in the cell revision. The loop's netlist drives the ten nets between the inverters and the data gates anew; its cells stay on the nets of the base's drivers, where other new loads may move onto a repair buffer's branch nearer to them.
 * Logic that the patch replaces stays in place, with its inputs tied low to the nearest pool tie and its outputs open, and so does every cell upstream that then drives nothing.
 * An input port that the base leaves unread (``s_axil_wdata[27]``) meets the free spare buffer nearest to it before any of the patch's cells, as every other input meets its input buffer.
-* Each changed net over the slew or capacitance limit on the placement estimate is mended in metal: a bound driver of drive 1 or 2 moves to a free spare of its function and a larger drive within 40 um, keeping the nets that its inputs reach at that moment, or else a free spare buffer takes the loads. The buffer is the free one nearest the driver, within 100 um, and it takes all the loads of a new driver, or only the new loads of a base net. A base net whose driver has no free buffer within 100 um takes one within 100 um of its new loads.
+* Each changed net over the slew or capacitance limit on the placement estimate is mended in metal: a bound driver of drive 1 or 2 moves to a free spare of its function and a larger drive within 40 um, keeping the nets that its inputs reach at that moment, or else a free spare buffer takes the loads. The buffer is the free one within 100 um of a new driver, or 30 um of a base net's driver, that adds the least wire on the way to the loads, the strongest such where the loads lie more than 200 um away, and it takes all the loads of a new driver, or only the new loads of a base net. A base net whose driver has no free buffer that near takes one within 30 um of its new loads, or none: a buffer farther off would leave the base driver a longer wire than the new load did.
 * Only the nets whose pins changed are routed again. Antennas on them are mended by jumpers to a higher layer, then by the pool's diodes.
+* The stage's own timing at global route first loads every net's saved route guides. Without them the estimate gave the unchanged nets no wire and read about 1.3 ns too well on the loop in run full-17, so that the stage could not judge its own result until extraction.
 * No cell is added, removed, moved or resized, fill and taps included.
 
 The stage stops if any cell differs from the base, and ``[frozen]`` in ``signoff/kmr_meco.toml`` checks the same thing against the base's final database.

@@ -197,10 +197,11 @@ def build(flags):
         cells.append((f"cmp_{index}", kind, pins))
     # The low byte's carry picks each comparison's result: c8_n = 1 means
     # no carry. !snap_high (h) reaches the two R cells, and nsl = !snap_low
-    # the ten data gates in two copies of five.
+    # the ten data gates in two copies of five, from the state cluster's
+    # mux2_4 (a mux2_2 took 0.85 ns for five loads in trial meco-13).
     cells.append(("sel_high", "mux2_2", {"A0": "h1", "A1": "h0", "S": "c_n", "X": "high_n"}))
     for copy in range(2):
-        cells.append((f"sel_nsl_{copy}", "mux2_2", {"A0": "nl1", "A1": "nl0", "S": "c_n", "X": f"nsl_{copy}"}))
+        cells.append((f"sel_nsl_{copy}", "mux2_4", {"A0": "nl1", "A1": "nl0", "S": "c_n", "X": f"nsl_{copy}"}))
     # R = overflow | snap_high = !(!overflow & !snap_high), the overflow bit
     # through an inverter
     for copy in range(2):

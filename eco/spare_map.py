@@ -210,6 +210,13 @@ def main():
         rest = replace_list(interp, rest, "eco_removed",
                             lambda item: not item.startswith("u_blur.u_clamp."), [tcl(item) for item in loop["removed"]])
         rest += "set eco_on_driver {\n" + "".join(f"  {tcl(name)}\n" for name, _, _ in loop["cells"]) + "}\n"
+        # The loop's taps sit beside the base drivers that they isolate, and
+        # the shadowed field, which changes only at frame start, pulls no
+        # cell of the loop towards the shadow registers.
+        taps = [name for name, master, pins in loop["cells"]
+                if "buf" in master and any(isinstance(token, list) and token[0] == "N" for token in pins[1::2])]
+        rest += "set eco_taps {\n" + "".join(f"  {tcl(name)}\n" for name in taps) + "}\n"
+        rest += "set eco_static {\n" + "".join(f"  {tcl(token[1])}\n" for token in loop["static"]) + "}\n"
     with open(args.output, "w") as handle:
         source = os.path.basename(args.patch)
         if loop is not None:
@@ -351,7 +358,8 @@ def loop_cells(interp, registers, netlist_path, base_path):
         out.append([f"u_blur.meco_{name}", master, pins])
     if not out:
         sys.exit(f"no cells in {netlist_path}")
-    return {"cells": out, "redrives": redrives, "removed": removed}
+    return {"cells": out, "redrives": redrives, "removed": removed,
+            "static": [field[k] for k in range(4)]}
 
 
 def map_by_unit(interp, lists, entries, registers, args, dont_use, work):

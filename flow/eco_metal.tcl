@@ -118,10 +118,17 @@ set bound {}
 set owner {}
 set cell_pins {}
 set cell_key {}
+set cell_drive {}
 foreach entry $eco_cells {
   lassign $entry name master pins
   dict set cell_pins $name $pins
   dict set cell_key $name [function_of $master]
+  # A cell of drive 4 or more in the patch takes a spare of at least that
+  # drive; the smaller drives serve any cell of their function.
+  set drive [lindex [regexp -inline {_(\d+)$} $master] 1]
+  if {$drive ne "" && $drive >= 4} {
+    dict set cell_drive $name $drive
+  }
 }
 foreach entry $eco_registers {
   lassign $entry name master clock_pin clock_net pins
@@ -170,7 +177,7 @@ proc centre_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc nearest_free {key x y} {
+proc nearest_free {key x y {drive 0}} {
   global free
   set best NULL
   set best_distance 0
@@ -178,6 +185,7 @@ proc nearest_free {key x y} {
     return NULL
   }
   foreach spare [dict get $free $key] {
+    if {$drive && [lindex [regexp -inline {_(\d+)$} [[$spare getMaster] getName]] 1] < $drive} continue
     set d [distance $spare $x $y]
     if {$best eq "NULL" || $d < $best_distance || ($d == $best_distance && [$spare getName] < [$best getName])} {
       set best $spare
@@ -189,6 +197,24 @@ proc nearest_free {key x y} {
 
 # Where a bound cell is pulled: the centroid of the other pins on its nets,
 # each net with the same weight. Nets of high fanout are left out.
+# Nets that the patch marks static (a field that changes only at frame
+# start) say nothing about where a cell belongs, nor do the mending buffers'
+# nets behind them.
+if {![info exists eco_static]} {
+  set eco_static {}
+}
+if {![info exists eco_taps]} {
+  set eco_taps {}
+}
+proc static_net {name} {
+  foreach static $::eco_static {
+    if {$name eq $static || [string first "${static}_spare" $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc pull {spare} {
   set total_x 0.0
   set total_y 0.0
@@ -196,6 +222,7 @@ proc pull {spare} {
   foreach pin [$spare getITerms] {
     set net [$pin getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_* [$net getName]]} continue
+    if {[static_net [$net getName]]} continue
     if {[[$pin getMTerm] getName] eq "CLK" || [llength [$net getITerms]] > 30} continue
     set points {}
     foreach other [$net getITerms] {
@@ -294,6 +321,7 @@ for {set round 0} {$round < 30} {incr round} {
     dict for {pin token} $pins {
       set key [lrange $token 0 1]
       set points {}
+      if {[lindex $token 0] eq "W" && [static_net [lindex $token 1]]} continue
       if {[lindex $token 0] eq "W"} {
         foreach other [dict get $members $key] {
           if {$other ne $name} {
@@ -322,16 +350,28 @@ for {set round 0} {$round < 30} {incr round} {
   set virtual $next
 }
 
-# Cells with more base nets are bound first, each to the free spare of its
-# kind nearest to its place.
+# A tap sits at the driver of the base net that it isolates.
+set tap_point {}
+foreach name $eco_taps {
+  dict for {pin token} [dict get $cell_pins $name] {
+    if {[lindex $token 0] eq "N"} {
+      dict set tap_point $name [dict get $driver_point [lrange $token 0 1]]
+      dict set virtual $name [dict get $driver_point [lrange $token 0 1]]
+    }
+  }
+}
+
+# Cells that need a strong spare are bound first, then taps, then cells
+# with more base nets, each to the free spare of its kind nearest to its
+# place.
 set order [lsort [dict keys $cell_pins]]
 set ranked [lsort -integer -decreasing -index 1 [lmap name $order {
-  list $name [llength [lmap {pin token} [dict get $cell_pins $name] {if {[lindex $token 0] eq "N"} {set pin} else continue}]]
+  list $name [expr {[dict exists $cell_drive $name] ? 200 : [dict exists $tap_point $name] ? 100 : [llength [lmap {pin token} [dict get $cell_pins $name] {if {[lindex $token 0] eq "N"} {set pin} else continue}]]}]
 }]]
 foreach item $ranked {
   set name [lindex $item 0]
   lassign [dict get $virtual $name] x y
-  set spare [nearest_free [dict get $cell_key $name] $x $y]
+  set spare [nearest_free [dict get $cell_key $name] $x $y [expr {[dict exists $cell_drive $name] ? [dict get $cell_drive $name] : 0}]]
   if {$spare eq "NULL"} {
     error "no free spare of kind [dict get $cell_key $name] for $name"
   }
@@ -345,8 +385,9 @@ for {set round 1} {$round <= 12} {incr round} {
   set moves 0
   foreach name $order {
     set spare [dict get $bound $name]
+    if {[dict exists $tap_point $name]} continue
     lassign [pull $spare] x y
-    set better [nearest_free [dict get $cell_key $name] $x $y]
+    set better [nearest_free [dict get $cell_key $name] $x $y [expr {[dict exists $cell_drive $name] ? [dict get $cell_drive $name] : 0}]]
     if {$better eq "NULL"} continue
     if {[distance $better $x $y] + 2000 < [distance $spare $x $y]} {
       release $name
@@ -579,6 +620,25 @@ proc changed_violators {} {
 proc within {spare x y limit} {
   return [expr {$spare ne "NULL" && [distance $spare $x $y] <= [ord::microns_to_dbu $limit]}]
 }
+# The free buffer of at least a drive within a reach of the driver that
+# adds the least wire between the driver and the loads' centroid.
+proc on_the_way {drive driver_x driver_y load_x load_y limit} {
+  global free
+  set best NULL
+  if {![dict exists $free buf]} {
+    return NULL
+  }
+  foreach spare [dict get $free buf] {
+    if {[drive_of [$spare getMaster]] < $drive || ![within $spare $driver_x $driver_y $limit]} continue
+    set cost [expr {[distance $spare $driver_x $driver_y] + [distance $spare $load_x $load_y]}]
+    if {$best eq "NULL" || $cost < $best_cost || ($cost == $best_cost && [$spare getName] < [$best getName])} {
+      set best $spare
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 proc drive_of {master} {
   return [lindex [regexp -inline {_(\d+)$} [$master getName]] 1]
 }
@@ -636,13 +696,30 @@ proc mend_nets {over} {
     # whole wire to them.
     set x $driver_x
     set y $driver_y
-    set buffer [nearest_free buf $x $y]
-    if {![within $buffer $x $y 100] && ![dict exists $new_names [$inst getName]]} {
+    # Of the free buffers within 100 um of the driver, the one that adds
+    # the least wire on the way to the loads, and the strongest such where
+    # the loads lie more than 200 um away: a buf_4 leaves 0.75 ns of slew at
+    # ss on 900 um, and the nearest buffer in the wrong direction doubled a
+    # net in trial meco-13.
+    set reach [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    # A base net's buffer must lie within 30 um of its driver or of its new
+    # loads: a buffer farther off leaves the base driver a longer wire than
+    # the new load did (trial meco-14 put one 90 um from a loop tap).
+    set limit [expr {[dict exists $new_names [$inst getName]] ? 100 : 30}]
+    set buffer NULL
+    foreach drive [expr {$reach > [ord::microns_to_dbu 200] ? {8 4 0} : {0}}] {
+      set buffer [on_the_way $drive $driver_x $driver_y $load_x $load_y $limit]
+      if {$buffer ne "NULL"} break
+    }
+    if {$buffer eq "NULL"} {
+      set buffer [nearest_free buf $x $y]
+    }
+    if {![within $buffer $x $y $limit] && ![dict exists $new_names [$inst getName]]} {
       set x [expr {round($load_x)}]
       set y [expr {round($load_y)}]
       set buffer [nearest_free buf $x $y]
     }
-    if {![within $buffer $x $y 100]} {
+    if {![within $buffer $x $y $limit]} {
       puts "no free spare buffer near [$net getName]"
       continue
     }

@@ -29,6 +29,12 @@ report_checks -path_delay max -corner slow -from $loop_registers -to $loop_regis
   -fields {slew cap fanout} -digits 3 > $reports/final_blur_loop${suffix}.rpt
 set loop_path [lindex [find_timing_paths -path_delay max -corner slow -from $loop_registers -to $loop_registers] 0]
 set loop_slack [sta::time_sta_ui [$loop_path slack]]
+# The state registers from every start point, where the plan keeps the
+# metal-only reserve: the weight register's paths through the product end
+# in the same cells after the final adder as the loop's.
+set state_path [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins -of_objects $loop_registers -filter "direction == input"]] 0]
+set state_slack [sta::time_sta_ui [$state_path slack]]
+set state_start [get_full_name [get_property $state_path startpoint]]
 
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/final_setup${suffix}.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -format end >> $reports/final_setup${suffix}.rpt
@@ -128,6 +134,7 @@ puts $file [format "hold WNS at ss         %8.3f ns" [sta::worst_slack -corner s
 puts $file [format "hold WNS at ff         %8.3f ns" [sta::worst_slack -corner fast -min]]
 puts $file [format "hold TNS at ff         %8.3f ns" [sta::total_negative_slack -corner fast -min]]
 puts $file [format "blur loop slack at ss  %8.3f ns (%d registers)" $loop_slack [llength $loop_registers]]
+puts $file [format "blur state slack at ss %8.3f ns (every start point, worst from %s)" $state_slack $state_start]
 puts $file [format "clk mean arrival       %8.3f ns at ss, %.3f ns at ff" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 puts $file [format "ctl_clk mean arrival   %8.3f ns at ss, %.3f ns at ff" [mean_clock_arrival ctl_clk slow] [mean_clock_arrival ctl_clk fast]]
 puts $file [format "antenna violations     %8d nets" [check_antennas]]

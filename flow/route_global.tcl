@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/repair_rules.tcl
 read_stage cts
 set ::clock_tree_built 1
 read_constraints
@@ -27,15 +28,17 @@ global_route -congestion_iterations 50 -verbose -congestion_report_file $reports
 estimate_parasitics -global_routing
 report_stage "global route"
 
-# slew, capacitance and fanout with the routed wires
+# slew, capacitance and fanout with the routed wires, with buffers only
+set_dont_use [delay_cells]
 repair_design
+unset_dont_use [delay_cells]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $reports/route_global_congestion_design.rpt
 
 # setup and hold at the slow and fast corners
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+with_state_margin {repair_timing -setup -repair_tns 100}
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement

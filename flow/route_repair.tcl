@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/repair_rules.tcl
 
 # The stage runs three times: once on the detailed route and twice more on
 # its own result, since rerouting the repaired nets can make some of them
@@ -65,7 +66,9 @@ est::set_parasitics_src placement
 # The weakest buffers are barred: with them the long-wire repair strung up
 # to 19 clkbuf_1 cells behind one gate (run full-4).
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
+set_dont_use [delay_cells]
 repair_design -slew_margin 20 -cap_margin 20
+unset_dont_use [delay_cells]
 
 set added {}
 foreach inst [$block getInsts] {

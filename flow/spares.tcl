@@ -16,17 +16,22 @@ proc dbu {value} {
 set kinds {
   inv_1 inv_2 nand2_1 nand2_2 nor2_1 nor2_2 a21oi_1 a21oi_2 o21ai_1 o21ai_2
   a22oi_1 o22ai_1 xor2_1 xnor2_1 mux2_1 buf_2 buf_4 dlygate4sd3_1 diode_2 sdfxtp_1
+  buf_8
 }
 
 # Islands: where each one goes, the clock of its flops and its count of each
 # kind. The control and shadow islands lie at the cells that the clip snap
 # connects to there and hold at least twice what it needs of each function
-# in that unit, in two drives. The rest take the output stage and the logic
-# of six equal slices of the core's width.
-set generic {4 2 4 2 4 2 2 2 2 2 2 2 2 2 2 2 2 2 2 4}
+# in that unit, in two drives; the control unit's read-back, at the top of
+# its 260 um, takes an island of its own. buf_8 drives a new field's value
+# from the control and shadow registers to the core unit that reads it,
+# 700 um and more. The rest take the output stage and the logic of six equal
+# slices of the core's width.
+set generic {4 2 4 2 4 2 2 2 2 2 2 2 2 2 2 2 2 2 2 4 0}
 set islands [list \
-  csr       ctl_clk {u_csr.*}         {8 4 6 4 6 4 10 4 12 4 2 4 2 2 2 4 4 4 4 16} \
-  shadow    clk     {u_shadow.*}      {4 2 4 2 10 6 4 2 6 2 2 2 2 2 2 4 4 4 4 8} \
+  csr       ctl_clk {u_csr.*}         {8 4 6 4 6 4 10 4 12 4 2 4 2 2 2 4 4 4 4 16 2} \
+  readback  ctl_clk {u_csr.s_axil_rdata*} {4 2 4 2 4 2 4 2 4 2 2 2 0 0 2 4 2 0 2 0 0} \
+  shadow    clk     {u_shadow.*}      {4 2 4 2 10 6 4 2 6 2 2 2 2 2 2 4 4 4 4 8 4} \
   output    clk     {u_stream_out.*}  $generic \
   slice_0   clk     {slice 0 6}       $generic \
   slice_1   clk     {slice 1 6}       $generic \

@@ -16,12 +16,14 @@ proc function_of {kind} {
 set kinds {
   inv_1 inv_2 nand2_1 nand2_2 nor2_1 nor2_2 a21oi_1 a21oi_2 o21ai_1 o21ai_2
   a22oi_1 o22ai_1 xor2_1 xnor2_1 mux2_1 buf_2 buf_4 dlygate4sd3_1 diode_2 sdfxtp_1
+  buf_8
 }
-set generic {4 2 4 2 4 2 2 2 2 2 2 2 2 2 2 2 2 2 2 4}
+set generic {4 2 4 2 4 2 2 2 2 2 2 2 2 2 2 2 2 2 2 4 0}
 set plan [dict create]
 foreach {island counts} [list \
-  csr      {8 4 6 4 6 4 10 4 12 4 2 4 2 2 2 4 4 4 4 16} \
-  shadow   {4 2 4 2 10 6 4 2 6 2 2 2 2 2 2 4 4 4 4 8} \
+  csr      {8 4 6 4 6 4 10 4 12 4 2 4 2 2 2 4 4 4 4 16 2} \
+  readback {4 2 4 2 4 2 4 2 4 2 2 2 0 0 2 4 2 0 2 0 0} \
+  shadow   {4 2 4 2 10 6 4 2 6 2 2 2 2 2 2 4 4 4 4 8 4} \
   output   $generic \
   slice_0  $generic \
   slice_1  $generic \
@@ -66,9 +68,10 @@ if {![dict size $loop_need]} {
 dict set need loop $loop_need
 set anchors [dict create \
   csr    {u_csr.*} \
+  readback {u_csr.s_axil_rdata*} \
   shadow {u_shadow.*} \
   output {u_stream_out.*}]
-set clock_of [dict create csr ctl_clk]
+set clock_of [dict create csr ctl_clk readback ctl_clk]
 
 # reach of an island from the cells that it serves, and of a loop cluster
 # from its tile's centre, in um

@@ -239,3 +239,61 @@ The rest of the cost is in the snap's own chain. In meco-9 it runs through 17 sp
 Routing the changed nets through the finished layout lost 1.4 to 1.6 ns between global route and the extracted database in meco-9 and meco-10.
 
 Release run full-17 (``runs/full-17.rst``) rebuilt the base from a clean checkout and ran meco-9's stage, as committed, on it: its setup, loop, hold, slew, capacitance, antenna and rerouted-net figures equal meco-9's (only the stage time differs).
+
+Second plan: spares among the loop's cells
+------------------------------------------
+
+These runs follow the plan's rewritten Spare cells section: the loop's spares in clusters at the loop's own cells, in drives 2 and 4, and the snap as a gate netlist of spare kinds (``eco/snap_spares.v``).
+They are development runs, each a build folder of its own at eight threads for the base and four for the metal-only stage, with other jobs beside them.
+Every base reuses full-17's databases up to the scan stage, which no change touches, and runs the stages from the pool on anew.
+The figures are the flow's final reports at ss (func mode) with sign-off's extraction rules; no sign-off was run on them.
+"State" is the worst setup slack into the blur state registers from every start point, where the plan keeps the metal-only reserve; "loop" is from the state register to itself.
+
+Bases
+~~~~~
+
+==========  ===================================================================  =========  =========  =========  ===========  =====================
+Base        Pool and flow                                                        Setup      Loop       State      Tree cells   ``clk`` at ss, skew
+==========  ===================================================================  =========  =========  =========  ===========  =====================
+full-17     first pool (blur island of 438 drive-1 and drive-2 spares)           +0.391     +1.597     +0.462     478          3.084 to 3.859, 0.775
+pool-2      15 loop clusters of 26 and a state cluster (b4b1a89)                 +0.149     +1.274     +0.149     497          3.157 to 3.926, 0.769
+pool-3      pool-2 with the routed stages' repair rules                          +0.583     +1.588     +0.782     497          3.149 to 3.892, 0.744
+pool-4      pool-3 with the read-back island and buf_8 beside the control and    +0.518     +1.667     +0.824     497          3.145 to 3.904, 0.759
+            shadow registers
+==========  ===================================================================  =========  =========  =========  ===========  =====================
+
+In pool-2 the whole loss against full-17 sat on one cell: the post-route repair had put ``wire21874``, a dlymetal6s2s_1 delay cell, as a wire buffer on the final adder's net from ``u_adder._178_`` to ``_179_`` (0.425 ns), where the route had grown around the clusters; every worst path of the design then ran from ``u_blur.retain_q[1]`` into the state registers.
+The repair rules of pool-3 (``flow/repair_rules.tcl``) bar the kit's delay cells from slew, capacitance and long-wire repair, and give the state registers 0.5 ns more setup uncertainty during the setup repair after global route.
+They took the state registers from +0.149 to +0.782 ns and the design's worst path back to ``u_stream_in.period_count_q[3]`` (+0.583 ns).
+Pool-4's base meets the plan's limits: setup +0.518 ns, the loop +1.667 ns against 1.0 ns, and the state registers +0.824 ns against the metal-only reserve of 0.3 ns.
+Its pool is 958 spares and 104 ties, 1,062 cells of 8,178 um2; utilization is 45.73% without it and 45.85% with it. ``make spare-check`` passes on it and ``make spare-check-bad`` fails as it must (``pool_counts`` and ``pool_need``).
+The tree has 19 cells more than full-17's (497 against 478) over 3,699 clock pins (3,703 in full-17, which had 4 spare flops more): 4 clkbuf_16, 4 clkbuf_8, 3 clkbuf_4 and 10 clkdlybuf4s25_2 more, 2 clkbuf_2 and 3 clkdlybuf4s50_2 fewer, and 3 more of the other delay buffers, from the same tree script on the placement with the new pool.
+
+Metal-only trials
+~~~~~~~~~~~~~~~~~
+
+Each row is ``make eco-metal-layout`` on the base named, with the stage at the state described.
+The global-route figure is the stage's own check with every net's saved guides loaded (from meco-12 on), so it is comparable with the extracted figure beside it.
+
+==========  ======  ================================================================  =============  =========  =====================================================
+Trial       Base    Stage                                                             Global route   Final      Final: state, loop; slew pins at ss; antennas
+==========  ======  ================================================================  =============  =========  =====================================================
+meco-12     pool-2  snap netlist of b4b1a89, taps and trees bound by the rounds        -1.740         -1.019     -1.019, +0.212; 127; 0
+meco-13     pool-2  taps bound at their drivers, the field pulls no cell               -0.573         -0.317     -0.317, +0.761; 106; 1
+meco-14     pool-3  as meco-13, strongest buffer for loads over 200 um                -0.416         -0.239     -0.239, +0.418; 118; 0
+meco-15     pool-2  as meco-14, mux2_4 for ``nsl``, mending buffer on the way          -0.535         -1.295     -1.295, -0.242; 93; 1
+meco-16     pool-4  as meco-15, a base net's buffer within 30 um (2871fb3)             -0.481         +0.156     +0.156, +0.956; 68; 0
+==========  ======  ================================================================  =============  =========  =====================================================
+
+Every trial changed no cell (0 added, moved, resized or removed), bound the 220 cells of the patch and rerouted 391 to 413 nets.
+What each trial's worst path showed:
+
+- meco-12: the tap on ``loop_carry[12]`` sat 130 um from its o21ai_1 driver, in the cluster where the rounds pulled it towards its loads, and the net took three mending buffers (170 um, 1.08 ns of slew); the field's nets, 700 um long from the shadow registers, drew the comparison trees to the loop box's west edge.
+- meco-13: the taps at their drivers and the field out of the pull took the global-route figure from -1.740 to -0.573 ns; the carry's mux2_2 for ``nsl`` took 0.85 ns for five loads, and mending buffers were taken up to 97 um off in the wrong direction.
+- meco-14: on pool-3's base the state registers went from +0.782 to -0.239 ns; a mending buffer 90 um from the tap of ``loop_sum[13]`` (a weak xor2_1 base driver with 112 um of its own wire) cost 0.6 ns, and the trees' nets ran 50 to 90 um.
+
+- meco-15: routed at -0.281 ns, but the second mending round after routing put buffers of the generic island 80 to 90 um south on the base nets of two taps (``loop_sum[13]``, ``loop_carry[14]``), and the final figure fell to -1.295 ns.
+- meco-16: with a base net's mending buffer held within 30 um, the state registers end at +0.156 ns on the flow's final report (func mode at ss, sign-off's extraction rules), worst ``u_blur.retain_q[1]`` to ``u_blur.state_q[1]``; hold at ff +0.051 ns, the shift mode +14.0 ns, 414 nets rerouted, 39 mending buffers, 5 cells moved to a larger drive, 6 spare diodes, no antenna violation and no routing violation. The stage's own closing line reads -0.269 ns from a session that times the scan ports at the functional clock, which sign-off never does (the final report's mode). 68 pins at ss stay over the slew limit and none over capacitance: the four nets of the shadowed field (940 to 1,160 um, on buf_2 and buf_4 of the generic island south of the shadow registers, since the four new shadow flops were bound to that island's spare flops), a control base net from an o21ai_0 whose new load lies 95 um off with no free buffer within 30 um, the two base flops ahead of the new shadow flops in the scan chain, and base drivers of the loop that carry a tap pin at 0.51 to 0.55 ns.
+
+On pool-4 the snap costs the state registers 0.67 ns (+0.824 to +0.156 ns) and the loop 0.71 ns (+1.667 to +0.956 ns), against a gain of 0.16 ns on the estimate of ``make snap-timing``: the taps and the last cells behave as estimated, but the comparison trees' cells spread over the loop's box by the supply of their kinds (one xor2 and two xnor2 in each cluster), with nets of 30 to 90 um, and weak base drivers carry the new pins.
+No sign-off has been run on these trials; the release run of this plan is still to come.

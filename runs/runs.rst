@@ -293,6 +293,36 @@ Area is standard cells without taps or fill.
      - 0
      - 354,923
      - +1.597
+   * - pool-2
+     - 29dd9cf, flow of b4b1a89 (loop clusters), development build
+     - routed, GDS
+     - +0.149
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 356,036
+     - +1.274
+   * - pool-3
+     - 29dd9cf, pool-2 with the routed stages' repair rules, development build
+     - routed, GDS
+     - +0.583
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 356,937
+     - +1.588
+   * - pool-4
+     - 29dd9cf, pool-3 with the read-back island and buf_8, development build
+     - routed, GDS
+     - +0.518
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 357,186
+     - +1.667
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.
@@ -306,6 +336,7 @@ pool-1 is the first base with the spare pool (``runs/pool.rst``), built from ful
 full-15 is the release 1.3 run (``runs/full-15.rst``); every database of its base equals pool-1's byte for byte.
 full-16 was a second release run of the same base and cell revision, a clean checkout of 350ef54 (``make signoff``, eight threads, 240 minutes), whose make run ended with status 0: SIGNOFF PASS on ``kmr`` (29 checks) and ``kmr_eco`` (30 checks), SIGNOFF OPEN on ``kmr_meco`` (27 checks passed). Its final database equalled pool-1's byte for byte. The machine that held its build was replaced before its records were written, so only the figures above, noted from its reports during the run, remain.
 full-17 is the release run of the metal-only stage of 678941e (``runs/full-17.rst``).
+pool-2 to pool-4 are the development bases of the plan's second pool, built from full-17's scan database (``runs/pool.rst``); pool-3 and pool-4 have the repair rules of ``flow/repair_rules.tcl``. Their figures are the flow's final reports, and no sign-off was run on them.
 
 Clip-snap revision
 ==================
@@ -427,3 +458,23 @@ The revision's loop slack, from the state register back to itself at ss, in each
      - full-17
      - -1.158
      - the stage of 678941e (as meco-9); setup -2.2681 ns at ss, hold +0.0533 ns at ff, no cell changed, 533 nets rerouted by sign-off's count; SIGNOFF OPEN, 27 checks passed, ``slack``, ``electrical`` (251 slew pins at ss, 1 over capacitance) and ``antenna`` (2 nets) open; ``--release`` fails on those three; ``make eco-metal-repeat`` passes
+   * - meco-12
+     - pool-2
+     - +0.212
+     - metal-only with the loop's snap netlist of spare kinds (b4b1a89); setup -1.019 ns at ss (final report), 413 nets rerouted, no cell changed (``runs/pool.rst``)
+   * - meco-13
+     - pool-2
+     - +0.761
+     - taps at their drivers, the field out of the pull; setup -0.317 ns
+   * - meco-14
+     - pool-3
+     - +0.418
+     - as meco-13 with the strongest buffer for far loads; setup -0.239 ns
+   * - meco-15
+     - pool-2
+     - -0.242
+     - mux2_4 for ``nsl``, mending buffers on the way; setup -1.295 ns after the second mending round
+   * - meco-16
+     - pool-4
+     - +0.956
+     - the stage of 2871fb3; setup +0.156 ns at ss (final report), hold +0.051 ns at ff, 68 slew pins at ss, no antenna, no cell changed, 414 nets rerouted; no sign-off run

@@ -12,9 +12,10 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.3 was built in run full-17, one `make signoff` on a fresh clone of dcc39fe with an empty build folder and an empty home (`runs/full-17.rst`); later commits change only records and documents.
-Release 1.3 is not released, since `kmr_meco` is not signed off, so release 1.2 stays the released design. Release 1.3's `kmr` and `kmr_eco` are signed off by that run and pass `--release`.
-The figures below are that run's: sign-off where marked, the flow's final report otherwise.
+The table's figures come from run full-17, one `make signoff` on a fresh clone of dcc39fe with an empty build folder and an empty home (`runs/full-17.rst`): sign-off where marked, the flow's final report otherwise.
+Release 1.3 is not released, since `kmr_meco` is not signed off, so release 1.2 stays the released design.
+Since dcc39fe the plan's spare pool has been redone (block plan, Spare cells): the blur loop's spares sit in clusters at the loop's own cells, the metal-only snap is a gate netlist of spare kinds (`eco/snap_spares.v`), and the routed stages' repairs keep delay cells out of wire buffering and work on the blur state registers with a margin.
+This commit's flow has not had a release run. Its development runs (`runs/pool.rst`, flow's final reports, no sign-off) give the base pool-4 setup +0.518 ns, the blur loop +1.667 ns and the state registers +0.824 ns, and the metal-only revision on it (trial meco-16) setup +0.156 ns with no cell changed, but 68 pins over the slew limit.
 
 | Target | Limit | Base `kmr` | Cell ECO `kmr_eco` | Metal-only ECO `kmr_meco` |
 |---|---|---|---|---|
@@ -30,9 +31,9 @@ The figures below are that run's: sign-off where marked, the flow's final report
 | IR drop, clock slew at tt | 3%, 150 ps | 8.67 mV, 136.6 ps (sign-off) | 8.65 mV, 136.6 ps (sign-off) | 8.67 mV, 136.6 ps (sign-off) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS (30 checks) | SIGNOFF PASS; `--release` PASS (31 checks) | SIGNOFF OPEN (27 checks pass; slack, electrical and antenna open); `--release` FAIL on those three |
 
-- `kmr` (base, with the spare pool): signed off. Every release 1.2 limit holds; the four tree targets stay pending as in release 1.2.
+- `kmr` (base, with the first spare pool of run full-17): signed off. Every release 1.2 limit holds; the four tree targets stay pending as in release 1.2.
 - `kmr_eco` (clip snap, new set of every mask): signed off. The ECO stage removes the pool first and sizes for setup on extracted parasitics; `make eco-repeat` passes.
-- `kmr_meco` (clip snap in metal only): not signed off. No cell is added, moved, resized or removed, and frozen, equivalence, bench, scan shift, DRC and LVS pass, but setup misses by 2.27 ns on the blur loop, and slew, capacitance and two antenna nets are over their limits (`signoff/pending`). `make eco-metal-repeat` passes.
+- `kmr_meco` (clip snap in metal only): not signed off. No cell is added, moved, resized or removed, and frozen, equivalence, bench, scan shift, DRC and LVS pass, but in that run setup missed by 2.27 ns on the blur loop, and slew, capacitance and two antenna nets were over their limits. `make eco-metal-repeat` passed.
 
 Previous releases:
 - Release 1.2, run full-14 of ae29638: tree of levels, setup +0.158 ns, clock power 8.62 mW; both revisions signed off. The released design.
@@ -40,17 +41,19 @@ Previous releases:
 - Release 1.0, run full-11 of f764a77: the first signed-off base and clip-snap revision.
 
 Closed:
-- Specification, interface, integration notes and design review (R1 to R35), reference model, cases and bench.
+- Specification, interface, integration notes and design review (R1 to R48), reference model, cases and bench.
 - RTL with the blur loop and clock-gate reset proofs; scan chains with their shift simulation; the four-state check.
-- The flow to GDS on the locked outline, the tree of levels, and the spare pool with its check in CI (`make spare-check`, with its negative case).
+- The flow to GDS on the locked outline, the tree of levels, and the spare pool of the plan's second version, with the loop's clusters, held to the plan in CI (`make spare-check`, with its negative case).
+- The loop snap's gate netlist of spare kinds, its generator and its proof in CI (`make snap-check`, with its negative case), and its timing estimate (`make snap-timing`).
 - The cell ECO stage on the base with the pool, with `make eco-repeat`.
 - The metal-only ECO stage (`make eco-metal`, `make eco-metal-repeat`, `make eco-metal-scan-sim`), which changes no cell, and the shift-mode timing models of each revision (`make views`).
 - Release 1.3's `kmr` and `kmr_eco` from one `make signoff` of run full-17, with `--release`, `make eco-repeat`, `make eco-metal-repeat` and every hand-off view of the three revisions.
 
 Open:
-- `kmr_meco` misses setup by 2.27 ns: the metal-only snap costs the blur loop 2.76 ns (from +1.597 to -1.158 ns) against the plan's 1.0 ns reserve, since the snap in spare kinds runs through 17 spare cells after the final adder on wires of up to 180 um. It implies a reserve of about 2.8 ns, or 2.1 ns with each unit's patch re-synthesised from the spare kinds (trial meco-10, setup -1.646 ns, which takes more of the blur island than the pool's rule leaves) (`runs/full-17.rst`, `runs/pool.rst`).
-- `kmr_meco` has 251 pins over the slew limit at ss (60 at tt, 7 at ff), 1 over capacitance and two antenna nets (the unread port `s_axil_wdata[27]` on met4 to its spare buffer, and a base net rerouted beside it); `signoff run --release` on it fails on those open rows.
-- Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending.
+- Release 1.3 under the second pool plan: one `make signoff` on a fresh clone, with `--release`, the repeats and the views, has not been run.
+- `kmr_meco`: in run full-17 (first pool) setup missed by 2.27 ns with 251 slew pins. Under the second plan the best trial (meco-16, development base pool-4) reads setup +0.156 ns on the flow's final report, not yet judged by sign-off, and keeps 68 pins over the slew limit at ss: the shadowed field's four nets (940 to 1,160 um from spare flops bound south of the shadow registers), a control base net from an o21ai_0, two base flops ahead of the new shadow flops in the scan chain, and loop base drivers that carry a tap pin (`signoff/pending`, `runs/pool.rst`).
+- The snap costs the state registers 0.67 ns on pool-4 against a gain of 0.16 ns on the estimate, since the comparison trees spread over the loop's box by the supply of their kinds.
+- Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending; pool-4's tree has 497 cells.
 - Two equivalent surviving mutants (`runs/mutants.rst`); flat timing across a hierarchy does not apply to this flat block.
 
 ## Running it
@@ -59,8 +62,8 @@ The test command of every landing is
 
     make ci
 
-It runs the model's self-test, the blur loop proofs of both revisions and the clock-gate reset proof, `signoff run signoff/kmr.toml --only lock,design,bench,coverage,mutants`, the clip-snap revision's lock, design and bench checks, the four-state check of the RTL, synthesis, floorplan and global placement with the floorplan and scan-target check (and its negative case), `signoff run --early` on the placed database, and the flow on to the spare pool with the pool check (and its negative case).
-`tb/run.sh` runs the bench alone, `make place` takes the design through detailed placement, `make signoff` rebuilds the three revisions to GDS and runs the sign-off of each with the project's own checks, `make eco` and `make eco-metal` build the cell and metal-only revisions on the base, `make eco-repeat` and `make eco-metal-repeat` check that a second stage gives the same revision, `make views` writes and reads back the hand-off views, `make eco-function` and `make eco-proof` check the clip-snap revision, and `python3 tests/cases/gen_cases.py` regenerates the bench cases from the reference model.
+It runs the model's self-test, the blur loop proofs of both revisions and the clock-gate reset proof, `signoff run signoff/kmr.toml --only lock,design,bench,coverage,mutants`, the clip-snap revision's lock, design and bench checks, the four-state check of the RTL, synthesis, floorplan and global placement with the floorplan and scan-target check (and its negative case), `signoff run --early` on the placed database, the flow on to the spare pool with the pool check (and its negative case), and the loop snap's gate netlist written again, compared with the committed file and proved against the revision's snap and clamp (and the proof failing on a copy with a swapped select).
+`tb/run.sh` runs the bench alone, `make place` takes the design through detailed placement, `make signoff` rebuilds the three revisions to GDS and runs the sign-off of each with the project's own checks, `make eco` and `make eco-metal` build the cell and metal-only revisions on the base, `make eco-repeat` and `make eco-metal-repeat` check that a second stage gives the same revision, `make views` writes and reads back the hand-off views, `make eco-function` and `make eco-proof` check the clip-snap revision, and `python3 tests/cases/gen_cases.py` regenerates the bench cases from the reference model. `make snap-timing` times the loop snap's netlist alone at ss against the base arrival times of run full-17.
 
 The project needs the machine's tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 with Tk (for the spare mapping), the sky130A PDK with its SRAM macros, the OpenROAD flow scripts' sky130hd platform files (read in place from `$FLOW_HOME`) and the `signoff` command, which is the project's sign-off.
 Only `SIGNOFF PASS` from `signoff` counts as signed off.
@@ -76,7 +79,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `tests/` | model self-test, loop proof, floorplan check, scan shift and four-state simulations |
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage; `flow/views/` the hand-off views |
-| `eco/` | the clip-snap revision as patches to a copy of the base sources, and its mapping to the spare kinds |
+| `eco/` | the clip-snap revision as patches to a copy of the base sources, its mapping to the spare kinds, and the loop snap's gate netlist of spare kinds with its generator |
 | `signoff/` | sign-off configuration of the three levels, the locked limits and the pending list |
 | `runs/` | run table, run records and pictures |
 | `doc/` | specification, interface, integration notes, design review |

@@ -265,6 +265,10 @@ pool-4      pool-3 with the read-back island and buf_8 beside the control and   
 In pool-2 the whole loss against full-17 sat on one cell: the post-route repair had put ``wire21874``, a dlymetal6s2s_1 delay cell, as a wire buffer on the final adder's net from ``u_adder._178_`` to ``_179_`` (0.425 ns), where the route had grown around the clusters; every worst path of the design then ran from ``u_blur.retain_q[1]`` into the state registers.
 The repair rules of pool-3 (``flow/repair_rules.tcl``) bar the kit's delay cells from slew, capacitance and long-wire repair, and give the state registers 0.5 ns more setup uncertainty during the setup repair after global route.
 They took the state registers from +0.149 to +0.782 ns and the design's worst path back to ``u_stream_in.period_count_q[3]`` (+0.583 ns).
+.. image:: pool-4.png
+
+The routed base of pool-4 (``make route-png``).
+
 Pool-4's base meets the plan's limits: setup +0.518 ns, the loop +1.667 ns against 1.0 ns, and the state registers +0.824 ns against the metal-only reserve of 0.3 ns.
 Its pool is 958 spares and 104 ties, 1,062 cells of 8,178 um2; utilization is 45.73% without it and 45.85% with it. ``make spare-check`` passes on it and ``make spare-check-bad`` fails as it must (``pool_counts`` and ``pool_need``).
 The tree has 19 cells more than full-17's (497 against 478) over 3,699 clock pins (3,703 in full-17, which had 4 spare flops more): 4 clkbuf_16, 4 clkbuf_8, 3 clkbuf_4 and 10 clkdlybuf4s25_2 more, 2 clkbuf_2 and 3 clkdlybuf4s50_2 fewer, and 3 more of the other delay buffers, from the same tree script on the placement with the new pool.

@@ -80,7 +80,7 @@ With ``SNAP`` at its reset value of 0 every revision gives the same matte, and t
 Each form adds nine registers to the existing chains, and the ports are the same.
 Four hold the field on ``ctl_clk`` and four its shadow copy on ``clk``, and the ninth is a read-data bit on ``ctl_clk`` that the base shares with another bit whose value the field now changes.
 
-After the snap the metal-only form leaves most of the pool for further changes: every generic island whole, and in the blur, control and shadow islands what the snap did not take.
+After the snap the metal-only form leaves most of the pool for further changes: every generic island whole, and in the blur loop's clusters and the control, read-back and shadow islands what the snap did not take.
 The pool and its use are listed in ``runs/pool.rst``.
 
 Release 1.2 (run full-14) stays the released design. Release 1.3 (run full-17) signs off ``kmr`` and ``kmr_eco`` (SIGNOFF PASS and ``--release``) and brings ``kmr_meco``, which is not signed off: it changes no cell, but misses setup on the blur loop by 2.27 ns and the slew, capacitance and antenna limits (``signoff/pending``). Until that is closed a late approval of the snap still needs the cell form and a new set of every mask.
@@ -88,7 +88,8 @@ Release 1.2 (run full-14) stays the released design. Release 1.3 (run full-17) s
 The blur loop's setup slack at ss, from the state register back to itself, is the design's closest structural margin.
 In the base it was +2.479 ns in run full-6, +2.014 ns in full-7, +1.864 ns in full-8, +1.963 ns in full-9 and +1.693 ns in full-11 and full-13, the runs of releases 1.0 and 1.1, against the plan's reserve of 1.0 ns (set from full-11's measured cost of the snap, 0.58 ns, in the plan's budget section).
 The clip-snap revision takes a further 0.61 ns of it (+1.080 ns in full-13, +1.109 ns in full-11), and the weight stage's paths into the same registers become the revision's worst paths.
-In release 1.3 (run full-17), with the spare pool, the base read +1.597 ns, the cell form +1.075 ns and the metal-only form -1.158 ns, so a metal-only snap needs a reserve of about 2.8 ns, which the base does not have.
+In release 1.3 (run full-17), with the first spare pool, the base read +1.597 ns, the cell form +1.075 ns and the metal-only form -1.158 ns, so a metal-only snap with that pool needed a reserve of about 2.8 ns, which the base did not have.
+The plan's second pool puts the loop's spares among the loop's cells and builds the snap for the spare kinds; its development base pool-4 reads +1.667 ns on the loop and +0.824 ns at the state registers from every start point, and the metal-only form on it +0.956 ns and +0.156 ns (trial meco-16, flow's final report, no sign-off yet), so the metal-only snap costs that base about 0.7 ns (``runs/pool.rst``).
 Every run's figure is in the run table and the ECO record.
 
 Port timing

@@ -287,6 +287,8 @@ meco-13     pool-2  taps bound at their drivers, the field pulls no cell        
 meco-14     pool-3  as meco-13, strongest buffer for loads over 200 um                -0.416         -0.239     -0.239, +0.418; 118; 0
 meco-15     pool-2  as meco-14, mux2_4 for ``nsl``, mending buffer on the way          -0.535         -1.295     -1.295, -0.242; 93; 1
 meco-16     pool-4  as meco-15, a base net's buffer within 30 um (2871fb3)             -0.481         +0.156     +0.156, +0.956; 68; 0
+meco-17     pool-4  as meco-16, new flops at their unit's island (not kept)           -0.259         +0.108     +0.108, +0.803; 68; 2
+meco-18     pool-4  as meco-17, a far net's next buffer among its loads (not kept)    -0.259         see text
 ==========  ======  ================================================================  =============  =========  =====================================================
 
 Every trial changed no cell (0 added, moved, resized or removed), bound the 220 cells of the patch and rerouted 391 to 413 nets.
@@ -300,4 +302,10 @@ What each trial's worst path showed:
 - meco-16: with a base net's mending buffer held within 30 um, the state registers end at +0.156 ns on the flow's final report (func mode at ss, sign-off's extraction rules), worst ``u_blur.retain_q[1]`` to ``u_blur.state_q[1]``; hold at ff +0.051 ns, the shift mode +14.0 ns, 414 nets rerouted, 39 mending buffers, 5 cells moved to a larger drive, 6 spare diodes, no antenna violation and no routing violation. The stage's own closing line reads -0.269 ns from a session that times the scan ports at the functional clock, which sign-off never does (the final report's mode). 68 pins at ss stay over the slew limit and none over capacitance: the four nets of the shadowed field (940 to 1,160 um, on buf_2 and buf_4 of the generic island south of the shadow registers, since the four new shadow flops were bound to that island's spare flops), a control base net from an o21ai_0 whose new load lies 95 um off with no free buffer within 30 um, the two base flops ahead of the new shadow flops in the scan chain, and base drivers of the loop that carry a tap pin at 0.51 to 0.55 ns.
 
 On pool-4 the snap costs the state registers 0.67 ns (+0.824 to +0.156 ns) and the loop 0.71 ns (+1.667 to +0.956 ns), against a gain of 0.16 ns on the estimate of ``make snap-timing``: the taps and the last cells behave as estimated, but the comparison trees' cells spread over the loop's box by the supply of their kinds (one xor2 and two xnor2 in each cluster), with nets of 30 to 90 um, and weak base drivers carry the new pins.
+Two more trials on pool-4, at eight and six threads, were not kept, and the committed stage is meco-16's:
+
+- meco-17: each new flop bound to the spare flop of its clock nearest to its unit's island. The four shadow flops went to the shadow island and the field's nets took its buf_8, but each later mending round chained one more buffer at the driver (buf_8, buf_4, buf_2, buf_2), since the loop's clusters had no free buffer left among the field's loads, and a buf_2 drove 1,060 to 1,130 um at 1.7 ns of slew. Final report: setup +0.108 ns, loop +0.803 ns, 68 slew pins and 4 over capacitance at ss, 2 antenna violations, 419 nets rerouted.
+- meco-18: as meco-17, with a far net that a spare buffer drives taking its next buffer among its loads. No free buffer lay within 100 um of the loads, so the rule fell back to the driver's side and chained as before; routed at the same figure as meco-17.
+
+The field's four nets need a buffer free among the loop's loads after the taps and mending have taken theirs, or a stronger driver than the pool offers beside the shadow registers; both are changes to the pool's mix, for the next base.
 No sign-off has been run on these trials; the release run of this plan is still to come.

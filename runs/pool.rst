@@ -288,7 +288,7 @@ meco-14     pool-3  as meco-13, strongest buffer for loads over 200 um          
 meco-15     pool-2  as meco-14, mux2_4 for ``nsl``, mending buffer on the way          -0.535         -1.295     -1.295, -0.242; 93; 1
 meco-16     pool-4  as meco-15, a base net's buffer within 30 um (2871fb3)             -0.481         +0.156     +0.156, +0.956; 68; 0
 meco-17     pool-4  as meco-16, new flops at their unit's island (not kept)           -0.259         +0.108     +0.108, +0.803; 68; 2
-meco-18     pool-4  as meco-17, a far net's next buffer among its loads (not kept)    -0.259         see text
+meco-18     pool-4  as meco-17, a far net's next buffer among its loads (not kept)    -0.259         +0.108     +0.108, +0.803; 68; 2
 ==========  ======  ================================================================  =============  =========  =====================================================
 
 Every trial changed no cell (0 added, moved, resized or removed), bound the 220 cells of the patch and rerouted 391 to 413 nets.
@@ -305,7 +305,7 @@ On pool-4 the snap costs the state registers 0.67 ns (+0.824 to +0.156 ns) and t
 Two more trials on pool-4, at eight and six threads, were not kept, and the committed stage is meco-16's:
 
 - meco-17: each new flop bound to the spare flop of its clock nearest to its unit's island. The four shadow flops went to the shadow island and the field's nets took its buf_8, but each later mending round chained one more buffer at the driver (buf_8, buf_4, buf_2, buf_2), since the loop's clusters had no free buffer left among the field's loads, and a buf_2 drove 1,060 to 1,130 um at 1.7 ns of slew. Final report: setup +0.108 ns, loop +0.803 ns, 68 slew pins and 4 over capacitance at ss, 2 antenna violations, 419 nets rerouted.
-- meco-18: as meco-17, with a far net that a spare buffer drives taking its next buffer among its loads. No free buffer lay within 100 um of the loads, so the rule fell back to the driver's side and chained as before; routed at the same figure as meco-17.
+- meco-18: as meco-17, with a far net that a spare buffer drives taking its next buffer among its loads. No free buffer lay within 100 um of the loads, so the rule fell back to the driver's side and chained as before; its final report equals meco-17's (setup +0.108 ns, 68 slew pins, 4 over capacitance, 2 antenna violations, 419 nets rerouted).
 
 The field's four nets need a buffer free among the loop's loads after the taps and mending have taken theirs, or a stronger driver than the pool offers beside the shadow registers; both are changes to the pool's mix, for the next base.
 No sign-off has been run on these trials; the release run of this plan is still to come.

@@ -12,6 +12,101 @@ set started [clock seconds]
 
 source $::env(ECO_PATCH)
 
+# An input port is taken behind every buffer of its chain while the chain
+# has a single load at each step, hold buffers and the input buffer alike.
+# The common walk stops at the first net with two cell pins, which is the
+# net between a port's hold buffer and its input buffer: in trial meco-16 a
+# new load there left a dlygate4sd3_1 driving 200 um (0.74 ns of slew at
+# ss), and two spare buffers went on it in vain.
+proc base_net {token} {
+  set block [ord::get_db_block]
+  lassign $token kind name inst pin
+  if {$inst eq ""} {
+    set net [[$block findBTerm $pin] getNet]
+    while {[llength [$net getBTerms]] <= 1 && [llength [sinks $net]] == 1} {
+      set load [[lindex [sinks $net] 0] getInst]
+      if {![buffer_like $load]} break
+      set next [[driver_of_inst $load] getNet]
+      if {$next eq "NULL"} break
+      set net $next
+    }
+    return $net
+  }
+  set found [$block findInst $inst]
+  if {$found ne "NULL"} {
+    set iterm [$found findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "base net $name driven by $inst/$pin is not in the database"
+  }
+  return $net
+}
+
+# A base net with a buffer tree (resets, enables, high fanout) and the
+# nets of its tree. Delay cells end a branch: a hold buffer's net serves one
+# path, and its weak driver takes no new wire.
+proc delay_cell {inst} {
+  return [regexp {__(dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]
+}
+proc tree_nets {net} {
+  set found [list $net]
+  set queue [list $net]
+  while {[llength $queue] && [llength $found] < 400} {
+    set next {}
+    foreach current $queue {
+      foreach pin [sinks $current] {
+        set inst [$pin getInst]
+        if {![buffer_like $inst] || [delay_cell $inst] || [string match spare_* [$inst getName]]} continue
+        set out [[driver_of_inst $inst] getNet]
+        if {$out ne "NULL"} {
+          lappend found $out
+          lappend next $out
+        }
+      }
+    }
+    set queue $next
+  }
+  return $found
+}
+
+# The base cells' pins of a tree, as points: where a new pin can join it.
+# Spares' pins are left out, so the points are the base's whenever they are
+# taken; each net's are taken once.
+set tree_points_cache {}
+proc tree_points {net} {
+  global tree_points_cache
+  set name [$net getName]
+  if {![dict exists $tree_points_cache $name]} {
+    set points {}
+    set nets [tree_nets $net]
+    if {[llength $nets] > 1} {
+      foreach member $nets {
+        foreach pin [$member getITerms] {
+          if {[string match spare_* [[$pin getInst] getName]]} continue
+          lappend points [pin_xy $pin]
+        }
+      }
+    }
+    dict set tree_points_cache $name $points
+  }
+  return [dict get $tree_points_cache $name]
+}
+proc nearest_point {points x y} {
+  set best {}
+  foreach point $points {
+    set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $d < $best_distance} {
+      set best $point
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
 # cells and pins as routed
 set placed {}
 foreach inst [$block getInsts] {
@@ -119,9 +214,11 @@ set owner {}
 set cell_pins {}
 set cell_key {}
 set cell_drive {}
+set cell_master {}
 foreach entry $eco_cells {
   lassign $entry name master pins
   dict set cell_pins $name $pins
+  dict set cell_master $name $master
   dict set cell_key $name [function_of $master]
   # A cell of drive 4 or more in the patch takes a spare of at least that
   # drive; the smaller drives serve any cell of their function.
@@ -223,7 +320,18 @@ proc pull {spare} {
     set net [$pin getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_* [$net getName]]} continue
     if {[static_net [$net getName]]} continue
-    if {[[$pin getMTerm] getName] eq "CLK" || [llength [$net getITerms]] > 30} continue
+    if {[[$pin getMTerm] getName] eq "CLK"} continue
+    # A base net with a buffer tree pulls to its nearest branch pin, where
+    # the new pin joins it: trial meco-16 pulled the shadow field's
+    # feedback gates 320 um south, towards the reset tree's root.
+    if {[dict exists $::connected [$net getName]] && [llength [tree_points $net]]} {
+      lassign [nearest_point [tree_points $net] {*}[centre_of $spare]] x y
+      set total_x [expr {$total_x + $x}]
+      set total_y [expr {$total_y + $y}]
+      set total [expr {$total + 1.0}]
+      continue
+    }
+    if {[llength [$net getITerms]] > 30} continue
     set points {}
     foreach other [$net getITerms] {
       if {[$other getInst] eq $spare} continue
@@ -291,6 +399,7 @@ foreach entry $eco_ports {
 }
 set members {}
 set driver_point {}
+set tree_of {}
 dict for {name pins} $cell_pins {
   dict for {pin token} $pins {
     set key [lrange $token 0 1]
@@ -298,6 +407,9 @@ dict for {name pins} $cell_pins {
       dict lappend members $key $name
     } elseif {![dict exists $driver_point $key]} {
       set net [patch_net $token]
+      if {[llength [tree_points $net]]} {
+        dict set tree_of $key $net
+      }
       set source [driver $net]
       if {$source ne "NULL"} {
         dict set driver_point $key [centre_of [$source getInst]]
@@ -312,9 +424,63 @@ set virtual {}
 dict for {name pins} $cell_pins {
   dict set virtual $name [island_centre [unit_island $name]]
 }
+# A new flop sits in its unit's island, where its unit's strong buffers
+# are: in trial meco-16 the shadow field's flops went to a generic island
+# 320 um south of the shadow registers, and the field's nets ran 1,100 um
+# on buf_2 and buf_4 (up to 1.48 ns of slew at ss).
+set register_island {}
+foreach entry $eco_registers {
+  set name [lindex $entry 0]
+  dict set register_island $name [island_centre [unit_island $name]]
+}
+# So do the gates that form the next value of a field's register (a
+# register whose output the patch marks static) within its unit: in trial
+# meco-19 the shadow field's gates were pulled half-way to the register
+# file, and both the register file's nets and the gates' nets to the
+# shadow registers took spare buffers.
+set net_driver {}
+dict for {name pins} $cell_pins {
+  if {![dict exists $cell_master $name]} continue
+  set master [$db findMaster [dict get $cell_master $name]]
+  dict for {pin token} $pins {
+    if {[lindex $token 0] ne "W"} continue
+    set term [$master findMTerm $pin]
+    if {$term ne "NULL" && [$term getIoType] eq "OUTPUT"} {
+      dict set net_driver [lrange $token 0 1] $name
+    }
+  }
+}
+foreach entry $eco_registers {
+  lassign $entry name master clock_pin clock_net pins
+  if {![static_net [lindex [dict get $pins Q] 1]]} continue
+  set unit [lindex [split $name .] 0]
+  set queue [list [lrange [dict get $pins D] 0 1]]
+  for {set depth 0} {$depth < 4 && [llength $queue]} {incr depth} {
+    set next {}
+    foreach key $queue {
+      if {![dict exists $net_driver $key]} continue
+      set cell [dict get $net_driver $key]
+      if {[lindex [split $cell .] 0] ne $unit || [dict exists $register_island $cell]} continue
+      dict set register_island $cell [dict get $register_island $name]
+      set master [$db findMaster [dict get $cell_master $cell]]
+      dict for {pin token} [dict get $cell_pins $cell] {
+        set term [$master findMTerm $pin]
+        if {[lindex $token 0] eq "W" && $term ne "NULL" && [$term getIoType] eq "INPUT"} {
+          lappend next [lrange $token 0 1]
+        }
+      }
+    }
+    set queue $next
+  }
+}
+puts "cells held at their register's island: [dict size $register_island]"
 for {set round 0} {$round < 30} {incr round} {
   set next {}
   dict for {name pins} $cell_pins {
+    if {[dict exists $register_island $name]} {
+      dict set next $name [dict get $register_island $name]
+      continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -331,6 +497,9 @@ for {set round 0} {$round < 30} {incr round} {
         if {[dict exists $fixed $key]} {
           lappend points {*}[dict get $fixed $key]
         }
+      } elseif {[dict exists $tree_of $key]} {
+        # a base net with a buffer tree: its branch pin nearest to the cell
+        lappend points [nearest_point [tree_points [dict get $tree_of $key]] {*}[dict get $virtual $name]]
       } elseif {[dict exists $driver_point $key]} {
         lappend points [dict get $driver_point $key]
       }
@@ -350,8 +519,10 @@ for {set round 0} {$round < 30} {incr round} {
   set virtual $next
 }
 
+# New flops stay at their island in the binding rounds.
+set tap_point $register_island
+
 # A tap sits at the driver of the base net that it isolates.
-set tap_point {}
 foreach name $eco_taps {
   dict for {pin token} [dict get $cell_pins $name] {
     if {[lindex $token 0] eq "N"} {
@@ -451,7 +622,44 @@ if {[info exists eco_on_driver]} {
     dict unset branch_names [[dict get $bound $name] getName]
   }
 }
-puts "new pins moved onto buffered branches: [move_onto_branches $branch_names]"
+# A new pin joins the branch of its base net's tree that has a base cell's
+# pin nearest to it. The common rule measured each branch by its pins' box,
+# the new pins included, so that a root net that had taken a far new pin
+# was always the nearest: in trial meco-16 four shadow gates stayed on the
+# core reset's root, 1,100 um away from them.
+proc move_onto_branches_metal {new_names} {
+  global nets
+  set tapped 0
+  dict for {key net} $nets {
+    if {[lindex $key 0] ne "N"} continue
+    set tree [tree_nets $net]
+    if {[llength $tree] < 2} continue
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![dict exists $new_names [$inst getName]]} continue
+      lassign [pin_xy $pin] x y
+      set best NULL
+      foreach branch $tree {
+        foreach other [$branch getITerms] {
+          if {[string match spare_* [[$other getInst] getName]]} continue
+          lassign [pin_xy $other] other_x other_y
+          set d [expr {abs($other_x - $x) + abs($other_y - $y)}]
+          if {$best eq "NULL" || $d < $best_distance} {
+            set best $branch
+            set best_distance $d
+          }
+        }
+      }
+      if {$best ne "NULL" && $best ne $net} {
+        $pin disconnect
+        $pin connect $best
+        incr tapped
+      }
+    }
+  }
+  return $tapped
+}
+puts "new pins moved onto buffered branches: [move_onto_branches_metal $branch_names]"
 
 # An input that the base leaves unread has no input buffer. The patch's
 # loads on it go behind the free spare buffer nearest to the port, as every
@@ -639,18 +847,104 @@ proc on_the_way {drive driver_x driver_y load_x load_y limit} {
   return $best
 }
 
+# Every input of a spare other than the one named sits on a tie's low
+# output.
+proc tied_low {spare pin} {
+  foreach term [input_pins $spare] {
+    if {[[$term getMTerm] getName] eq $pin} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set source [driver $net]
+    if {$source eq "NULL" || ![string match *conb* [[[$source getInst] getMaster] getName]] || [[$source getMTerm] getName] ne "LO"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc drive_of {master} {
   return [lindex [regexp -inline {_(\d+)$} [$master getName]] 1]
 }
 
 proc mend_nets {over} {
-  global owner cell_key free new_names block buffered upsized
+  global owner cell_key free new_names block buffered upsized bound eco_taps behind_taps relocated retired
+  set tap_spares {}
+  foreach name $eco_taps {
+    dict set tap_spares [[dict get $bound $name] getName] 1
+  }
   foreach net $over {
     set source [driver $net]
     if {$source eq "NULL"} continue
     set inst [$source getInst]
     lassign [centre_of $inst] driver_x driver_y
     set drive [drive_of [$inst getMaster]]
+    set new_driver [dict exists $new_names [$inst getName]]
+    # A base net that a tap of the snap loads: its base loads go behind the
+    # tap too, so that the base driver sees one pin beside it. The taps of
+    # trial meco-16 left weak adder drivers (o21ai_0) with two loads, 0.52
+    # to 0.55 ns of slew at ss; the tap costs the base path one buf_2.
+    if {!$new_driver} {
+      set tap NULL
+      foreach pin [sinks $net] {
+        if {[dict exists $tap_spares [[$pin getInst] getName]]} {
+          set tap [$pin getInst]
+          break
+        }
+      }
+      if {$tap ne "NULL"} {
+        set output [[driver_of_inst $tap] getNet]
+        set moved 0
+        foreach pin [sinks $net] {
+          if {[$pin getInst] eq $tap} continue
+          $pin disconnect
+          $pin connect $output
+          incr moved
+        }
+        if {$moved} {
+          incr behind_taps
+          puts "base loads of [$net getName] behind the tap [$tap getName]: $moved"
+        }
+        continue
+      }
+    }
+    # A weak base driver (drive 0 or 1) whose every load is new, and whose
+    # loads lie away from it, gives its function to a free spare of that
+    # function among the loads; its own inputs are tied, as a retired cell's.
+    # In trial meco-16 an o21ai_0 of the register file drove a new readback
+    # gate 74 um off (1.12 ns of slew at ss), and no buffer within 30 um of
+    # it was free.
+    set master_name [[$inst getMaster] getName]
+    set function [function_of $master_name]
+    if {!$new_driver && $drive ne "" && $drive <= 1 && ![buffer_like $inst] && [dict exists $free $function]
+        && ![regexp {__(s?df|s?dl|sdlclkp|dlclkp|edf|conb)} $master_name]
+        && [llength [lmap pin [$inst getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}]] == 1
+        && [llength [lmap pin [sinks $net] {if {[dict exists $new_names [[$pin getInst] getName]]} continue else {set pin}}]] == 0
+        && [llength [$net getBTerms]] == 0} {
+      set loads [sinks $net]
+      set load_x [expr {round([tcl::mathop::+ {*}[lmap pin $loads {lindex [centre_of [$pin getInst]] 0}]] / double([llength $loads]))}]
+      set load_y [expr {round([tcl::mathop::+ {*}[lmap pin $loads {lindex [centre_of [$pin getInst]] 1}]] / double([llength $loads]))}]
+      set spare [nearest_free $function $load_x $load_y 1]
+      if {[within $spare $load_x $load_y 60]} {
+        dict set free $function [lsearch -all -inline -not -exact [dict get $free $function] $spare]
+        foreach pin [input_pins $inst] {
+          set term [[$pin getMTerm] getName]
+          set input [$pin getNet]
+          [$spare findITerm $term] disconnect
+          [$spare findITerm $term] connect $input
+          $pin disconnect
+          $pin connect [nearest_tie $inst]
+        }
+        $source disconnect
+        [$spare findITerm [[$source getMTerm] getName]] connect $net
+        dict set new_names [$spare getName] 1
+        lappend retired [$inst getName]
+        incr relocated
+        puts "[$inst getName] relocated to [$spare getName] beside its loads on [$net getName]"
+        continue
+      }
+    }
     if {[dict exists $owner [$inst getName]] && $drive < 4} {
       set name [dict get $owner [$inst getName]]
       set function [dict get $cell_key $name]
@@ -689,6 +983,19 @@ proc mend_nets {over} {
       set loads [lmap pin $loads {if {[dict exists $new_names [[$pin getInst] getName]]} {set pin} else continue}]
     }
     if {![llength $loads]} continue
+    # A new driver keeps the loads beside it (its scan link, its own
+    # feedback gate) where others lie far off: the buffer then takes only
+    # the far ones, and the long wire ends among them.
+    if {$new_driver} {
+      set far [lmap pin $loads {if {[distance [$pin getInst] $driver_x $driver_y] > [ord::microns_to_dbu 100]} {set pin} else continue}]
+      if {[llength $far] && [llength $far] < [llength $loads]} {
+        set far_x [expr {[tcl::mathop::+ {*}[lmap pin $far {lindex [centre_of [$pin getInst]] 0}]] / double([llength $far])}]
+        set far_y [expr {[tcl::mathop::+ {*}[lmap pin $far {lindex [centre_of [$pin getInst]] 1}]] / double([llength $far])}]
+        if {abs($far_x - $driver_x) + abs($far_y - $driver_y) > [ord::microns_to_dbu 200]} {
+          set loads $far
+        }
+      }
+    }
     set load_x [expr {[tcl::mathop::+ {*}[lmap pin $loads {lindex [centre_of [$pin getInst]] 0}]] / double([llength $loads])}]
     set load_y [expr {[tcl::mathop::+ {*}[lmap pin $loads {lindex [centre_of [$pin getInst]] 1}]] / double([llength $loads])}]
     # The buffer goes beside the driver, so that a weak base driver sees
@@ -707,30 +1014,75 @@ proc mend_nets {over} {
     # the new load did (trial meco-14 put one 90 um from a loop tap).
     set limit [expr {[dict exists $new_names [$inst getName]] ? 100 : 30}]
     set buffer NULL
-    foreach drive [expr {$reach > [ord::microns_to_dbu 200] ? {8 4 0} : {0}}] {
-      set buffer [on_the_way $drive $driver_x $driver_y $load_x $load_y $limit]
-      if {$buffer ne "NULL"} break
+    # A far net that a spare buffer already drives takes its next buffer
+    # among its loads, so that the strong one keeps the long wire with one
+    # pin at its end; no weaker buffer goes behind a stronger one (trials
+    # meco-17 and meco-18 chained a buf_4 and a buf_2 behind each buf_8 of
+    # the shadow field, and the last drove the 700 um).
+    set least 0
+    if {$new_driver && [buffer_like $inst]} {
+      set least $drive
+      if {$reach > [ord::microns_to_dbu 200]} {
+        set buffer [nearest_free buf [expr {round($load_x)}] [expr {round($load_y)}]]
+        if {[within $buffer [expr {round($load_x)}] [expr {round($load_y)}] 100]} {
+          set x [expr {round($load_x)}]
+          set y [expr {round($load_y)}]
+          set limit 100
+        } else {
+          set buffer NULL
+        }
+      }
     }
     if {$buffer eq "NULL"} {
-      set buffer [nearest_free buf $x $y]
+      foreach drive [expr {$reach > [ord::microns_to_dbu 200] ? {8 4 0} : {0}}] {
+        if {$drive < $least && $drive != 0} continue
+        set buffer [on_the_way [expr {max($drive, $least)}] $driver_x $driver_y $load_x $load_y $limit]
+        if {$buffer ne "NULL"} break
+      }
+    }
+    if {$buffer eq "NULL"} {
+      set buffer [nearest_free buf $x $y $least]
     }
     if {![within $buffer $x $y $limit] && ![dict exists $new_names [$inst getName]]} {
       set x [expr {round($load_x)}]
       set y [expr {round($load_y)}]
       set buffer [nearest_free buf $x $y]
     }
+    set input_pin A
+    set kind buf
     if {![within $buffer $x $y $limit]} {
+      # With no free buffer in reach, a free mux2 or or2 serves as one: its
+      # other inputs stay on their tie (low), so that X follows A0 or A. In
+      # trial meco-20 a base buffer of the register file kept 0.51 ns of
+      # slew with every spare buffer of its island taken.
+      # Beside the driver first, then among the loads, as for a buffer.
+      set buffer NULL
+      foreach point [list [list $driver_x $driver_y] [list [expr {round($load_x)}] [expr {round($load_y)}]]] {
+        lassign $point x y
+        foreach {function pin} {mux2 A0 or2 A} {
+          set candidate [nearest_free $function $x $y]
+          if {[within $candidate $x $y $limit] && [tied_low $candidate $pin]} {
+            set buffer $candidate
+            set input_pin $pin
+            set kind $function
+            break
+          }
+        }
+        if {$buffer ne "NULL"} break
+      }
+    }
+    if {$buffer eq "NULL"} {
       puts "no free spare buffer near [$net getName]"
       continue
     }
-    dict set free buf [lsearch -all -inline -not -exact [dict get $free buf] $buffer]
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $buffer]
     set output [odb::dbNet_create $block [$net getName]_spare$buffered]
     foreach pin $loads {
       $pin disconnect
       $pin connect $output
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm $input_pin] disconnect
+    [$buffer findITerm $input_pin] connect $net
     [$buffer findITerm X] connect $output
     dict set new_names [$buffer getName] 1
     incr buffered
@@ -783,12 +1135,43 @@ proc mend_hold {pins} {
 set buffered 0
 set upsized 0
 set delayed 0
-for {set round 1} {$round <= 4} {incr round} {
+set behind_taps 0
+set relocated 0
+# Slew runs on from net to net, so each round mends only the nets whose
+# driver has no input on another net over the limit; the rest are judged
+# again once those are mended. Mending every net at once in trial meco-19
+# put spare buffers on four loop nets whose gates read the shadow field's
+# still unbuffered wires, and the loop had no free buffer left for the
+# nets that the extracted parasitics put over the limit.
+proc first_violators {over} {
+  set names {}
+  foreach net $over {
+    dict set names [$net getName] 1
+  }
+  set first {}
+  foreach net $over {
+    set source [driver $net]
+    set behind 0
+    if {$source ne "NULL"} {
+      foreach pin [input_pins [$source getInst]] {
+        if {[$pin getNet] ne "NULL" && [dict exists $names [[$pin getNet] getName]]} {
+          set behind 1
+        }
+      }
+    }
+    if {!$behind} {
+      lappend first $net
+    }
+  }
+  return [expr {[llength $first] ? $first : $over}]
+}
+for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
   set over [changed_violators]
-  puts "round $round: [llength $over] changed nets over the slew or capacitance limit"
+  set first [first_violators $over]
+  puts "round $round: [llength $over] changed nets over the slew or capacitance limit, [llength $first] mended first"
   if {![llength $over]} break
-  mend_nets $over
+  mend_nets $first
 }
 report_stage "bound, placement estimate"
 
@@ -846,18 +1229,27 @@ route_changed
 # Slew, capacitance and hold once more on parasitics extracted with
 # sign-off's rules. What they still miss is mended in metal as above, and
 # the nets so changed are routed again.
-extract_routed eco_metal_routed
-report_stage "routed"
-set over [changed_violators]
-set late [hold_violators]
-puts "routed: [llength $over] changed nets over the slew or capacitance limit, [llength $late] hold misses"
-if {[llength $over] || [llength $late]} {
+# As at placement, the nets whose drivers have no input on another net over
+# the limit are mended first, and the rest are judged again on the next
+# extraction, up to three rounds; the last extraction is only judged. Trial
+# meco-20 mended every net in one round and left three nets at 0.50 to
+# 0.51 ns.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  extract_routed eco_metal_routed
+  report_stage "routed, round $pass"
+  set over [changed_violators]
+  set late [hold_violators]
+  set first [first_violators $over]
+  puts "routed round $pass: [llength $over] changed nets over the slew or capacitance limit, [llength $first] mended first, [llength $late] hold misses"
+  if {(![llength $over] && ![llength $late]) || $pass == 4} break
   set before [snapshot]
   global_route -start_incremental
-  mend_nets $over
+  mend_nets $first
   mend_hold $late
-  incr rerouted [unroute_changed $before]
+  set changed [unroute_changed $before]
+  incr rerouted $changed
   global_route -end_incremental -verbose
+  if {!$changed} break
   route_changed
 }
 puts "spare diodes $diodes, antenna violations [check_antennas]"
@@ -931,6 +1323,7 @@ close $file
 set summary [open $reports/eco_summary.rpt w]
 foreach line [list \
   "spares bound [dict size $bound], upsized $upsized, spare buffers $buffered, port buffers $port_buffers, spare delay cells $delayed, spare diodes $diodes, cells retired [llength $retired], tie nets emptied $emptied" \
+  "base nets behind their taps $behind_taps, weak base drivers relocated $relocated" \
   "cells added 0, moved 0, resized 0, removed 0" \
   "nets rerouted $rerouted" \
   "routed DRC violations [drc_count $reports/eco_drc.rpt]" \

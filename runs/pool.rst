@@ -289,6 +289,10 @@ meco-15     pool-2  as meco-14, mux2_4 for ``nsl``, mending buffer on the way   
 meco-16     pool-4  as meco-15, a base net's buffer within 30 um (2871fb3)             -0.481         +0.156     +0.156, +0.956; 68; 0
 meco-17     pool-4  as meco-16, new flops at their unit's island (not kept)           -0.259         +0.108     +0.108, +0.803; 68; 2
 meco-18     pool-4  as meco-17, a far net's next buffer among its loads (not kept)    -0.259         +0.108     +0.108, +0.803; 68; 2
+meco-19     pool-4  flops at their island, pins join a tree at its nearest branch     -0.259         +0.201     +0.201, +1.188; 21; 0
+meco-20     pool-4  as meco-19, field gates at their island, upstream nets first      -0.259         +0.517     +0.830, +1.542; 16; 0
+meco-21     pool-4  as meco-20, routed mending in up to three rounds                   -0.259         +0.517     +0.833, +1.557; 11; 0
+meco-22     pool-4  as meco-21, a free mux2 or or2 as a buffer where none is free      -0.259         +0.517     +0.834, +1.558; 0; 0
 ==========  ======  ================================================================  =============  =========  =====================================================
 
 Every trial changed no cell (0 added, moved, resized or removed), bound the 220 cells of the patch and rerouted 391 to 413 nets.
@@ -307,5 +311,41 @@ Two more trials on pool-4, at eight and six threads, were not kept, and the comm
 - meco-17: each new flop bound to the spare flop of its clock nearest to its unit's island. The four shadow flops went to the shadow island and the field's nets took its buf_8, but each later mending round chained one more buffer at the driver (buf_8, buf_4, buf_2, buf_2), since the loop's clusters had no free buffer left among the field's loads, and a buf_2 drove 1,060 to 1,130 um at 1.7 ns of slew. Final report: setup +0.108 ns, loop +0.803 ns, 68 slew pins and 4 over capacitance at ss, 2 antenna violations, 419 nets rerouted.
 - meco-18: as meco-17, with a far net that a spare buffer drives taking its next buffer among its loads. No free buffer lay within 100 um of the loads, so the rule fell back to the driver's side and chained as before; its final report equals meco-17's (setup +0.108 ns, 68 slew pins, 4 over capacitance, 2 antenna violations, 419 nets rerouted).
 
-The field's four nets need a buffer free among the loop's loads after the taps and mending have taken theirs, or a stronger driver than the pool offers beside the shadow registers; both are changes to the pool's mix, for the next base.
-No sign-off has been run on these trials; the release run of this plan is still to come.
+The field's four nets need a buffer free among the loop's loads after the taps and mending have taken theirs, or a stronger driver than the pool offers beside the shadow registers.
+
+The records of meco-16 to meco-18 show that the stage, not the pool, put the field's loads in three places and took the loop's buffers early, so the next trials changed the stage on the same base:
+
+- meco-19: the new flops bound at their unit's island (as meco-17); a new pin on a base net with a buffer tree joins the branch whose base pin lies nearest, where the common rule measured each branch by its pins' box with the new pins inside it, so that the reset tree's root, which had taken the shadow gates' far pins, always won (33 pins moved onto branches against 5 in meco-16); the binding's pull and start place take such a net at its nearest branch pin, not at its root; an input port is taken behind its hold buffer and its input buffer (meco-16 had put a new load between the two, on a dlygate4sd3_1); a weak base driver (drive 0 or 1) whose every load is new gives its function to a free spare of its kind among the loads, its own inputs tied (the register file's o21ai_0 of meco-16); a base net that a tap loads puts its base loads behind the tap; a new driver keeps its near loads where others lie over 200 um off, and no weaker buffer goes behind a spare buffer. Final report: setup +0.201 ns, loop +1.188 ns, hold at ff +0.051 ns, 21 slew pins at ss on five nets (0.51 to 0.61 ns), none over capacitance, no antenna violation, 402 nets rerouted. The shadow field's gates were pulled half-way to the register file, so both the register file's four nets and the gates' nets to the shadow flops took that island's buffers, and the first mending round also put buffers on four loop nets whose gates read the field's still unbuffered nets.
+- meco-20: as meco-19, with the gates that form a field register's next value held at the register's island, and each mending round taking only the nets whose driver has no input on another net over the limit. Final report: setup +0.517 ns, the state registers +0.830 ns, loop +1.542 ns, hold at ff +0.051 ns, 16 slew pins at ss on three nets (0.50 to 0.51 ns: a repair buffer of the register file with three new loads and no free buffer within 30 um, the tap-loaded o21ai_0 of ``loop_carry[10]``, a readback nor2_2), none over capacitance, no antenna violation, 420 nets rerouted, 32 spare buffers, 8 cells moved to a larger drive, 3 spare diodes.
+
+The loop's chain after the final adder in meco-20 (``flow/loop_chain.tcl``, the worst path at ss through ``u_blur.u_adder`` into the state registers, ``u_blur.retain_q[1]`` to ``u_blur.state_q[6]``)::
+
+  cell                       master     output net          pins  wire um  hop ns
+  u_blur.u_adder._222_       xor2_4     u_blur.total[18]       2     42.3       -
+  spare_loop_1_5_inv_2_0     inv_2      u_blur.meco_ovf_n      3     35.5   0.192
+  spare_loop_0_5_nand2_2_3   nand2_2    u_blur.meco_r_1        6     76.7   0.331
+  spare_loop_1_4_o21ai_2_2   o21ai_2    u_blur._1350_          2     34.2   0.391
+  u_blur._2923_              nor2_1     u_blur._67_            2      5.5   0.144
+  cells after the final adder 4, routed wire 194.2 um, slack at ss +0.860 ns
+
+On the base pool-4 the same path runs through the repair buffer ``place12427`` (buf_12, 10 pins, 88.8 um), the clamp's or2_2 (0.736 ns), an inv_1 and the reset gate, four cells and 145.7 um, at +0.824 ns.
+- meco-21: as meco-20, with the mending after routing in up to three rounds, each on a new extraction and upstream nets first, and the fourth extraction only judged. Final report: setup +0.517 ns, the state registers +0.833 ns, loop +1.557 ns, hold at ff +0.051 ns, 11 slew pins on one net (the register file's repair buffer ``place18273``, a buf_2 with seven base loads and three new ones, at 0.507 ns), none over capacitance, no antenna violation, 433 nets rerouted.
+- meco-22: as meco-21, with a free mux2 (select on its tie, X following A0) or or2 (B on its tie) serving as a buffer where no spare buffer is free in reach. ``spare_csr_mux2_1_0``, 10 um from ``place18273``, took its three new loads, and ``spare_readback_mux2_1_0`` a readback net in the second round. Final report: setup +0.517 ns, the state registers +0.834 ns, loop +1.558 ns, hold at ss +0.259 ns and at ff +0.051 ns, no pin over the slew or capacitance limit, no antenna violation, no routing violation, 0 cells added, moved, resized or removed, 432 nets rerouted, stage time 3,250 s (four threads).
+
+The stage of meco-22 used 260 spares (count x drive, by island; the loop's clusters together)::
+
+  buf     57  loop 21x2 + 10x4, state 2x4 + 2x8, csr 4x2 + 4x4 + 2x8, readback 4x2 + 2x4, shadow 4x8, slice_4 1x2 + 1x4
+  nand2   43  loop 30x2 + 7x4, state 2x4, csr 1x2, readback 1x1 + 2x2
+  o21ai   43  loop 27x2, state 3x2, csr 2x1 + 3x2, readback 2x1 + 2x2, shadow 3x1 + 1x2
+  nor2    39  loop 19x2 + 6x4, state 1x4, csr 1x1 + 2x2, readback 2x2, shadow 4x1 + 4x2
+  a21oi   18  loop 11x2, csr 2x1 + 1x2, readback 3x1 + 1x2
+  inv     17  loop 6x2 + 5x4, csr 3x1 + 3x2
+  xnor2   16  loop 13x2, state 3x2
+  sdfxtp   9  csr 5, shadow 4
+  xor2     8  loop 8x2
+  mux2     5  loop 1x2, state 2x4, csr 1x1, readback 1x1
+  diode    3  csr 1, readback 2
+  o22ai    2  csr 2
+
+Its longest changed net is ``snap_q[3]_spare18``, a field net from a buf_8 of the shadow island to the loop, 899.8 um half-perimeter.
+Its chain after the final adder equals meco-20's cell for cell (slack +0.865 ns through the adder).

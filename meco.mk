@@ -109,3 +109,12 @@ snap-check-bad:
 # the snap netlist timed alone against the base's arrival times
 snap-timing:
 	openroad -no_init -exit tests/eco/snap_timing.tcl | tee $(SNAP_BUILD)/snap_timing.rpt | tail -n 3
+
+# The blur loop's chain after the final adder, cell by cell, in each of the
+# three revisions (reports/loop_chain.rpt of each build folder).
+.PHONY: loop-chain
+loop-chain:
+	for build in $(FLOW_BUILD) $(ECO_BUILD) $(MECO_BUILD); do \
+	  FLOW_BUILD=$$build $(OPENROAD) flow/loop_chain.tcl > $$build/loop_chain.log 2>&1 || { tail -20 $$build/loop_chain.log; exit 1; }; \
+	  cat $$build/reports/loop_chain.rpt; \
+	done

@@ -484,6 +484,7 @@ The flow now builds the tree above (``flow/cts_levels.tcl``), and its trials are
 Release 1.2 (run full-14) was signed off with it: ``clk`` at 2.985 to 3.920 ns at ss routed, 0.935 ns of skew, 484 tree cells and 8.62 mW of clock power.
 The latest pin, the skew, the cell count and the launch-to-capture difference of the worst paths miss their targets and are listed in ``signoff/pending``.
 With the spare pool (runs pool-1, full-15 and full-17, release 1.3) the tree took 56 more sinks and gave 3.084 to 3.859 ns, 0.775 ns of skew and 478 cells, still over the targets.
+With the second pool (run full-18) it gave 3.145 to 3.904 ns, 0.759 ns of skew and 497 cells.
 
 Spare cells
 -----------
@@ -661,10 +662,12 @@ Status
 ~~~~~~
 
 Run full-17 (a clean build of dcc39fe) carried the first pool, with the loop's spares in one island of 438 at the loop's centroid and drive-1 cells; its base passed sign-off and its metal-only revision missed setup by 2.27 ns (``runs/full-17.rst``).
-The pool and the snap of this section were built in development runs (``runs/pool.rst``, bases pool-2 to pool-4 and trials meco-12 on), not yet in a release run.
-Pool-4, the base of this section, meets the plan's limits on the flow's final report: setup +0.518 ns, the loop +1.667 ns and the state registers +0.824 ns.
-Its metal-only revision does not yet meet setup: the best trial so far is listed in ``runs/pool.rst`` and in ``signoff/pending``.
-The snap's last cells, taps and the carry's select behave as estimated; the comparison trees do not, since their cells spread over the loop's box by the supply of their kinds and weak base drivers carry the new pins.
+The pool and the snap of this section were built in development runs (``runs/pool.rst``, bases pool-2 to pool-4 and trials meco-12 on), and run full-18 (a clean build of 73afbb7) built them again: its base equals pool-4 byte for byte and passed sign-off at setup +0.5176 ns, with the loop at +1.667 ns and the state registers at +0.824 ns on the final report, so the base keeps both the loop reserve of 1.0 ns and the metal-only reserve of 0.3 ns (``runs/full-18.rst``).
+Its cell revision passed sign-off with 231 cells added or moved.
+Its metal-only revision, with the stage of 73afbb7, met setup (+0.1556 ns) with no cell changed but left 68 pins over the slew limit at ss.
+The stage that followed binds the new flops and the gates of the shadowed field in their own island, joins new pins to buffer trees at their nearest branch and mends slew from the upstream net on; on the same base (trial meco-22) it gives setup +0.517 ns and the state registers +0.834 ns, with no pin over the slew limit, on the flow's final report, and a development sign-off of it passes every check but ``record``, which compares with earlier recorded figures.
+Measured that way, the snap costs the state registers nothing against the base, against the estimate's gain of 0.16 ns (``make snap-timing``) and the 0.67 ns that the stage of 73afbb7 cost; its chain after the final adder is four cells on 194 um of wire (``flow/loop_chain.tcl``).
+A release run of that stage has not been made.
 
 Outline
 -------

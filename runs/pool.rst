@@ -330,7 +330,7 @@ The loop's chain after the final adder in meco-20 (``flow/loop_chain.tcl``, the 
 
 On the base pool-4 the same path runs through the repair buffer ``place12427`` (buf_12, 10 pins, 88.8 um), the clamp's or2_2 (0.736 ns), an inv_1 and the reset gate, four cells and 145.7 um, at +0.824 ns.
 - meco-21: as meco-20, with the mending after routing in up to three rounds, each on a new extraction and upstream nets first, and the fourth extraction only judged. Final report: setup +0.517 ns, the state registers +0.833 ns, loop +1.557 ns, hold at ff +0.051 ns, 11 slew pins on one net (the register file's repair buffer ``place18273``, a buf_2 with seven base loads and three new ones, at 0.507 ns), none over capacitance, no antenna violation, 433 nets rerouted.
-- meco-22: as meco-21, with a free mux2 (select on its tie, X following A0) or or2 (B on its tie) serving as a buffer where no spare buffer is free in reach. ``spare_csr_mux2_1_0``, 10 um from ``place18273``, took its three new loads, and ``spare_readback_mux2_1_0`` a readback net in the second round. Final report: setup +0.517 ns, the state registers +0.834 ns, loop +1.558 ns, hold at ss +0.259 ns and at ff +0.051 ns, no pin over the slew or capacitance limit, no antenna violation, no routing violation, 0 cells added, moved, resized or removed, 432 nets rerouted, stage time 3,250 s (four threads).
+- meco-22 (the stage committed in 1931277, which differs from it in one comment): as meco-21, with a free mux2 (select on its tie, X following A0) or or2 (B on its tie) serving as a buffer where no spare buffer is free in reach. ``spare_csr_mux2_1_0``, 10 um from ``place18273``, took its three new loads, and ``spare_readback_mux2_1_0`` a readback net in the second round. Final report: setup +0.517 ns, the state registers +0.834 ns, loop +1.558 ns, hold at ss +0.259 ns and at ff +0.051 ns, no pin over the slew or capacitance limit, no antenna violation, no routing violation, 0 cells added, moved, resized or removed, 432 nets rerouted, stage time 3,250 s (four threads).
 
 The stage of meco-22 used 260 spares (count x drive, by island; the loop's clusters together)::
 
@@ -349,3 +349,8 @@ The stage of meco-22 used 260 spares (count x drive, by island; the loop's clust
 
 Its longest changed net is ``snap_q[3]_spare18``, a field net from a buf_8 of the shadow island to the loop, 899.8 um half-perimeter.
 Its chain after the final adder equals meco-20's cell for cell (slack +0.865 ns through the adder).
+
+Development sign-off of meco-21 and meco-22: ``signoff run signoff/kmr_meco.toml`` on a copy of each trial's folder, with the cell revision's netlist and sources of run full-18, whose base database equals pool-4's byte for byte; these are not release runs.
+
+- meco-21, with the pending rows of 73afbb7: SIGNOFF FAIL, 28 checks passed; ``electrical`` open on the 11 pins of ``place18273``'s net (0.5069 ns at ss in both modes), ``slack`` failing on the pending row ``kmr_meco:slack`` (nothing failed under it: setup +0.5175 ns), ``record`` failing against full-17's figures. Frozen, goals (0 cells changed), equivalence, bench, antenna, DRC and LVS pass.
+- meco-22, with this commit's pending rows (the two ``kmr_meco`` rows removed): SIGNOFF FAIL, 30 checks passed and only ``record`` failed: setup +0.5175 ns at ss and hold +0.0512 ns at ff, no pin over the slew or capacitance limit, no antenna, DRC or LVS error, 0 cells added, moved, resized or removed, 439 nets rerouted, 111.50 mW of which 8.82 mW in the clock network, 8.69 mV of IR drop. ``record`` compared with the figures recorded in the tree it ran from, full-17's (setup, rerouted nets and excepted endpoints differ); only a release run with ``--record`` writes new ones. ``make eco-metal-scan-sim MECO_BUILD=build/meco-22`` passed through every chain with ``ctl_clk`` equal to ``clk`` and at half rate: the four shadow flops joined chain 4 (526 flops), the five register-file flops chain 7 (117), 0 bits wrong.

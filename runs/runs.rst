@@ -323,6 +323,16 @@ Area is standard cells without taps or fill.
      - 0
      - 357,186
      - +1.667
+   * - full-18
+     - 29dd9cf, clean checkout of 73afbb7 (second pool plan)
+     - routed, GDS, sign-off, release
+     - +0.518 (sign-off)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 357,186
+     - +1.667
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.
@@ -337,6 +347,7 @@ full-15 is the release 1.3 run (``runs/full-15.rst``); every database of its bas
 full-16 was a second release run of the same base and cell revision, a clean checkout of 350ef54 (``make signoff``, eight threads, 240 minutes), whose make run ended with status 0: SIGNOFF PASS on ``kmr`` (29 checks) and ``kmr_eco`` (30 checks), SIGNOFF OPEN on ``kmr_meco`` (27 checks passed). Its final database equalled pool-1's byte for byte. The machine that held its build was replaced before its records were written, so only the figures above, noted from its reports during the run, remain.
 full-17 is the release run of the metal-only stage of 678941e (``runs/full-17.rst``).
 pool-2 to pool-4 are the development bases of the plan's second pool, built from full-17's scan database (``runs/pool.rst``); pool-3 and pool-4 have the repair rules of ``flow/repair_rules.tcl``. Their figures are the flow's final reports, and no sign-off was run on them.
+full-18 is the run of the second pool plan at 73afbb7 (``runs/full-18.rst``); its base databases equal pool-4's byte for byte.
 
 Clip-snap revision
 ==================
@@ -478,3 +489,27 @@ The revision's loop slack, from the state register back to itself at ss, in each
      - pool-4
      - +0.956
      - the stage of 2871fb3; setup +0.156 ns at ss (final report), hold +0.051 ns at ff, 68 slew pins at ss, no antenna, no cell changed, 414 nets rerouted; no sign-off run
+   * - full-18
+     - full-18
+     - +1.049
+     - the cell revision of 73afbb7; SIGNOFF PASS, 30 checks, slack +0.2966 ns, 231 cells added or moved
+   * - meco full-18
+     - full-18
+     - +0.956
+     - the stage of 73afbb7 (as meco-16, the same DEF); setup +0.1556 ns at ss, hold +0.0512 ns at ff, no cell changed, 453 nets rerouted by sign-off's count; SIGNOFF FAIL, 28 checks passed: ``slack`` fails since nothing fails under its pending row, ``electrical`` open (68 slew pins at ss)
+   * - meco-19
+     - pool-4
+     - +1.188
+     - new flops at their island, new pins join a buffer tree at its nearest branch, weak base drivers relocated, tap takes its base loads; setup +0.201 ns (final report), 21 slew pins at ss (``runs/pool.rst``)
+   * - meco-20
+     - pool-4
+     - +1.542
+     - as meco-19, the field's gates at its register's island, upstream nets mended first; setup +0.517 ns, 16 slew pins at ss (0.50 to 0.51 ns)
+   * - meco-21
+     - pool-4
+     - +1.557
+     - as meco-20, routed mending in up to three rounds; setup +0.517 ns, 11 slew pins on one net (0.507 ns); development sign-off: 28 checks pass, ``electrical`` open on that net, ``slack`` fails on its pending row, ``record`` fails against full-17's figures
+   * - meco-22
+     - pool-4
+     - +1.558
+     - as meco-21, a free mux2 or or2 as a buffer where no spare buffer is free (the stage of 1931277); setup +0.517 ns (final report), no slew, capacitance or antenna violation, no cell changed, 432 nets rerouted; development sign-off with this commit's pending rows: 30 checks pass, only ``record`` fails (against full-17's figures); ``make eco-metal-scan-sim`` passes

@@ -6,34 +6,35 @@ It is one flat sky130hd block (level `kmr`, top module `kmr_top`) with ten 512x3
 
 ![Routed kmr block](runs/route.png)
 
-The routed base `kmr` of release 1.3 with its spare pool, as drawn by run full-17 of dcc39fe.
+The routed base `kmr` with the second spare pool, as drawn by run full-18 of 73afbb7.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the chip-level requirements in [doc/integration.rst](doc/integration.rst) and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The table's figures come from run full-17, one `make signoff` on a fresh clone of dcc39fe with an empty build folder and an empty home (`runs/full-17.rst`): sign-off where marked, the flow's final report otherwise.
-Release 1.3 is not released, since `kmr_meco` is not signed off, so release 1.2 stays the released design.
-Since dcc39fe the plan's spare pool has been redone (block plan, Spare cells): the blur loop's spares sit in clusters at the loop's own cells, the metal-only snap is a gate netlist of spare kinds (`eco/snap_spares.v`), and the routed stages' repairs keep delay cells out of wire buffering and work on the blur state registers with a margin.
-This commit's flow has not had a release run. Its development runs (`runs/pool.rst`, flow's final reports, no sign-off) give the base pool-4 setup +0.518 ns, the blur loop +1.667 ns and the state registers +0.824 ns, and the metal-only revision on it (trial meco-16) setup +0.156 ns with no cell changed, but 68 pins over the slew limit.
+The table's first three columns come from run full-18, one `make signoff` on a fresh clone of 73afbb7 with an empty build folder and an empty home (`runs/full-18.rst`): sign-off where marked, the flow's final report otherwise.
+Its base and cell revision are those of this commit too: their inputs have not changed since 73afbb7.
+This commit's metal-only stage (`flow/eco_metal.tcl`) is newer than full-18's and has had no release run; its column is trial meco-22, the stage run on full-18's base (the same database byte for byte), with a development sign-off (`runs/pool.rst`).
+Release 1.3 is not released, since no release run has signed off `kmr_meco`, so release 1.2 stays the released design.
 
-| Target | Limit | Base `kmr` | Cell ECO `kmr_eco` | Metal-only ECO `kmr_meco` |
-|---|---|---|---|---|
-| Setup at ss, 75 MHz, every mode and corner | at least 0 | +0.391 ns (sign-off) | +0.195 ns (sign-off) | -2.268 ns (sign-off) |
-| Hold at ff | at least 0 | +0.053 ns (sign-off) | +0.051 ns (sign-off) | +0.053 ns (sign-off) |
-| Blur loop slack at ss | base at least +1.0 ns | +1.597 ns | +1.075 ns | -1.158 ns |
-| Cells changed | `kmr_eco` at most 250 added or moved; `kmr_meco` none | 33,744 synthesized, plus a pool of 1,054 | 238 added or moved (sign-off) | 0 added, moved, resized or removed (sign-off); 533 nets rerouted |
-| Clock network power | at most 11.3 mW | 8.57 mW of 111.19 mW (sign-off) | 8.48 mW of 111.01 mW (sign-off) | 8.57 mW of 111.24 mW (sign-off) |
-| `clk` insertion and skew at ss | 3.5 ns and 0.40 ns | 3.084 to 3.859 ns, 0.775 ns (pending) | the base's tree less three leaves that served spare flops | the base's tree |
-| Tree cells | at most 460 | 478 (pending) | 475 | 478 |
-| Launch minus capture, three worst setup paths | at most +0.15 ns | +0.409, +0.388, +0.437 ns (pending) | +0.356, +0.357, +0.356 ns | +0.366, +0.366, +0.366 ns |
-| Utilization | 46% | 45.82% with the pool, 45.72% without | 45.75% | 45.82% |
-| IR drop, clock slew at tt | 3%, 150 ps | 8.67 mV, 136.6 ps (sign-off) | 8.65 mV, 136.6 ps (sign-off) | 8.67 mV, 136.6 ps (sign-off) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS (30 checks) | SIGNOFF PASS; `--release` PASS (31 checks) | SIGNOFF OPEN (27 checks pass; slack, electrical and antenna open); `--release` FAIL on those three |
+| Target | Limit | Base `kmr` (full-18) | Cell ECO `kmr_eco` (full-18) | Metal-only `kmr_meco` (full-18, stage of 73afbb7) | Metal-only `kmr_meco` (meco-22, this commit's stage) |
+|---|---|---|---|---|---|
+| Setup at ss, 75 MHz, every mode and corner | at least 0 | +0.518 ns (sign-off) | +0.297 ns (sign-off) | +0.156 ns (sign-off) | +0.517 ns (development sign-off) |
+| Hold at ff | at least 0 | +0.051 ns (sign-off) | +0.051 ns (sign-off) | +0.051 ns (sign-off) | +0.051 ns (development sign-off) |
+| Blur loop slack at ss | base at least +1.0 ns; state registers 0.3 ns | +1.667 ns; +0.824 ns | +1.049 ns; +0.297 ns | +0.956 ns; +0.156 ns | +1.558 ns; +0.834 ns |
+| Cells changed | `kmr_eco` at most 250 added or moved; `kmr_meco` none | 33,744 synthesized, plus a pool of 1,062 | 231 added or moved (sign-off) | 0 (sign-off); 453 nets rerouted | 0 (development sign-off); 439 nets rerouted |
+| Slew, capacitance, antennas at ss | none over | none (sign-off) | none (sign-off) | 68 slew pins (sign-off) | none (development sign-off) |
+| Clock network power | at most 11.3 mW | 8.82 mW of 111.46 mW (sign-off) | 8.71 mW of 111.28 mW (sign-off) | 8.82 mW of 111.51 mW (sign-off) | 8.82 mW of 111.50 mW (development sign-off) |
+| `clk` insertion and skew at ss | 3.5 ns and 0.40 ns | 3.145 to 3.904 ns, 0.759 ns (pending) | the base's tree less its spare flops' leaves | the base's tree | the base's tree |
+| Tree cells | at most 460 | 497 (pending) | 490 | 497 | 497 |
+| Launch minus capture, three worst setup paths | at most +0.15 ns | +0.529, +0.542, +0.542 ns (pending) | +0.363, +0.363, +0.364 ns | +0.346, +0.346, +0.346 ns | +0.529, +0.543, +0.542 ns (the base's paths) |
+| Utilization | 46% | 45.85% with the pool, 45.73% without | 45.76% | 45.85% | 45.85% |
+| IR drop, clock slew at tt | 3%, 150 ps | 8.68 mV, 136.6 ps (sign-off) | 8.67 mV, 136.6 ps (sign-off) | 8.69 mV, 136.6 ps (sign-off) | 8.69 mV, 136.6 ps (development sign-off) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); `--release` PASS (30 checks) | SIGNOFF PASS (30 checks); `--release` PASS (31 checks) | SIGNOFF FAIL (28 checks pass; `slack` fails on a pending row under which nothing fails, `electrical` open) | development sign-off: 30 checks pass, `record` fails against the recorded figures of the tree it ran from (full-17's); no release run |
 
-- `kmr` (base, with the first spare pool of run full-17): signed off. Every release 1.2 limit holds; the four tree targets stay pending as in release 1.2.
-- `kmr_eco` (clip snap, new set of every mask): signed off. The ECO stage removes the pool first and sizes for setup on extracted parasitics; `make eco-repeat` passes.
-- `kmr_meco` (clip snap in metal only): not signed off. No cell is added, moved, resized or removed, and frozen, equivalence, bench, scan shift, DRC and LVS pass, but in that run setup missed by 2.27 ns on the blur loop, and slew, capacitance and two antenna nets were over their limits. `make eco-metal-repeat` passed.
+- `kmr` (base, second spare pool): signed off in full-18. With the loop clusters it keeps the plan's limits: loop +1.667 ns against 1.0 ns, state registers +0.824 ns against the metal-only reserve of 0.3 ns. The four tree targets stay pending with full-18's figures.
+- `kmr_eco` (clip snap, new set of every mask): signed off in full-18, 231 cells added or moved. `make eco-repeat` passed on full-18's build.
+- `kmr_meco` (clip snap in metal only): not signed off by a release run. In full-18 (the stage of 73afbb7) setup holds at +0.156 ns and no cell changes, but 68 pins break the slew limit at ss. This commit's stage changes where the new flops and the gates of the shadowed field bind, how new pins join buffer trees, and how slew is mended (`runs/pool.rst`); on full-18's base it gives setup +0.517 ns, hold +0.051 ns, no pin over the slew, capacitance or antenna limits and no cell changed: its development sign-off passes every check but `record`, which compares with earlier recorded figures (full-17's, in the tree it ran from).
 
 Previous releases:
 - Release 1.2, run full-14 of ae29638: tree of levels, setup +0.158 ns, clock power 8.62 mW; both revisions signed off. The released design.
@@ -45,15 +46,15 @@ Closed:
 - RTL with the blur loop and clock-gate reset proofs; scan chains with their shift simulation; the four-state check.
 - The flow to GDS on the locked outline, the tree of levels, and the spare pool of the plan's second version, with the loop's clusters, held to the plan in CI (`make spare-check`, with its negative case).
 - The loop snap's gate netlist of spare kinds, its generator and its proof in CI (`make snap-check`, with its negative case), and its timing estimate (`make snap-timing`).
-- The cell ECO stage on the base with the pool, with `make eco-repeat`.
-- The metal-only ECO stage (`make eco-metal`, `make eco-metal-repeat`, `make eco-metal-scan-sim`), which changes no cell, and the shift-mode timing models of each revision (`make views`).
-- Release 1.3's `kmr` and `kmr_eco` from one `make signoff` of run full-17, with `--release`, `make eco-repeat`, `make eco-metal-repeat` and every hand-off view of the three revisions.
+- The cell ECO stage on the base with the pool, with `make eco-repeat` (passed on full-18's build).
+- The metal-only ECO stage (`make eco-metal`, `make eco-metal-repeat`, `make eco-metal-scan-sim`), which changes no cell, and the shift-mode timing models of each revision (`make views`), last run in full-17.
+- Release 1.3's `kmr` and `kmr_eco` of the second pool plan from one `make signoff` of run full-18, with `--release` and `make eco-repeat`.
 
 Open:
-- Release 1.3 under the second pool plan: one `make signoff` on a fresh clone, with `--release`, the repeats and the views, has not been run.
-- `kmr_meco`: in run full-17 (first pool) setup missed by 2.27 ns with 251 slew pins. Under the second plan the best trial (meco-16, development base pool-4) reads setup +0.156 ns on the flow's final report, not yet judged by sign-off, and keeps 68 pins over the slew limit at ss: the shadowed field's four nets (940 to 1,160 um from spare flops bound south of the shadow registers), a control base net from an o21ai_0, two base flops ahead of the new shadow flops in the scan chain, and loop base drivers that carry a tap pin (`signoff/pending`, `runs/pool.rst`).
-- The snap costs the state registers 0.67 ns on pool-4 against a gain of 0.16 ns on the estimate, since the comparison trees spread over the loop's box by the supply of their kinds.
-- Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending; pool-4's tree has 497 cells.
+- Release 1.3: one `make signoff` on a fresh clone of this commit, with `--release` on every level, `make eco-repeat`, `make eco-metal-repeat` and `make views`, has not been run; full-18 ran the metal-only stage of 73afbb7, and its make run ended with status 2 after the kernel stopped its `kmr_meco` sign-off for lack of memory (run again alone; `runs/full-18.rst`).
+- `kmr_meco` with this commit's stage: its development sign-off on full-18's base passes 30 checks and fails only `record` against earlier recorded figures; a release run (with `--record`, `--release`, `make eco-metal-repeat` and `make views`) is still needed to sign it off. The scan shift simulation passed on meco-22 (`make eco-metal-scan-sim`).
+- The snap costs the state registers 0.67 ns on full-18's base with the stage of 73afbb7 and none with this commit's (+0.824 ns in the base, +0.834 ns in meco-22).
+- Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending; full-18's tree has 497 cells.
 - Two equivalent surviving mutants (`runs/mutants.rst`); flat timing across a hierarchy does not apply to this flat block.
 
 ## Running it

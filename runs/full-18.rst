@@ -1,6 +1,6 @@
-=====================================================================================
+========================================================================================
 full-18: release 1.3 run of the second pool plan, clean-checkout make signoff of 73afbb7
-=====================================================================================
+========================================================================================
 
 Run full-18 was one ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of 73afbb7, with an empty build folder, an empty home and the lock beside the clone.
 It started at 00:31, the base reached its final report at 02:21 (110 minutes), the cell revision at 02:43 and the metal-only revision at 03:28, and the make run ended at 03:58 with status 2.

@@ -354,3 +354,5 @@ Development sign-off of meco-21 and meco-22: ``signoff run signoff/kmr_meco.toml
 
 - meco-21, with the pending rows of 73afbb7: SIGNOFF FAIL, 28 checks passed; ``electrical`` open on the 11 pins of ``place18273``'s net (0.5069 ns at ss in both modes), ``slack`` failing on the pending row ``kmr_meco:slack`` (nothing failed under it: setup +0.5175 ns), ``record`` failing against full-17's figures. Frozen, goals (0 cells changed), equivalence, bench, antenna, DRC and LVS pass.
 - meco-22, with this commit's pending rows (the two ``kmr_meco`` rows removed): SIGNOFF FAIL, 30 checks passed and only ``record`` failed: setup +0.5175 ns at ss and hold +0.0512 ns at ff, no pin over the slew or capacitance limit, no antenna, DRC or LVS error, 0 cells added, moved, resized or removed, 439 nets rerouted, 111.50 mW of which 8.82 mW in the clock network, 8.69 mV of IR drop. ``record`` compared with the figures recorded in the tree it ran from, full-17's (setup, rerouted nets and excepted endpoints differ); only a release run with ``--record`` writes new ones. ``make eco-metal-scan-sim MECO_BUILD=build/meco-22`` passed through every chain with ``ctl_clk`` equal to ``clk`` and at half rate: the four shadow flops joined chain 4 (526 flops), the five register-file flops chain 7 (117), 0 bits wrong.
+
+The same stage built again in a folder of its own on the same base (``make eco-metal-layout MECO_BUILD=build/meco-22r``, four threads) wrote the same DEF byte for byte and the same stage summary but for its time, the comparison that ``make eco-metal-repeat`` makes; its final report and GDS were not made.

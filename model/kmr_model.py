@@ -662,16 +662,12 @@ class StreamInput:
         last = inputs["guide_last"]
         pixel = (inputs["guide"], inputs["key"], last)
 
-        # guide and key check
-        differs = (
-            inputs["key_valid"] != valid
-            or inputs["key_user"] != user
-            or inputs["key_last"] != last
+        # guide and key check: TUSER and TLAST count only while TVALID is high
+        differs = inputs["key_valid"] != valid or (
+            valid and (inputs["key_user"] != user or inputs["key_last"] != last)
         )
         if differs:
             self.event(KEY_MISMATCH)
-            if not valid and not inputs["key_valid"]:
-                self.ambiguous("TUSER or TLAST differ while both TVALID are low")
             if not enable and self.mode == "idle":
                 self.ambiguous("guide and key differ while disabled")
 

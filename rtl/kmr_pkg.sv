@@ -10,7 +10,7 @@ package kmr_pkg;
   localparam int FLAG_ROW_FIRST = 3;
   localparam int FLAG_ROW_LAST = 4;
   localparam int FLAG_BEYOND = 5;
-  localparam int FLAG_TAG = 6;
+  localparam int FLAG_START = 6;  // the slot made by a frame start
 
   localparam int STATUS_WIDTH = 7;
 

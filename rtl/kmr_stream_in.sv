@@ -31,7 +31,6 @@ module kmr_stream_in
   output logic [9:0]              key_out,
   output logic                    load,
   output logic                    blend_frame,
-  output logic                    frame_tag,
   output logic [STATUS_WIDTH-1:0] events
 );
 
@@ -86,7 +85,6 @@ module kmr_stream_in
   logic        final_q;
   logic [15:0] period_count_q;
   logic [15:0] period_q;
-  logic        tag_q;
   logic        complete_q;
   logic        enable_low_q;
 
@@ -140,7 +138,7 @@ module kmr_stream_in
     flags_out[FLAG_ROW_FIRST] = start | ((take | pad) & first_row);
     flags_out[FLAG_ROW_LAST] = (take | pad) & last_row;
     flags_out[FLAG_BEYOND] = drain;
-    flags_out[FLAG_TAG] = start ? ~tag_q : tag_q;
+    flags_out[FLAG_START] = start;
   end
 
   assign en_out = start | line_position | flush;
@@ -161,7 +159,6 @@ module kmr_stream_in
       drain_wait_q <= 1'b0;
       drain_count_q <= 2'd0;
       final_q <= 1'b0;
-      tag_q <= 1'b0;
     end else if (start) begin
       active_q <= 1'b1;
       accept_q <= 1'b1;
@@ -174,7 +171,6 @@ module kmr_stream_in
       drain_wait_q <= 1'b0;
       drain_count_q <= 2'd0;
       final_q <= 1'b0;
-      tag_q <= ~tag_q;
     end else begin
       // long line excess
       if (long_line) begin
@@ -319,12 +315,13 @@ module kmr_stream_in
 
   assign load = start;
   assign blend_frame = blend & complete_q & ~enable_low_q & same_size;
-  assign frame_tag = tag_q;
 
   // status events
   always_comb begin
     events = '0;
-    events[STATUS_KEY_MISMATCH] = (key_valid_q != guide_valid_q) | (key_user_q != guide_user_q) | (key_last_q != guide_last_q);
+    // TUSER and TLAST carry nothing while TVALID is low
+    events[STATUS_KEY_MISMATCH] = (key_valid_q != guide_valid_q) |
+                                  (guide_valid_q & ((key_user_q != guide_user_q) | (key_last_q != guide_last_q)));
     events[STATUS_SHORT_LINE] = short_line;
     events[STATUS_LONG_LINE] = long_line;
     events[STATUS_EARLY_SOF] = start & active_q;

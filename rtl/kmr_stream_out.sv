@@ -1,11 +1,18 @@
 // Matte output port registers
+//
+// Every position leaves the pixel pipeline a fixed 26 cycles after it is made,
+// in the order in which it was made, and the position made by a frame start
+// carries FLAG_START. The count of frame starts whose position has not yet
+// arrived here is therefore at most 26, and a position with a count above zero
+// was made before the latest start, so it belongs to an abandoned frame and is
+// dropped, however many starts came after it.
 module kmr_stream_out (
   input  logic clk,
   input  logic rst_n,
   input  logic en_in,
   input  logic [kmr_pkg::FLAG_WIDTH-1:0] flags_in,
   input  logic [9:0] matte,
-  input  logic frame_tag,
+  input  logic frame_start,
   output logic [9:0] mout_tdata,
   output logic mout_tvalid,
   output logic mout_tuser,
@@ -14,10 +21,23 @@ module kmr_stream_out (
 
   import kmr_pkg::*;
 
-  logic transfer;
+  logic [5:0] starts_ahead_q;
+  logic       start_here;
+  logic       transfer;
 
-  // Positions of an abandoned frame carry the old tag and are dropped here.
-  assign transfer = en_in && flags_in[FLAG_PIX] && !flags_in[FLAG_BEYOND] && (flags_in[FLAG_TAG] == frame_tag);
+  assign start_here = en_in && flags_in[FLAG_START];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starts_ahead_q <= '0;
+    end else if (frame_start && !start_here) begin
+      starts_ahead_q <= starts_ahead_q + 6'd1;
+    end else if (!frame_start && start_here) begin
+      starts_ahead_q <= starts_ahead_q - 6'd1;
+    end
+  end
+
+  assign transfer = en_in && flags_in[FLAG_PIX] && !flags_in[FLAG_BEYOND] && (starts_ahead_q == 6'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -50,7 +50,8 @@ module kmr_temporal (
   logic request;
   logic request_q;
   logic discard_q;
-  logic [3:0] load_q;
+  logic load_q;
+  logic [2:0] stale_load_q;
   logic sent_q;
   logic taken_q;
   logic stale_up_q;
@@ -89,7 +90,7 @@ module kmr_temporal (
       held_now = held_q - 23'd1;
     end
 
-    if (load_q[3] && !blend) begin
+    if (stale_load_q[2]) begin
       stale_now = held_now;
     end else if (stale_up_q) begin
       stale_now = stale_q + 23'd1;
@@ -108,11 +109,15 @@ module kmr_temporal (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load_q <= '0;
+      load_q <= 1'b0;
+      stale_load_q <= '0;
       held_q <= '0;
       stale_q <= '0;
     end else begin
-      load_q <= {load_q[2:0], frame_load};
+      load_q <= frame_load;
+      // In the cycle after its start, the shadow holds that frame's blend
+      // decision, so each start's load carries its own decision.
+      stale_load_q <= {stale_load_q[1:0], load_q && !blend};
       held_q <= held_now;
       stale_q <= stale_now;
     end

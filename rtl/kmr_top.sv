@@ -178,7 +178,6 @@ module kmr_top
   logic [FLAG_WIDTH-1:0] input_flags;
   logic [9:0]            input_guide;
   logic [9:0]            input_key;
-  logic                  frame_tag;
 
   kmr_stream_in u_stream_in (
     .clk              (clk),
@@ -203,7 +202,6 @@ module kmr_top
     .key_out          (input_key),
     .load             (load),
     .blend_frame      (blend_frame),
-    .frame_tag        (frame_tag),
     .events           (input_events)
   );
 
@@ -433,7 +431,7 @@ module kmr_top
     .en_in       (temporal_en),
     .flags_in    (temporal_flags),
     .matte       (matte),
-    .frame_tag   (frame_tag),
+    .frame_start (load),
     .mout_tdata  (mout_tdata),
     .mout_tvalid (mout_tvalid),
     .mout_tuser  (mout_tuser),

@@ -2,8 +2,9 @@
 //
 // Taking column x of row r emits the centre (x-1, r-1), and the last centre
 // of a row one position after the row's last column. The flags of the row
-// being centred are kept from the start of each row, and the four copy
-// controls tell the datapath which edge row or column to replicate.
+// being centred are kept from the start of each row, the start mark stays with
+// its own position, and the four copy controls tell the datapath which edge
+// row or column to replicate.
 module kmr_window
   import kmr_pkg::*;
 (
@@ -21,8 +22,7 @@ module kmr_window
   localparam logic [FLAG_WIDTH-1:0] ROW_MASK =
     (FLAG_WIDTH'(1) << FLAG_ROW_FIRST) |
     (FLAG_WIDTH'(1) << FLAG_ROW_LAST) |
-    (FLAG_WIDTH'(1) << FLAG_BEYOND) |
-    (FLAG_WIDTH'(1) << FLAG_TAG);
+    (FLAG_WIDTH'(1) << FLAG_BEYOND);
 
   logic                  pixel;
   logic                  start;
@@ -43,6 +43,7 @@ module kmr_window
     centre_flags[FLAG_PIX] = emit | pending_q;
     centre_flags[FLAG_SOL] = emit & after_start_q;
     centre_flags[FLAG_EOL] = pending_q;
+    centre_flags[FLAG_START] = flags_in[FLAG_START];
   end
 
   // edge replication

@@ -35,6 +35,8 @@ Resets
 ``rst_n`` and ``ctl_rst_n`` are active low and may be asynchronous to the clocks at the pins, since each passes a two-flop synchronizer inside.
 Either may be asserted alone.
 A reset of the core alone loses any frame in progress and clears the block's count of what the frame store holds, so the frame store must be emptied by the same reset.
+The block still sends matte transfers until the end of its first cycle in reset, two cycles after ``rst_n`` falls, so the store must drop those too.
+To do both, ``rst_n`` must be held low for at least three ``clk`` cycles, and the store must be kept empty while it is low.
 A reset of the control domain alone lets the core finish and drain its frame, and the block then takes no frame until software enables it again.
 
 Streams
@@ -47,8 +49,13 @@ The matte output has no TREADY either, and its receiver must take a pixel in eve
 The frame store is a FIFO that must take every matte transfer of the block and return the pixels in order on the ``prev_`` stream, with ``prev_tuser`` on each frame's first pixel and ``prev_tlast`` on each line's last.
 It must be emptied by the block's core reset, and it must hold two frames, since during a frame that is not blended the old contents are discarded while the new matte comes in.
 It should have the pixel ready when ``prev_tready`` rises.
-A missing pixel is an underflow, so its position is not blended, and the block discards that pixel when it arrives, in the next cycle in which it asks for no pixel.
-After the block's reset, an enable, a size change or an abandoned frame, the block blends nothing for one frame and discards everything the store held before it, so the store needs no control of its own.
+A missing pixel is an underflow.
+Its position and the rest of that run of requests are not blended, up to the end of the line (or of the frame when lines are sent back to back), and the block discards the missed pixel in the next cycle in which it asks for no pixel.
+After the block's reset, an enable, a size change or an abandoned frame, the next frame is not blended and the block discards everything the store held before it, so the store needs no control of its own.
+The discard takes one pixel in each cycle without a request.
+With a store that has each pixel ready, only that one frame goes unblended if it lasts, from its first pixel to the next frame's, at least as many cycles as the store held pixels.
+Otherwise the positions that ask before the last stale pixel has gone are not blended either.
+At 60 frames a second a stored 1280x720 frame (921,600 pixels) goes within one frame period (1,250,000 cycles).
 With no frame store attached, ``prev_tvalid`` must be tied low and ``CTRL.BLEND`` left clear. ``prev_tready`` may then stay high.
 
 For the stated latency the source must send each frame's lines without gaps inside them and leave at least ``3T + 32`` idle cycles of vertical blanking, where ``T`` is the line period in cycles.

@@ -151,10 +151,11 @@ Video streams
 
 Guide and key arrive in lock step, one pixel in each cycle in which ``vin_guide_tvalid`` is high, and there is no TREADY.
 The block takes the pixel's position from the guide's TUSER and TLAST.
-A cycle in which the key's TVALID, TUSER or TLAST differs from the guide's sets ``STATUS.KEY_MISMATCH``, and the key's data is used as it stands.
+A cycle in which the key's TVALID differs from the guide's, or in which both are high and the key's TUSER or TLAST differs, sets ``STATUS.KEY_MISMATCH``, whether or not the refiner is enabled, and the key's data is used as it stands.
 
-A frame opens with a pixel that has TUSER set, while the refiner is enabled (``CTRL.ENABLE`` as it stands in that cycle) and no frame is in progress.
-The control registers are copied to the core's shadow in the same cycle.
+A frame opens with a pixel that has TUSER set, while the refiner is enabled and no frame is in progress.
+A pixel offered in cycle ``c`` is judged in cycle ``c+1``, behind the port register, so the ``CTRL.ENABLE`` that decides whether it starts a frame or counts as a stray is the value in cycle ``c+1``.
+A frame start loads the control registers into the core's shadow at the clock edge that ends cycle ``c+1``, so a write whose handshake completes at the edge that ends cycle ``c`` is taken by that frame.
 The frame then takes ``H`` lines of ``W`` pixels, the last of each with TLAST, and closes once its drain has ended.
 
 The matte stream carries exactly ``W`` times ``H`` transfers for every complete frame, in raster order, with ``mout_tuser`` on the first and ``mout_tlast`` on the last of each line.
@@ -172,14 +173,21 @@ In a blended frame the block raises ``prev_tready`` for each matte pixel, in ras
 A cycle with ``prev_tready`` and ``prev_tvalid`` both high is a transfer.
 Its data is the previous matte at that position, unless the block still has stale pixels to discard (see below).
 A cycle in which a position asks with ``prev_tready`` and ``prev_tvalid`` is low is an underflow.
-That position takes its matte unblended, ``STATUS.PREV_UNDERFLOW`` is set, and the missed pixel is counted as stale, so that it is discarded when it comes.
+That position and the rest of its run of requests take their matte unblended, up to the end of the line (or of the frame when lines are sent back to back).
+``STATUS.PREV_UNDERFLOW`` is set, and the missed pixel is counted as stale and discarded in the next cycle without a request.
 ``prev_tuser`` must be high on the transfer for a frame's first pixel and low on the others, and ``prev_tlast`` high on the transfer for each line's last pixel and low on the others.
 Any other value on a transfer that the blend uses sets ``STATUS.PREV_ALIGN``, and the data is used as it stands.
 
 The block counts the pixels that the store holds and those at its head that are stale.
-Stale pixels are taken with ``prev_tready`` in cycles in which no position asks, and discarded.
+Stale pixels are taken with ``prev_tready``, one a cycle and only in cycles in which no position asks, and discarded.
 A position that asks while stale pixels remain takes a pixel as well, discards it and gives its matte unblended.
-Early in a frame that is not blended (four cycles after its first pixel is offered), everything the store holds is counted as stale, so the next frame blends with this frame's matte whatever the store held before.
+Early in a frame that is not blended (four cycles after its first pixel is offered), everything the store holds is counted as stale.
+The positions of a frame that a frame start cuts off still ask, up to the second cycle after the new frame's first pixel is offered, though their matte is dropped, and this stale load allows for the pixels they take.
+
+The next frame blends with this frame's matte only once every stale pixel has gone.
+With a store that has each pixel ready, that needs the frame that is not blended to last, from its first pixel to the next frame's, at least as many cycles as the store held pixels.
+Otherwise the positions that ask before the last stale pixel has gone are not blended.
+For example, after a change from 1280x720 to 640x360 with lines back to back and the least blanking, about 687,000 pixels are still stale when the first small frame ends, and some 340 frames go unblended.
 The exact rules, cycle by cycle, are in the specification's Frame store section.
 
 Stream errors
@@ -196,7 +204,7 @@ Stream errors
      - the line has ``W`` pixels, columns ``x+1`` to ``W-1`` computed from copies of column ``x``. The pad positions occupy the ``W-1-x`` cycles after the short line's last pixel (a TUSER among them starts a frame as below)
    * - pixel that starts no frame, offered while a short line is padded, in a line above the frame's last
      - ``STRAY``
-     - the frame is abandoned: the pad of that cycle is its last position, its transfers so far are a prefix of its matte and none follows. Later pixels are strays until the next TUSER, and the next frame is not blended
+     - the frame is abandoned, and the pad of that cycle is its last position. Every matte pixel ``(x, y)`` whose input ``(x+3, y+3)``, limited to the frame, was already taken still leaves at its own time, and no other does. A frame start before then cuts them off as an early start does. Later pixels are strays until the next TUSER, which opens a frame without ``EARLY_SOF``, and the next frame is not blended
    * - pixel that starts no frame, offered while the frame's last line is padded
      - ``STRAY``
      - the pixel is dropped and the frame goes on to its drain
@@ -209,12 +217,12 @@ Stream errors
    * - stray pixel: a pixel without TUSER while no frame is open and the refiner is enabled
      - ``STRAY``
      - the pixel is dropped
-   * - guide and key differ in TVALID, TUSER or TLAST
+   * - key's TVALID differs from the guide's, or both are high and its TUSER or TLAST differs
      - ``KEY_MISMATCH``
-     - the guide decides; the key's data is used as it stands
+     - the guide decides, and the key's data is used as it stands
    * - previous-frame pixel missing
      - ``PREV_UNDERFLOW``
-     - that pixel's matte is unblended
+     - that position and the rest of its run of requests are unblended
    * - ``prev_tuser`` or ``prev_tlast`` out of step
      - ``PREV_ALIGN``
      - the data is used as it stands
@@ -223,8 +231,9 @@ Every input-side event sets its status bit at the clock edge that ends the cycle
 ``LONG_LINE`` is recorded on the pixel of column ``W-1`` that lacks TLAST, and the pixels dropped after it never count as stray.
 ``PREV_ALIGN`` is checked only on transfers that the blend uses, so an underflow position or a discarded pixel checks nothing.
 The status lives in the core domain, so a control reset alone keeps it.
-While the refiner is disabled, pixels are dropped without a status bit, and a TUSER neither starts nor abandons a frame.
+While the refiner is disabled, pixels that no frame takes are dropped without ``STRAY``, and a TUSER starts no frame.
 A frame in progress when ``CTRL.ENABLE`` is cleared is finished and drained, because the core uses its shadow copy until the next frame start.
+Inside such a frame a TUSER is taken as an ordinary pixel, and the frame's lines set ``SHORT_LINE`` and ``LONG_LINE`` as usual.
 
 Registers
 =========
@@ -375,10 +384,12 @@ A write to ``ID`` is ignored and answers OKAY.
 Handshakes
 ----------
 
-A write is taken when ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no write response is waiting.
-``s_axil_awready`` and ``s_axil_wready`` then rise together for one cycle, the register changes at the end of that cycle, and ``s_axil_bvalid`` rises in the next cycle and stays high until ``s_axil_bready``.
-A read is taken when ``s_axil_arvalid`` is high and no read response is waiting.
-``s_axil_arready`` rises for one cycle, the register is sampled at the end of that cycle, and ``s_axil_rvalid`` with the data rises in the next cycle and stays high until ``s_axil_rready``.
+Cycles here are ``ctl_clk`` cycles.
+``s_axil_awready`` and ``s_axil_wready`` rise together for one cycle, in the cycle after the first one in which ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high, ``s_axil_bvalid`` is low and no write is taken.
+The write is taken in that cycle, the register changes at its end, and ``s_axil_bvalid`` rises in the next cycle and stays high until ``s_axil_bready``.
+``s_axil_arready`` rises for one cycle, in the cycle after the first one in which ``s_axil_arvalid`` is high, ``s_axil_rvalid`` is low and no read is taken.
+The read is taken in that cycle, the register is sampled at its end, and ``s_axil_rvalid`` with the data rises in the next cycle and stays high until ``s_axil_rready``.
+For example, a write whose valids both rise in cycle ``k`` with no response waiting is taken in cycle ``k+1``, and ``s_axil_bvalid`` is high from cycle ``k+2``.
 Reads and writes are independent of each other.
 
 Where requests meet
@@ -390,7 +401,7 @@ Where requests meet
    * - Case
      - Outcome
    * - AXI4-Lite write in the cycle of the frame-start shadow load
-     - The shadow takes each register as it stood before the clock edge of the load. A write that completes at that same edge is taken at the next frame start.
+     - The load is at the clock edge that ends cycle ``c+1`` for a first pixel offered in cycle ``c``, and the shadow takes each register as it stood before that edge. A write that completes at that same edge is taken at the next frame start.
    * - write-one-to-clear of ``STATUS`` in the same ``clk`` cycle as a new error of that bit
      - The error wins and the bit stays set. The clear is applied exactly once, at the first ``clk`` edge after the write, so an error after that edge sets the bit again and is not lost.
    * - timing of the status against the pixels
@@ -402,7 +413,7 @@ Where requests meet
    * - frame start during a drain
      - As an early frame start: ``EARLY_SOF``, the old frame stops, the new frame is taken and is not blended.
    * - ``prev_tuser`` out of step
-     - ``PREV_ALIGN`` is set and the data is used. The block does not resynchronize to ``prev_tuser``, since it counts pixels, so the frame store must be emptied whenever ``rst_n`` resets the block.
+     - ``PREV_ALIGN`` is set and the data is used. The block does not resynchronize to ``prev_tuser``, since it counts pixels, so the frame store must be emptied whenever ``rst_n`` resets the block. It must also drop the matte transfers that the block sends up to the end of its first cycle in reset, two cycles after ``rst_n`` falls. Holding ``rst_n`` low for at least three ``clk`` cycles and keeping the store empty while it is low does both.
    * - TUSER and TLAST on the same pixel
      - The frame starts, the TLAST is an early one and the line is padded (``SHORT_LINE``).
    * - write of ``FRAME_SIZE`` while a frame is in progress
@@ -424,7 +435,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - Afterwards
    * - ``rst_n`` alone
      - pipeline, line-buffer control, shadow copies and status are reset; any frame in progress is lost
-     - ``mout_tvalid`` and ``prev_tready`` low, video input ignored. AXI4-Lite keeps working, and ``STATUS`` reads zero. A clear request made meanwhile has no effect.
+     - ``mout_tvalid`` and ``prev_tready`` low, video input ignored. AXI4-Lite keeps working, and ``STATUS`` reads zero from the second cycle in reset. A read sampled at the end of the first cycle returns the value before. A clear request made meanwhile has no effect.
      - the first frame start with ``CTRL.ENABLE`` set opens a frame, which is not blended
    * - ``ctl_rst_n`` alone
      - control registers return to their reset values, so the refiner is disabled

@@ -102,8 +102,11 @@ One copy for a whole unit would not do, since an idle cycle would then hold ever
 A unit with no register stage of its own (the line-buffer manager) uses its consumer's copy.
 No enable net crosses more than one unit.
 
-Every position carries flags: ``pix`` (the position carries row data), ``sol`` and ``eol`` (first and last column), ``row_first`` and ``row_last``, ``beyond`` (a drain row below the frame, whose data is replaced by replication) and the frame tag.
+Every position carries flags: ``pix`` (the position carries row data), ``sol`` and ``eol`` (first and last column), ``row_first`` and ``row_last``, ``beyond`` (a drain row below the frame, whose data is replaced by replication) and ``start`` (the position made by a frame start).
 Only positions with ``pix`` set and ``beyond`` clear make output transfers, so reset state and unwritten SRAM words never leave the block.
+Every position leaves the pixel pipeline exactly 26 cycles after it is made, in order.
+The stream output counts the frame starts whose ``start`` position has not yet reached it (at most 26) and drops every position that arrives while that count is above zero.
+No position of an earlier frame is therefore sent, whatever the number and spacing of the starts after it.
 
 Window stages
 -------------
@@ -127,11 +130,12 @@ Once the next line's first pixel is taken, no more flush positions are made for 
 With lines at a constant period the tail of a line therefore leaves at the same latency whether it is pushed out by flush positions or by the next line.
 
 The stream input measures the line period ``T`` as the number of cycles between the first pixels of the frame's last two lines (saturating at 65,535).
-After the frame's last line it makes the drain: three lines of ``W`` drain positions, the first starting ``T`` cycles after the first pixel of the last line and each further one ``T`` cycles after the one before, each followed by its flush as above.
+After the frame's last line it makes the drain: three lines of ``W`` drain positions, the first starting ``T`` cycles after the first pixel of the last line, or in the cycle after that line's last position if that comes later, and each further one ``T`` cycles after the one before, each followed by its flush as above.
 The frame is complete when the last drain line's flush has ended.
 A frame start is taken only when the previous frame is complete, so a new frame always starts on an empty pipeline, even after a change of frame size or parameters.
 A frame start that arrives earlier abandons the old frame (see Errors).
 With ``L`` the cycle of the last line's first pixel, the frame is complete after cycle ``L + 3T + W + 30``.
+When the last line's last position comes after cycle ``L + T - 1``, the frame is complete later by as many cycles.
 Pixels that are dropped do not stop a flush, and a drain line also ends the flush of the line before it.
 
 Latency
@@ -263,7 +267,7 @@ For a blended frame, each matte position takes one previous-frame pixel ``v`` fr
 
 The RTL forms the same value as ``((256 - WT) * v + WT * s + 128) >> 8``, for the reason given under Blur, with ``WT * s + 128`` formed a stage ahead of the previous-frame pixel.
 
-A frame is blended when ``CTRL.BLEND`` is set and the previous frame was complete, was itself enabled and had the same frame size.
+A frame is blended when ``CTRL.BLEND`` is set, the previous frame was complete and had the same frame size, and ``CTRL.ENABLE`` has stayed set since that frame's start.
 The first frame after a reset, after the refiner is enabled, after a change of frame size or after an abandoned frame is not blended.
 In a frame that is not blended, ``m = s``.
 
@@ -288,9 +292,12 @@ Stale pixels are discarded in cycles without a request.
 That way the block never asks for more stale pixels than there are.
 Each pixel taken in such a cycle is discarded and takes one away from ``stale``.
 
-For a frame that is not blended, ``stale`` is set to ``held`` at the clock edge that ends the fourth cycle after the one in which the frame's first pixel is offered at the input ports, so everything that the store holds from earlier frames is discarded during that frame.
+For a frame that is not blended, ``stale`` is set to ``held`` at the clock edge that ends the fourth cycle after the one in which the frame's first pixel is offered at the input ports, so everything that the store holds from earlier frames is discarded from then on.
 By then no transfer of an abandoned frame can follow, and the frame's own matte has not begun.
-The store then starts the next frame with this frame's first matte pixel, whatever was left in it by a change of size, a disable, an abandoned frame or an underflow.
+Stale pixels go at one a cycle, and only in cycles without a request.
+With a store that has each pixel ready, they have all gone when this frame lasts, from its first pixel to the next frame's, at least as many cycles as the store held pixels.
+The next frame then starts on this frame's first matte pixel, whatever was left in the store by a change of size, a disable, an abandoned frame or an underflow.
+Otherwise the next frame's positions that ask before the last stale pixel has gone are not blended.
 After an underflow in a blended frame the positions of the rest of that run of requests are not blended, and the missed pixel is discarded in the next cycle without a request, normally the line's horizontal blanking.
 Alignment is restored from there on.
 
@@ -305,7 +312,7 @@ The stream input checks TUSER and TLAST against its counters, repairs the stream
 * A long line (no TLAST on column ``W-1``) ends at column ``W-1``. Further pixels are dropped up to and including the next one with TLAST, or until a frame start.
 * A frame start (TUSER) that arrives before the frame is complete, including during the drain, abandons the rest of the old frame. No transfer of the old frame is made later than two cycles after the new start is taken, and those made are a prefix of its matte. The next frame is not blended.
 * A pixel that arrives while no frame is open (after a frame's last line, or after enabling, before TUSER) is dropped.
-* Guide and key are taken together on the guide's TVALID, TUSER and TLAST. A cycle in which the two streams differ in any of these is recorded, and the key's data is used as it stands.
+* Guide and key are taken together on the guide's TVALID, TUSER and TLAST. A cycle in which the two TVALID differ, or in which both are high and TUSER or TLAST differs, is recorded, and the key's data is used as it stands.
 * ``prev_tuser`` must be set on the first pixel of a frame and only there, and ``prev_tlast`` on the last pixel of each line. A difference is recorded and the data is used as it stands.
 
 Memories

@@ -920,7 +920,7 @@ def simulate_store(stream, schedules, store, load_delay, include_optional, trace
     return mattes, events, ready_cycles, prev_transfers, entries
 
 
-def expected(stimulus, writes, clears=(), store=(), options=None, drain=None):
+def expected(stimulus, writes, clears=(), store=(), options=None, drain=None, traces=None):
     options = options or Options()
     stream = StreamInput(stimulus, writes, clears, options).run()
     end_cycle = stream.end_cycle if drain is None else len(stimulus) + drain
@@ -933,10 +933,14 @@ def expected(stimulus, writes, clears=(), store=(), options=None, drain=None):
         base += frame.width * frame.height
 
     # Counts may depend on readings the cases cannot avoid, so they are ranges.
+    # A list passed as traces takes each reading's store trace, in run order.
     runs = []
     for delay in STORE_LOAD_DELAYS:
         for include in (False, True):
-            runs.append(simulate_store(stream, schedules, store, delay, include))
+            trace = None if traces is None else []
+            runs.append(simulate_store(stream, schedules, store, delay, include, trace))
+            if traces is not None:
+                traces.append(trace)
     mattes, store_events, ready, taken, entries = runs[0]
     for other in runs[1:]:
         if other[0] != mattes or other[1] != store_events or other[4] != entries:

@@ -10,8 +10,8 @@ WRITE_DELAY = 8
 SYNC_DELAY = 2
 TRANSFER_DELAY = 28
 REQUEST_LEAD = 3
-# "three cycles after the start" read from the pins and from the port registers
-STORE_LOAD_DELAYS = (3, 4)
+# cycles from an unblended frame's first offer to the edge at which stale takes held
+STORE_LOAD_DELAY = 4
 ABANDON_GRACE = 2
 
 # status bits
@@ -64,6 +64,7 @@ ENTRY_USER = 1 << 10
 ENTRY_LAST = 1 << 11
 ENTRY_MARK = 1 << 12
 ENTRY_ASKS = 1 << 13
+ENTRY_OPTIONAL = 1 << 14
 ENTRY_CYCLE_SHIFT = 16
 
 # frame store instructions
@@ -340,6 +341,8 @@ class Frame:
     key: list
     fate: str = "open"
     end: int = -1
+    cut: int = -1
+    cut_by: str = ""
     line_starts: list = field(default_factory=list)
     period: int = 0
     drain_start: int = 0
@@ -402,6 +405,7 @@ class StreamInput:
         self.frames = []
 
         self.current = None
+        self.tail = None
         self.mode = "idle"
         self.column = 0
         self.row = 0
@@ -469,6 +473,7 @@ class StreamInput:
     # frames
 
     def start_frame(self, cycle, pixel):
+        self.cut_tail(cycle, "start")
         if self.mode != "idle":
             self.event(EARLY_SOF)
             self.abandon(cycle)
@@ -506,6 +511,14 @@ class StreamInput:
     def interrupted(self, frame, cycle, fate):
         frame.fate = fate
         frame.end = cycle
+
+        # A collided frame's positions go on down the pipeline until the next
+        # frame start or core reset cuts them.
+        if fate == "collision":
+            self.tail = frame
+        else:
+            frame.cut = cycle
+            frame.cut_by = "reset" if fate == "reset" else "start"
         if frame.blended and frame.rows_taken > 3 and fate != "reset":
             self.ambiguous("blended frame interrupted after its matte began")
         if self.mode == "drain" and abs(frame.completion - cycle) <= 8:
@@ -517,6 +530,12 @@ class StreamInput:
 
     def abandon(self, cycle, fate="abandoned"):
         self.interrupted(self.current, cycle, fate)
+
+    def cut_tail(self, cycle, cause):
+        if self.tail is not None:
+            self.tail.cut = cycle
+            self.tail.cut_by = cause
+            self.tail = None
 
     # positions
 
@@ -609,6 +628,7 @@ class StreamInput:
 
     def reset_core(self, cycle):
         self.reset_cycles.add(cycle)
+        self.cut_tail(cycle, "reset")
         if self.current is not None:
             self.interrupted(self.current, cycle, "reset")
         if self.last_completion is not None and 0 <= cycle - self.last_completion <= 8:
@@ -783,18 +803,13 @@ def schedule_frame(frame, base, options):
             if cycle is None:
                 continue
             cycles[(row, column)] = cycle
-            if frame.fate in ("complete", "collision"):
+            if frame.cut < 0 or cycle <= frame.cut:
                 certain.add((row, column))
-            elif frame.fate == "reset":
-                if cycle <= frame.end:
-                    certain.add((row, column))
-            elif cycle <= frame.end:
-                certain.add((row, column))
-            elif cycle <= frame.end + ABANDON_GRACE:
+            elif frame.cut_by == "start" and cycle <= frame.cut + ABANDON_GRACE:
                 optional.add((row, column))
             if frame.blended:
                 request = cycle - REQUEST_LEAD
-                if frame.fate == "reset" and request > frame.end:
+                if frame.cut_by == "reset" and request > frame.cut:
                     continue
                 requests[request] = (row, column)
     if frame.fate == "complete":
@@ -932,15 +947,14 @@ def expected(stimulus, writes, clears=(), store=(), options=None, drain=None, tr
         schedules.append(schedule_frame(frame, base, options))
         base += frame.width * frame.height
 
-    # Counts may depend on readings the cases cannot avoid, so they are ranges.
-    # A list passed as traces takes each reading's store trace, in run order.
+    # Counts depend on whether the optional transfers are sent, so they are
+    # ranges. A list passed as traces takes each reading's store trace, in run order.
     runs = []
-    for delay in STORE_LOAD_DELAYS:
-        for include in (False, True):
-            trace = None if traces is None else []
-            runs.append(simulate_store(stream, schedules, store, delay, include, trace))
-            if traces is not None:
-                traces.append(trace)
+    for include in (False, True):
+        trace = None if traces is None else []
+        runs.append(simulate_store(stream, schedules, store, STORE_LOAD_DELAY, include, trace))
+        if traces is not None:
+            traces.append(trace)
     mattes, store_events, ready, taken, entries = runs[0]
     for other in runs[1:]:
         if other[0] != mattes or other[1] != store_events or other[4] != entries:
@@ -962,6 +976,8 @@ def expected(stimulus, writes, clears=(), store=(), options=None, drain=None, tr
                 if frame.blended:
                     word |= ENTRY_ASKS
                 place = (row, column)
+                if place in item.optional:
+                    word |= ENTRY_OPTIONAL
                 if place in item.certain or place in item.optional:
                     word |= item.cycles[place] << ENTRY_CYCLE_SHIFT
                 transfers.append(word)

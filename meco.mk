@@ -118,3 +118,13 @@ loop-chain:
 	  FLOW_BUILD=$$build $(OPENROAD) flow/loop_chain.tcl > $$build/loop_chain.log 2>&1 || { tail -20 $$build/loop_chain.log; exit 1; }; \
 	  cat $$build/reports/loop_chain.rpt; \
 	done
+
+# Register paths between clk and ctl_clk at ss and ff, and the skew between
+# the two clock pins that keeps them met, in each of the three revisions
+# (reports/clock_pins.rpt of each build folder).
+.PHONY: clock-pins
+clock-pins:
+	for build in $(FLOW_BUILD) $(ECO_BUILD) $(MECO_BUILD); do \
+	  FLOW_BUILD=$$build $(OPENROAD) flow/clock_pins.tcl > $$build/clock_pins.log 2>&1 || { tail -20 $$build/clock_pins.log; exit 1; }; \
+	  echo "$$build"; cat $$build/reports/clock_pins.rpt; \
+	done

@@ -47,7 +47,10 @@ set islands [list \
 # holds loop cells takes a cluster of one mix at their centroid. One cluster
 # of strong cells sits at the centroid of the ten state registers.
 # The mix holds the common kinds at drives 2 and 4, so that a new net in the
-# loop needs no mending buffer.
+# loop needs no mending buffer. The clusters start three sites a cell apart,
+# so that the legaliser fills the free sites nearest each centre on every
+# side. At six sites, crowded clusters beside the state cluster spread to
+# 43 um, past the plan's 40 um.
 set loop_pitch 30.0
 set loop_kinds {
   inv_2 1 inv_4 1 nand2_2 5 nand2_4 1 nor2_2 3 nor2_4 1 a21oi_2 2 o21ai_2 4
@@ -256,7 +259,7 @@ for {set row 0} {$row < $rows} {incr row} {
     set points [dict get $tile_points ${row}_$column]
     set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
-    make_group loop_${row}_$column clk $x $y $loop_kinds 6 1
+    make_group loop_${row}_$column clk $x $y $loop_kinds 3 1
   }
 }
 set state_x 0.0
@@ -267,7 +270,7 @@ foreach inst $state_registers {
   set state_x [expr {$state_x + $x}]
   set state_y [expr {$state_y + $y}]
 }
-make_group state clk [expr {round($state_x / [llength $state_registers])}] [expr {round($state_y / [llength $state_registers])}] $state_kinds 6 1
+make_group state clk [expr {round($state_x / [llength $state_registers])}] [expr {round($state_y / [llength $state_registers])}] $state_kinds 3 1
 
 global_connect
 

@@ -433,7 +433,7 @@ Every ``clk`` sink passes the same number of cells, so that the levels are match
 4. branches into the channels, each taking up to six gate-level cells within 600 um;
 5. the gate level: a clock gate, or for free registers a buffer in its place;
 6. the gate buffer: each gate drives one buffer at the centre of its leaves, and the free registers' gate-level buffer drives one in the same way;
-7. leaf buffers among their sinks, each taking up to 28 sinks within 250 um, or within 400 um for the free registers, which lie scattered.
+7. leaf buffers among their sinks, each taking up to 28 sinks within 250 um.
 
 The groups at each level are made by recursive bisection of the level below, cut across the longer side of the group's box.
 Each buffer is placed at the centre of its group and starts at clkbuf_8 or clkbuf_16 by its estimated load (2 fF for a register clock pin, 7 fF for an SRAM clock pin and 0.3 fF for each um of the group's half perimeter), strong enough for the latest paths.

@@ -158,8 +158,9 @@ foreach inst [$block getInsts] {
 }
 
 # Leaf level: the sinks of every branch, that is each clock gate's registers
-# and each clock's free registers and SRAMs, in groups of at most 32 within
-# 250 um, or 400 um for the free registers, which lie scattered. The blur
+# and each clock's free registers and SRAMs, in groups of at most 28 within
+# 250 um. A leaf of 28 free registers over 315 um reached 157.7 ps at tt on
+# the routed layout (run full-19), past the 150 ps limit. The blur
 # state registers launch and capture the recursion, so they form one group
 # of their own and share one leaf.
 proc leaf_groups {pins span} {
@@ -200,7 +201,7 @@ puts "[llength $gates] clock gates at the centres of their leaves"
 foreach port {clk ctl_clk} {
   set net [root_net $port]
   set free [lmap pin [loads $net] {if {$pin in $gate_inputs} continue; set pin}]
-  set leaves [add_level [leaf_groups $free 400] ${port}_leaf load_cell]
+  set leaves [add_level [leaf_groups $free 250] ${port}_leaf load_cell]
 
   # Gate level: the free registers' leaves get two buffers in series where
   # the gated registers have their gate and its buffer, so that both pass the

@@ -24,7 +24,19 @@ Clocks
 
 ``clk`` is the 75 MHz core clock and enters at the south edge, in the pin gap between the gain and offset SRAM columns.
 ``ctl_clk`` must be ``clk`` divided by two in the chip's clock unit, with its rising edges aligned to every second rising edge of ``clk``.
-The two clocks are timed as one synchronous pair, so the skew between them at the block's pins must be balanced like any other clock branch, and no synchronizer stands between them inside the block.
+The two clocks are timed as one synchronous pair, and no synchronizer stands between them inside the block.
+The block's timing models keep only port arcs, so the register paths between the two clocks (control registers into the shadow and the status clear, and ``STATUS`` into the read data) are checked by no chip-level timing, and the skew between the two pins must stay inside the window below.
+
+=====================================  ==================================================  ================================
+Skew at the pins                       Limiting paths                                      Tolerated
+=====================================  ==================================================  ================================
+``ctl_clk`` later than ``clk``         ``STATUS`` into the read data, hold at ff           at most 0.069 ns
+``ctl_clk`` earlier than ``clk``       control registers into the status clear or the      at most 0.350 ns
+                                       shadow, hold at ff
+=====================================  ==================================================  ================================
+
+These are the worst hold slacks of the two directions at ff, read with the constraints' 0.05 ns hold uncertainty kept, and setup leaves far more room at ss (``make clock-pins`` on run full-19, the smaller of the base and the cell revision).
+A divider that gives ``ctl_clk`` 0.1 ns after ``clk``, for example, fails hold on the read-data paths.
 
 In test mode the chip's clock unit must bypass its divider, so that ``ctl_clk`` carries the tester's shift clock at 25 MHz in phase with ``clk``.
 The control-domain chain is short enough to shift correctly at half rate as well, but the capture clocks must then be the same as in shift.

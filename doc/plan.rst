@@ -715,7 +715,7 @@ Blur loop                at least 1.0 ns of setup slack at ss in the base revisi
 Metal-only reserve       at least 0.3 ns of setup slack at ss at the blur state registers' data pins, from every start point
 Latency                  3T + 31 cycles, limit 3T + 32
 Throughput               one pixel a cycle, 1,280-pixel lines back to back
-Cells                    about 37,000 (estimate, ``RECIP_ENTRIES`` sets the count within its range)
+Cells                    about 37,000 planned; 33,916 synthesized in run full-19, with ``RECIP_ENTRIES`` at its largest
 IR drop                  3% of 1.8 V on each rail, with 6 mW for each SRAM
 =======================  ==============================================================================
 

@@ -333,6 +333,26 @@ Area is standard cells without taps or fill.
      - 0
      - 357,186
      - +1.667
+   * - full-19
+     - clean checkout of 212c5ad (repaired RTL)
+     - routed, GDS, sign-off (make run stopped at the pool check)
+     - +0.586 (sign-off)
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 354,372
+     - +1.623
+   * - pool-5
+     - 212c5ad with the pool and tree changes of d4c67e1, from full-19's scan database
+     - detailed routing and its repairs (not finished when recorded)
+     - -0.149 (repair log)
+     - not read
+     - +0.052 (repair log)
+     - 0
+     - not read
+     - not read
+     - not read
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.
@@ -348,6 +368,8 @@ full-16 was a second release run of the same base and cell revision, a clean che
 full-17 is the release run of the metal-only stage of 678941e (``runs/full-17.rst``).
 pool-2 to pool-4 are the development bases of the plan's second pool, built from full-17's scan database (``runs/pool.rst``); pool-3 and pool-4 have the repair rules of ``flow/repair_rules.tcl``. Their figures are the flow's final reports, and no sign-off was run on them.
 full-18 is the run of the second pool plan at 73afbb7 (``runs/full-18.rst``); its base databases equal pool-4's byte for byte.
+full-19 is the layout of the repaired RTL at 212c5ad (``runs/full-19.rst``); its make run stopped at the pool check, and the rest of its recipe was run by hand on the same build.
+pool-5 is the development base of the pool and tree changes after full-19, built from full-19's scan database at six threads; its figures are the flow's routing repair log, which times the flow's own mode, and it had not reached its final report when recorded.
 
 Clip-snap revision
 ==================
@@ -513,3 +535,11 @@ The revision's loop slack, from the state register back to itself at ss, in each
      - pool-4
      - +1.558
      - as meco-21, a free mux2 or or2 as a buffer where no spare buffer is free (the stage of 1931277); setup +0.517 ns (final report), no slew, capacitance or antenna violation, no cell changed, 432 nets rerouted; development sign-off with this commit's pending rows: 30 checks pass, only ``record`` fails (against full-17's figures); ``make eco-metal-scan-sim`` passes
+   * - full-19
+     - full-19
+     - +1.132
+     - the cell revision of 212c5ad (repaired RTL); setup +0.1839 ns at ss, 240 cells added or moved; SIGNOFF FAIL, 29 checks passed, ``clocks`` fails on the clock slew at tt (153.8 ps), ``record`` on a run without ``--record``
+   * - meco full-19
+     - full-19
+     - not read
+     - the metal-only stage of 212c5ad on full-19's base; setup -1.260 ns at global route, -0.508 and -1.116 ns after the first two routed mending rounds; the stage had not ended when this row was written, and no sign-off ran

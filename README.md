@@ -6,35 +6,36 @@ It is one flat sky130hd block (level `kmr`, top module `kmr_top`) with ten 512x3
 
 ![Routed kmr block](runs/route.png)
 
-The routed base `kmr` with the second spare pool, as drawn by run full-18 of 73afbb7.
+The routed base `kmr` of the repaired RTL, as drawn by run full-19 of 212c5ad.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the chip-level requirements in [doc/integration.rst](doc/integration.rst) and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The table's first three columns come from run full-18, one `make signoff` on a fresh clone of 73afbb7 with an empty build folder and an empty home (`runs/full-18.rst`): sign-off where marked, the flow's final report otherwise.
-Its base and cell revision are those of this commit too: their inputs have not changed since 73afbb7.
-This commit's metal-only stage (`flow/eco_metal.tcl`) is newer than full-18's and has had no release run; its column is trial meco-22, the stage run on full-18's base (the same database byte for byte), with a development sign-off (`runs/pool.rst`).
-Release 1.3 is not released, since no release run has signed off `kmr_meco`, so release 1.2 stays the released design.
+The figures below come from run full-19, one `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of 212c5ad with an empty build folder and an empty home (`runs/full-19.rst`): sign-off where marked, the flow's final report otherwise.
+212c5ad holds three RTL repairs: an abandoned frame no longer sends matte after two or more later frame starts, a blended start cut off within three cycles no longer loads the stale count, and TUSER and TLAST set `KEY_MISMATCH` only while TVALID is high.
+The make run stopped at the pool check (`make spare-check`: one loop cluster spread 42.9 um against the plan's 40 um), and the rest of its recipe was run by hand on the same build.
+On that layout the base and the cell revision fail sign-off on the clock slew at tt (157.7 and 153.8 ps against 150 ps, on the pins of one free registers' leaf), and on nothing else but the cell revision's comparison with recorded figures.
+This commit mends both in the flow: the loop clusters start closer together (`flow/spares.tcl`), and the free registers' leaves take 250 um like the gated ones (`flow/cts_levels.tcl`).
+Development run pool-5 lays the base out again from full-19's scan database with both changes: the pool check passes, the tree has 320 leaves against 298, and its routing repairs read setup -0.149 ns at ss where full-19's read +0.079 ns in the same measure (the flow's repair log, before the final report); it had not reached its final report when this commit was made (`runs/full-19.rst`).
+No release run has signed off this commit, so release 1.2 stays the released design.
 
-| Target | Limit | Base `kmr` (full-18) | Cell ECO `kmr_eco` (full-18) | Metal-only `kmr_meco` (full-18, stage of 73afbb7) | Metal-only `kmr_meco` (meco-22, this commit's stage) |
-|---|---|---|---|---|---|
-| Setup at ss, 75 MHz, every mode and corner | at least 0 | +0.518 ns (sign-off) | +0.297 ns (sign-off) | +0.156 ns (sign-off) | +0.517 ns (development sign-off) |
-| Hold at ff | at least 0 | +0.051 ns (sign-off) | +0.051 ns (sign-off) | +0.051 ns (sign-off) | +0.051 ns (development sign-off) |
-| Blur loop slack at ss | base at least +1.0 ns; state registers 0.3 ns | +1.667 ns; +0.824 ns | +1.049 ns; +0.297 ns | +0.956 ns; +0.156 ns | +1.558 ns; +0.834 ns |
-| Cells changed | `kmr_eco` at most 250 added or moved; `kmr_meco` none | 33,744 synthesized, plus a pool of 1,062 | 231 added or moved (sign-off) | 0 (sign-off); 453 nets rerouted | 0 (development sign-off); 439 nets rerouted |
-| Slew, capacitance, antennas at ss | none over | none (sign-off) | none (sign-off) | 68 slew pins (sign-off) | none (development sign-off) |
-| Clock network power | at most 11.3 mW | 8.82 mW of 111.46 mW (sign-off) | 8.71 mW of 111.28 mW (sign-off) | 8.82 mW of 111.51 mW (sign-off) | 8.82 mW of 111.50 mW (development sign-off) |
-| `clk` insertion and skew at ss | 3.5 ns and 0.40 ns | 3.145 to 3.904 ns, 0.759 ns (pending) | the base's tree less its spare flops' leaves | the base's tree | the base's tree |
-| Tree cells | at most 460 | 497 (pending) | 490 | 497 | 497 |
-| Launch minus capture, three worst setup paths | at most +0.15 ns | +0.529, +0.542, +0.542 ns (pending) | +0.363, +0.363, +0.364 ns | +0.346, +0.346, +0.346 ns | +0.529, +0.543, +0.542 ns (the base's paths) |
-| Utilization | 46% | 45.85% with the pool, 45.73% without | 45.76% | 45.85% | 45.85% |
-| IR drop, clock slew at tt | 3%, 150 ps | 8.68 mV, 136.6 ps (sign-off) | 8.67 mV, 136.6 ps (sign-off) | 8.69 mV, 136.6 ps (sign-off) | 8.69 mV, 136.6 ps (development sign-off) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); `--release` PASS (30 checks) | SIGNOFF PASS (30 checks); `--release` PASS (31 checks) | SIGNOFF FAIL (28 checks pass; `slack` fails on a pending row under which nothing fails, `electrical` open) | development sign-off: 30 checks pass, `record` fails against the recorded figures of the tree it ran from (full-17's); no release run |
-
-- `kmr` (base, second spare pool): signed off in full-18. With the loop clusters it keeps the plan's limits: loop +1.667 ns against 1.0 ns, state registers +0.824 ns against the metal-only reserve of 0.3 ns. The four tree targets stay pending with full-18's figures.
-- `kmr_eco` (clip snap, new set of every mask): signed off in full-18, 231 cells added or moved. `make eco-repeat` passed on full-18's build.
-- `kmr_meco` (clip snap in metal only): not signed off by a release run. In full-18 (the stage of 73afbb7) setup holds at +0.156 ns and no cell changes, but 68 pins break the slew limit at ss. This commit's stage changes where the new flops and the gates of the shadowed field bind, how new pins join buffer trees, and how slew is mended (`runs/pool.rst`); on full-18's base it gives setup +0.517 ns, hold +0.051 ns, no pin over the slew, capacitance or antenna limits and no cell changed: its development sign-off passes every check but `record`, which compares with earlier recorded figures (full-17's, in the tree it ran from).
+| Target | Limit | Base `kmr` (full-19) | Cell ECO `kmr_eco` (full-19) | Metal-only `kmr_meco` (full-19) |
+|---|---|---|---|---|
+| Setup at ss, 75 MHz, every mode and corner | at least 0 | +0.586 ns (sign-off) | +0.184 ns (sign-off) | -1.116 ns after the second routed mending round (stage log; the stage had not ended) |
+| Hold at ff | at least 0 | +0.049 ns (sign-off) | +0.046 ns (sign-off) | +0.049 ns (stage log) |
+| Blur loop slack at ss | base at least +1.0 ns; state registers 0.3 ns | +1.623 ns; +0.769 ns | +1.132 ns; +0.184 ns | not read: the stage had not ended |
+| Size | about 37,000 cells planned (sign-off allows 1.5 times) | 33,916 synthesized (sign-off `size` passes; below the plan with `RECIP_ENTRIES` at its largest), plus a pool of 1,091 | 34,103 synthesized with the snap (sign-off `size` passes) | the base's cells |
+| Cells changed | `kmr_eco` at most 250 added or moved; `kmr_meco` none | - | 240 added or moved (sign-off `goals` passes) | 0 by the stage's binding (220 spares bound); not counted by sign-off |
+| Slew, capacitance, antennas at ss | none over | none (sign-off) | none (sign-off) | not read |
+| Clock network power | at most 11.3 mW | 8.85 mW of 111.30 mW (sign-off) | 8.77 mW of 111.14 mW (sign-off) | not read |
+| `clk` insertion and skew at ss | 3.5 ns and 0.40 ns | 3.119 to 4.072 ns, 0.953 ns (pending) | 3.119 to 4.069 ns, 0.950 ns | the base's tree |
+| Tree cells | at most 460 | 507 (pending) | 502 | 507 |
+| Launch minus capture, three worst setup paths | at most +0.15 ns | +0.358, +0.365, +0.332 ns (pending) | +0.291, +0.291, +0.291 ns | not read |
+| Utilization | 46% | 45.81% with the pool, 45.69% without | 45.72% | the base's 45.81% |
+| IR drop, clock slew at tt | 3%, 150 ps | 8.68 mV, 157.7 ps (sign-off: slew over the limit) | 8.67 mV, 153.8 ps (sign-off: slew over the limit) | not read |
+| Skew between the `clk` and `ctl_clk` pins that the block tolerates | stated in the integration notes | `ctl_clk` up to 0.069 ns later, 0.356 ns earlier | 0.069 ns later, 0.350 ns earlier | not read |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (28 checks pass; `clocks` fails on the clock slew at tt) | SIGNOFF FAIL (29 checks pass; `clocks` fails on the clock slew at tt, and `record` since this sign-off ran without `--record` and compared with full-18's 231 cells) | not signed off: the metal-only stage was still mending when this commit was made |
 
 Previous releases:
 - Release 1.2, run full-14 of ae29638: tree of levels, setup +0.158 ns, clock power 8.62 mW; both revisions signed off. The released design.
@@ -42,19 +43,19 @@ Previous releases:
 - Release 1.0, run full-11 of f764a77: the first signed-off base and clip-snap revision.
 
 Closed:
-- Specification, interface, integration notes and design review (R1 to R48), reference model, cases and bench.
+- Specification, interface, integration notes and design review (R1 to R48), reference model, cases and bench, with the tests of the three repairs (`frame_errors`, `size_change`, `key_mismatch`, `core_reset`), each seen to fail on the RTL before 212c5ad.
 - RTL with the blur loop and clock-gate reset proofs; scan chains with their shift simulation; the four-state check.
 - The flow to GDS on the locked outline, the tree of levels, and the spare pool of the plan's second version, with the loop's clusters, held to the plan in CI (`make spare-check`, with its negative case).
 - The loop snap's gate netlist of spare kinds, its generator and its proof in CI (`make snap-check`, with its negative case), and its timing estimate (`make snap-timing`).
-- The cell ECO stage on the base with the pool, with `make eco-repeat` (passed on full-18's build).
-- The metal-only ECO stage (`make eco-metal`, `make eco-metal-repeat`, `make eco-metal-scan-sim`), which changes no cell, and the shift-mode timing models of each revision (`make views`), last run in full-17.
-- Release 1.3's `kmr` and `kmr_eco` of the second pool plan from one `make signoff` of run full-18, with `--release` and `make eco-repeat`.
+- The cell and metal-only ECO stages (`make eco`, `make eco-metal`) with their repeat and scan checks; every ECO script and patch in the tree is used by the revisions of this layout.
+- The report of the register paths between the two clocks (`make clock-pins`) and the skew window in the integration notes.
 
 Open:
-- Release 1.3: one `make signoff` on a fresh clone of this commit, with `--release` on every level, `make eco-repeat`, `make eco-metal-repeat` and `make views`, has not been run; full-18 ran the metal-only stage of 73afbb7, and its make run ended with status 2 after the kernel stopped its `kmr_meco` sign-off for lack of memory (run again alone; `runs/full-18.rst`).
-- `kmr_meco` with this commit's stage: its development sign-off on full-18's base passes 30 checks and fails only `record` against earlier recorded figures; a release run (with `--record`, `--release`, `make eco-metal-repeat` and `make views`) is still needed to sign it off. The scan shift simulation passed on meco-22 (`make eco-metal-scan-sim`).
-- The snap costs the state registers 0.67 ns on full-18's base with the stage of 73afbb7 and none with this commit's (+0.824 ns in the base, +0.834 ns in meco-22).
-- Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending; full-18's tree has 497 cells.
+- A release run of this commit: `make signoff` on a fresh clone, `--release` on every level, `make eco-repeat`, `make eco-metal-repeat` and `make views`. None of these repeats or views was run on full-19.
+- The clock slew at tt of full-19's tree (157.7 ps); this commit's tree change has been routed in development run pool-5 only (`runs/full-19.rst`).
+- `kmr_meco` on full-19's base: the metal-only stage went from +0.025 ns on the placement estimate to -1.260 ns at global route and -0.508 and -1.116 ns after its first two routed mending rounds (meco-22 on full-18's base ended at +0.517 ns); it had not ended, and had no sign-off, when this commit was made.
+- Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending with full-19's figures.
+- Weaknesses of the bench: a blended frame cut by a pad collision and then a start is not covered, since the model calls a blended frame stopped after its matte began ambiguous; optional transfers in the grace cycles of a start are not clipped by a core reset that falls inside them; the model self-test has no case of its own for the cut rule or the single stale-load edge; `signoff/kmr_eco.toml` names `build/eco` itself, so `make eco-function` with another `ECO_BUILD` judges `build/eco`.
 - Two equivalent surviving mutants (`runs/mutants.rst`); flat timing across a hierarchy does not apply to this flat block.
 
 ## Running it
@@ -65,8 +66,9 @@ The test command of every landing is
 
 It runs the model's self-test, the blur loop proofs of both revisions and the clock-gate reset proof, `signoff run signoff/kmr.toml --only lock,design,bench,coverage,mutants`, the clip-snap revision's lock, design and bench checks, the four-state check of the RTL, synthesis, floorplan and global placement with the floorplan and scan-target check (and its negative case), `signoff run --early` on the placed database, the flow on to the spare pool with the pool check (and its negative case), and the loop snap's gate netlist written again, compared with the committed file and proved against the revision's snap and clamp (and the proof failing on a copy with a swapped select).
 `tb/run.sh` runs the bench alone, `make place` takes the design through detailed placement, `make signoff` rebuilds the three revisions to GDS and runs the sign-off of each with the project's own checks, `make eco` and `make eco-metal` build the cell and metal-only revisions on the base, `make eco-repeat` and `make eco-metal-repeat` check that a second stage gives the same revision, `make views` writes and reads back the hand-off views, `make eco-function` and `make eco-proof` check the clip-snap revision, and `python3 tests/cases/gen_cases.py` regenerates the bench cases from the reference model. `make snap-timing` times the loop snap's netlist alone at ss against the base arrival times of run full-17.
+`make clock-pins` reports, for each revision's routed database, the worst setup and hold slack of the register paths between `clk` and `ctl_clk` at ss and ff and the skew between the two clock pins that keeps them met, and `make loop-chain` the blur loop's chain after the final adder.
 
-The project needs the machine's tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 with Tk (for the spare mapping), the sky130A PDK with its SRAM macros, the OpenROAD flow scripts' sky130hd platform files (read in place from `$FLOW_HOME`) and the `signoff` command, which is the project's sign-off.
+The project needs the machine's tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 with Tk (for the spare mapping; on Debian, python3-tk), the sky130A PDK with its SRAM macros, the OpenROAD flow scripts' sky130hd platform files (read in place from `$FLOW_HOME`) and the `signoff` command, which is the project's sign-off.
 Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Layout of the repository

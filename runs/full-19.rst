@@ -103,7 +103,5 @@ Development run pool-5
 
 pool-5 lays the base out again from this run's scan database with the pool change (554392c) and the tree change (d4c67e1), at six threads beside this run's revisions (``make spare-check backend route-png``).
 Every pool check passes. The tree has 320 leaves against 298, and its leaves reach their sinks at 3.546 to 4.583 ns at ss on the placement estimate (full-19: 3.494 to 4.513 ns).
-The routing repairs read setup -0.149 ns at ss and hold +0.052 ns at ff after ``route_fix``, where full-19 read +0.079 ns and +0.051 ns in the same measure (the repair log, which times the flow's own mode and is not the final report).
-It had not reached its final report, and sign-off's clock slew at tt had not been read on it, when this record was written.
-
-``runs/signoff.csv`` keeps full-18's recorded figures, since no level of this run signed off; the layout picture ``runs/route.png`` is this run's ``build/flow/final.png``.
+Its final report (func mode): setup +0.503 ns at ss, hold +0.052 ns at ff, blur loop +1.998 ns, state registers +0.952 ns, ``clk`` at 3.093 to 4.190 ns at ss with 1.097 ns of skew, 530 tree cells, utilization 45.71% without the pool and 45.83% with it. The worst setup paths are ``u_shadow.w_base_q[2]`` to ``u_blur.offset_q[18]`` and ``[17]`` (+0.503 and +0.506 ns, launch 3.903 ns, capture 3.350 ns) and ``u_apply.flags_out[1]`` to ``u_morph.column_q[0][2]`` (+0.540 ns).
+Sign-off's clock slew at tt had not been read on it when this record was written.

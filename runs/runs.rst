@@ -345,14 +345,14 @@ Area is standard cells without taps or fill.
      - +1.623
    * - pool-5
      - 212c5ad with the pool and tree changes of d4c67e1, from full-19's scan database
-     - detailed routing and its repairs (not finished when recorded)
-     - -0.149 (repair log)
-     - not read
-     - +0.052 (repair log)
+     - routed, GDS (development, no sign-off)
+     - +0.503
      - 0
+     - +0.052
      - not read
      - not read
-     - not read
+     - 355,913
+     - +1.998
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.
@@ -369,7 +369,7 @@ full-17 is the release run of the metal-only stage of 678941e (``runs/full-17.rs
 pool-2 to pool-4 are the development bases of the plan's second pool, built from full-17's scan database (``runs/pool.rst``); pool-3 and pool-4 have the repair rules of ``flow/repair_rules.tcl``. Their figures are the flow's final reports, and no sign-off was run on them.
 full-18 is the run of the second pool plan at 73afbb7 (``runs/full-18.rst``); its base databases equal pool-4's byte for byte.
 full-19 is the layout of the repaired RTL at 212c5ad (``runs/full-19.rst``); its make run stopped at the pool check, and the rest of its recipe was run by hand on the same build.
-pool-5 is the development base of the pool and tree changes after full-19, built from full-19's scan database at six threads; its figures are the flow's routing repair log, which times the flow's own mode, and it had not reached its final report when recorded.
+pool-5 is the development base of the pool and tree changes after full-19, built from full-19's scan database at six threads; its figures are the flow's final report.
 
 Clip-snap revision
 ==================

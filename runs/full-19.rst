@@ -104,4 +104,11 @@ Development run pool-5
 pool-5 lays the base out again from this run's scan database with the pool change (554392c) and the tree change (d4c67e1), at six threads beside this run's revisions (``make spare-check backend route-png``).
 Every pool check passes. The tree has 320 leaves against 298, and its leaves reach their sinks at 3.546 to 4.583 ns at ss on the placement estimate (full-19: 3.494 to 4.513 ns).
 Its final report (func mode): setup +0.503 ns at ss, hold +0.052 ns at ff, blur loop +1.998 ns, state registers +0.952 ns, ``clk`` at 3.093 to 4.190 ns at ss with 1.097 ns of skew, 530 tree cells, utilization 45.71% without the pool and 45.83% with it. The worst setup paths are ``u_shadow.w_base_q[2]`` to ``u_blur.offset_q[18]`` and ``[17]`` (+0.503 and +0.506 ns, launch 3.903 ns, capture 3.350 ns) and ``u_apply.flags_out[1]`` to ``u_morph.column_q[0][2]`` (+0.540 ns).
-Sign-off's clock slew at tt had not been read on it when this record was written.
+Sign-off's ``clocks``, ``slack`` and ``electrical`` groups alone on it (``signoff run signoff/kmr.toml -j 6 --only clocks,slack,electrical``): slack and electrical pass (setup +0.5032 ns, hold +0.0521 ns), and ``clocks`` fails on two items:
+
+.. code-block:: text
+
+   fail port_skew/func/ss_100C_1v60/clk: 0.50082 ns (at most 0.5), u_stream_in.key_last_q$_SDFF_PN0_/CLK at 4.058, mean 3.557; 1 of 57 port registers over
+   fail slew/func/tt_025C_1v80: 153.97 ps (at most 150), u_coef.enable_q[3]$_SDFF_PN0_/CLK; 2 of 3816 pins over
+
+The 250 um leaves took the 28 pins of full-19's worst leaf under the limit, but two pins of another leaf remain over it, and the later tree put one port register 0.5008 ns from the mean arrival. The tree change is therefore not enough: the leaves need a limit read from their load or from the tt slew itself, not their span alone.

@@ -17,7 +17,7 @@ The figures below come from run full-19, one `make signoff FLOW_THREADS=8 SIGNOF
 The make run stopped at the pool check (`make spare-check`: one loop cluster spread 42.9 um against the plan's 40 um), and the rest of its recipe was run by hand on the same build.
 On that layout the base and the cell revision fail sign-off on the clock slew at tt (157.7 and 153.8 ps against 150 ps, on the pins of one free registers' leaf), and on nothing else but the cell revision's comparison with recorded figures.
 This commit mends both in the flow: the loop clusters start closer together (`flow/spares.tcl`), and the free registers' leaves take 250 um like the gated ones (`flow/cts_levels.tcl`).
-Development run pool-5 lays the base out again from full-19's scan database with both changes: the pool check passes, the tree has 320 leaves against 298, and its final report reads setup +0.503 ns at ss, hold +0.052 ns at ff, loop +1.998 ns, state registers +0.952 ns, 530 tree cells and 1.097 ns of `clk` skew; sign-off's clock slew at tt has not been read on it (`runs/full-19.rst`).
+Development run pool-5 lays the base out again from full-19's scan database with both changes: the pool check passes, the tree has 320 leaves against 298, and its final report reads setup +0.503 ns at ss, hold +0.052 ns at ff, loop +1.998 ns, state registers +0.952 ns, 530 tree cells and 1.097 ns of `clk` skew; sign-off's `clocks` group on it still fails, on 2 pins at 153.97 ps at tt and on one port register 0.5008 ns from the mean arrival (limit 0.5 ns), so the tree needs a further change (`runs/full-19.rst`).
 No release run has signed off this commit, so release 1.2 stays the released design.
 
 | Target | Limit | Base `kmr` (full-19) | Cell ECO `kmr_eco` (full-19) | Metal-only `kmr_meco` (full-19) |
@@ -52,7 +52,7 @@ Closed:
 
 Open:
 - A release run of this commit: `make signoff` on a fresh clone, `--release` on every level, `make eco-repeat`, `make eco-metal-repeat` and `make views`. None of these repeats or views was run on full-19.
-- The clock slew at tt of full-19's tree (157.7 ps); this commit's tree change has been routed in development run pool-5 only, whose tree is wider in skew (1.097 ns) and cells (530) and whose tt slew has not been read (`runs/full-19.rst`).
+- The clock slew at tt of full-19's tree (157.7 ps); this commit's tree change, routed in development run pool-5, leaves 2 pins at 153.97 ps and one port register 0.5008 ns off the mean arrival; the leaves need a limit read from their load or their tt slew (`runs/full-19.rst`).
 - `kmr_meco` on full-19's base: the metal-only stage went from +0.025 ns on the placement estimate to -1.260 ns at global route and -0.508 and -1.116 ns after its first two routed mending rounds (meco-22 on full-18's base ended at +0.517 ns); it had not ended, and had no sign-off, when this commit was made.
 - Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending with full-19's figures.
 - Weaknesses of the bench: a blended frame cut by a pad collision and then a start is not covered, since the model calls a blended frame stopped after its matte began ambiguous; optional transfers in the grace cycles of a start are not clipped by a core reset that falls inside them; the model self-test has no case of its own for the cut rule or the single stale-load edge; `signoff/kmr_eco.toml` names `build/eco` itself, so `make eco-function` with another `ECO_BUILD` judges `build/eco`.

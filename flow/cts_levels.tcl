@@ -316,10 +316,11 @@ spread "as built"
 # registers' buffer) and then each leaf whose sinks are reached more than
 # 50 ps before the latest sink steps to the next slower cell of its kind,
 # one step a round, and steps back where its sinks pass the latest or the
-# slew at the pins it drives passes 0.21 ns at ss (about 150 ps at tt on
-# the estimate). A lightly loaded buffer is no slower when weaker, so the
-# steps go on to the kit's delay buffers, which take the buffer's place and
-# add no cell.
+# slew at the pins it drives passes 0.19 ns at ss on the estimate. A leaf
+# estimated at 0.210 ns at ss reached 154 ps at tt once routed (run pool-5),
+# past the 150 ps limit, so the estimate is read with about 10% to spare.
+# A lightly loaded buffer is no slower when weaker, so the steps go on to
+# the kit's delay buffers, which take the buffer's place and add no cell.
 proc sink_arrival {cell} {
   set output [get_pins -of_objects $cell -filter "direction == output"]
   set sinks {}
@@ -363,7 +364,7 @@ proc level_by_size {title cells target} {
       set index [lsearch $order [get_property $cell ref_name]]
       set arrival [sink_arrival $cell]
       set slew [load_slew $cell]
-      if {$index > 0 && ($slew > 0.21 || $arrival > $target + 0.02)} {
+      if {$index > 0 && ($slew > 0.19 || $arrival > $target + 0.02)} {
         $inst swapMaster [[ord::get_db] findMaster [lindex $order [expr {$index - 1}]]]
         lappend frozen $cell
         incr changed
@@ -403,6 +404,87 @@ puts [format "latest leaf reaches its sinks at %.3f ns" $target]
 level_by_size "gate buffers" [concat [get_cells clock_gate_buffer*] \
   [lmap cell [get_cells clk_free*] {if {[string match clk_free_top* [get_full_name $cell]]} continue; set cell}]] $target
 level_by_size "leaves" $leaves $target
+
+# Port registers stay near the mean arrival of their clock, since the port
+# budgets count from it. A leaf levelled to the latest sink put one port
+# register 0.413 ns after the mean on the estimate and 0.501 ns after it at
+# sign-off (run pool-5, limit 0.5 ns), so a leaf that drives a port register
+# steps back towards the mean until its port registers are within 0.3 ns of
+# it on the estimate. The port registers are the clk registers that an input
+# port reaches or that reach an output port, apart from the clocks, the
+# resets and the scan ports.
+proc port_register_pins {clock} {
+  set skip {clk ctl_clk rst_n ctl_rst_n scan_en test_mode}
+  set inputs [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $skip || [string match scan_in* $name]} continue
+    set port
+  }]
+  set outputs [lmap port [all_outputs] {if {[string match scan_out* [get_full_name $port]]} continue; set port}]
+  set cells {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    dict set cells [get_full_name [$pin instance]] 1
+  }
+  return [lmap pin [clock_sinks $clock] {
+    if {![dict exists $cells [get_full_name [$pin instance]]]} continue
+    set pin
+  }]
+}
+
+proc leaf_sinks {cell} {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  return [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+}
+
+proc hold_port_leaves {leaves ports window} {
+  set order {
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+  }
+  set names [lmap pin $ports {get_full_name $pin}]
+  set held {}
+  foreach cell $leaves {
+    set own [lmap pin [leaf_sinks $cell] {if {[get_full_name $pin] ni $names} continue; set pin}]
+    if {[llength $own]} {
+      lappend held $cell $own
+    }
+  }
+  set mean [mean_arrival [clock_sinks clk]]
+  for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    foreach {cell own} $held {
+      set times [lmap pin $own {get_property $pin arrival_max_rise}]
+      set late [tcl::mathfunc::max {*}$times]
+      set early [tcl::mathfunc::min {*}$times]
+      set index [lsearch $order [get_property $cell ref_name]]
+      if {$late > $mean + $window && $index > 0} {
+        set step -1
+      } elseif {$early < $mean - $window && $index >= 0 && $index < [llength $order] - 1
+                && [load_slew $cell] <= 0.19} {
+        set step 1
+      } else {
+        continue
+      }
+      [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster [lindex $order [expr {$index + $step}]]]
+      incr changed
+    }
+    estimate_parasitics -placement
+    if {!$changed} break
+    set mean [mean_arrival [clock_sinks clk]]
+  }
+  set worst 0.0
+  foreach {cell own} $held {
+    foreach pin $own {
+      set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $mean))}]
+    }
+  }
+  puts [format "port registers: %d on %d leaves, at most %.3f ns from the mean %.3f ns after %d rounds" \
+    [llength $ports] [expr {[llength $held] / 2}] $worst $mean [expr {$round + 1}]]
+}
+
+hold_port_leaves [get_cells {clock_leaf* clk_leaf*}] [port_register_pins clk] 0.3
 spread "levelled"
 
 # ctl_clk is aligned with clk, since the two are synchronous: delay cells

@@ -19,23 +19,25 @@ SIGNOFF_FLAGS ?=
 ci: model-test proof function eco-ci eco-test xcheck xcheck-bad flow-ci flow-check-bad spare-check spare-check-bad snap-check snap-check-bad
 
 # The three revisions to GDS, the sign-off runs of every level and the
-# project's own checks. The two ECO stages run one after the other beside
-# the base's sign-off, the two revisions are then judged side by side, and
-# each level is judged even when another fails.
+# project's own checks. The base's sign-off starts first. The cell
+# revision's patch is made next, since the metal-only stage maps it to
+# spares; the two ECO stages, four threads each, then run side by side, each
+# revision is judged as soon as its stage ends, and each level is judged
+# even when another fails.
 signoff: model-test proof xcheck xcheck-bad backend route-png scan-sim scan-sim-bad spare-check
 	status=0; \
-	( $(MAKE) eco eco-scan-sim > build/eco.make.log 2>&1; echo $$? > build/eco.make.status; \
-	  $(MAKE) eco-metal eco-metal-scan-sim > build/meco.make.log 2>&1; echo $$? > build/meco.make.status ) & \
-	signoff run signoff/kmr.toml -j 10 $(SIGNOFF_FLAGS) || status=1; \
+	rm -f build/eco.status build/meco.status; \
+	signoff run signoff/kmr.toml -j 6 $(SIGNOFF_FLAGS) > build/kmr.signoff.log 2>&1 & kmr_pid=$$!; \
+	{ $(MAKE) eco-src && $(MAKE) $(ECO_BUILD)/patch.tcl; } > build/eco.make.log 2>&1 || status=1; \
+	( $(MAKE) eco-layout eco-scan-sim >> build/eco.make.log 2>&1 && \
+	  signoff run signoff/kmr_eco.toml -j 6 $(SIGNOFF_FLAGS) > build/eco.signoff.log 2>&1; echo $$? > build/eco.status ) & \
+	( $(MAKE) eco-metal-layout eco-metal-scan-sim > build/meco.make.log 2>&1 && \
+	  signoff run signoff/kmr_meco.toml -j 6 $(SIGNOFF_FLAGS) > build/meco.signoff.log 2>&1; echo $$? > build/meco.status ) & \
+	wait $$kmr_pid || status=1; \
 	wait; \
-	cat build/eco.make.log build/meco.make.log; \
-	test "$$(cat build/eco.make.status)" = 0 || status=1; \
-	test "$$(cat build/meco.make.status)" = 0 || status=1; \
-	signoff run signoff/kmr_eco.toml -j 7 $(SIGNOFF_FLAGS) > build/eco.signoff.log 2>&1 & eco_pid=$$!; \
-	signoff run signoff/kmr_meco.toml -j 7 $(SIGNOFF_FLAGS) > build/meco.signoff.log 2>&1 & meco_pid=$$!; \
-	wait $$eco_pid || status=1; \
-	wait $$meco_pid || status=1; \
-	cat build/eco.signoff.log build/meco.signoff.log; \
+	cat build/kmr.signoff.log build/eco.make.log build/eco.signoff.log build/meco.make.log build/meco.signoff.log; \
+	test "$$(cat build/eco.status)" = 0 || status=1; \
+	test "$$(cat build/meco.status)" = 0 || status=1; \
 	exit $$status
 
 model-test:

@@ -65,6 +65,25 @@ def blended_with(outcome, frame, previous):
     ]
 
 
+def frame_transfers(outcome, number):
+    base = sum(frame.width * frame.height for frame in outcome.frames[:number])
+    frame = outcome.frames[number]
+    return outcome.transfers[base:base + frame.width * frame.height]
+
+
+def sent_transfers(outcome, number):
+    words = frame_transfers(outcome, number)
+    return [(index, transfer_cycle(word), word) for index, word in enumerate(words) if transfer_cycle(word)]
+
+
+def matte_stream(outcome):
+    items = []
+    for number in range(len(outcome.frames)):
+        for index, cycle, word in sent_transfers(outcome, number):
+            items.append((cycle, number, index, word))
+    return sorted(items)
+
+
 class Arithmetic(unittest.TestCase):
 
     def test_reciprocal_end_points(self):
@@ -242,6 +261,64 @@ class StreamTiming(unittest.TestCase):
         self.assertEqual(outcome.status, model.EARLY_SOF)
         self.assertTrue(all(word & model.ENTRY_MARK for word in outcome.transfers[:32]))
         self.assertFalse(any(word & model.ENTRY_MARK for word in outcome.transfers[32:]))
+
+    def test_starts_in_consecutive_cycles(self):
+        # A from 100 sends matte k at 155 + k, one-pixel starts from 160, then C
+        for run in (2, 3):
+            words = start_words()
+            pad_to(words, 100)
+            words += frame_words(8, 4)
+            pad_to(words, 160)
+            words += [pixel(300, user=True)] * (run - 1)
+            last_start = len(words)
+            words += frame_words(8, 4, value=600)
+            outcome = model.expected(words, setup_writes(8, 4))
+            self.assertEqual([frame.start for frame in outcome.frames], [100] + list(range(160, last_start + 1)))
+            self.assertEqual([frame.fate for frame in outcome.frames], ["abandoned"] * run + ["complete"])
+            self.assertFalse(outcome.frames[-1].blended)
+            self.assertEqual(outcome.status, model.EARLY_SOF)
+
+            # A up to 160 for certain, 161 and 162 optional
+            first = sent_transfers(outcome, 0)
+            self.assertEqual([index for index, cycle, word in first], list(range(8)), run)
+            self.assertEqual([cycle for index, cycle, word in first], list(range(155, 163)), run)
+            self.assertEqual([bool(word & model.ENTRY_OPTIONAL) for index, cycle, word in first], [False] * 6 + [True] * 2)
+            for number in range(1, run):
+                self.assertEqual(sent_transfers(outcome, number), [])
+
+            # after 162 only C, TUSER on its first transfer alone
+            later = [item for item in matte_stream(outcome) if item[0] > 162]
+            self.assertEqual([(cycle, number, index) for cycle, number, index, word in later], [(last_start + 55 + k, run, k) for k in range(32)], run)
+            self.assertEqual([bool(word & model.ENTRY_USER) for cycle, number, index, word in later], [True] + [False] * 31)
+
+    def test_start_after_early_start(self):
+        # B cuts A at 160, C cuts B two cycles later or in B's drain at 220
+        for second_start, certain in ((162, 0), (220, 6)):
+            words = start_words()
+            pad_to(words, 100)
+            words += frame_words(8, 4)
+            pad_to(words, 160)
+            words += frame_words(8, 4, value=300)[:second_start - 160]
+            pad_to(words, second_start)
+            words += frame_words(8, 4, value=600)
+            outcome = model.expected(words, setup_writes(8, 4))
+            self.assertEqual([frame.start for frame in outcome.frames], [100, 160, second_start])
+            self.assertEqual([frame.fate for frame in outcome.frames], ["abandoned", "abandoned", "complete"])
+            self.assertEqual([frame.blended for frame in outcome.frames], [False, False, False])
+            self.assertEqual(outcome.status, model.EARLY_SOF)
+
+            first = sent_transfers(outcome, 0)
+            self.assertEqual([(index, cycle) for index, cycle, word in first], [(k, 155 + k) for k in range(8)], second_start)
+
+            # B's matte k at 215 + k, a prefix up to two cycles after C's start
+            second = sent_transfers(outcome, 1)
+            length = 0 if certain == 0 else certain + 2
+            self.assertEqual([(index, cycle) for index, cycle, word in second], [(k, 215 + k) for k in range(length)], second_start)
+            self.assertEqual([bool(word & model.ENTRY_OPTIONAL) for index, cycle, word in second], [False] * certain + [True] * (length - certain))
+
+            later = [item for item in matte_stream(outcome) if item[0] > second_start + 2]
+            self.assertEqual([(cycle, number, index) for cycle, number, index, word in later], [(second_start + 55 + k, 2, k) for k in range(32)], second_start)
+            self.assertEqual([bool(word & model.ENTRY_USER) for cycle, number, index, word in later], [True] + [False] * 31)
 
     def test_short_and_long_lines(self):
         words = start_words()
@@ -423,6 +500,38 @@ class FrameStore(unittest.TestCase):
         sent = [transfer_cycle(word) for word in outcome.transfers[64:128] if transfer_cycle(word)]
         self.assertTrue(sent and max(sent) <= reset)
 
+    def test_stale_load_at_own_start(self):
+        # P from 100 leaves 32 pixels in the store, the next start is at 200
+        cases = [
+            (1, 0, [False, False]),
+            (3, 1, [False, True, False]),
+            (3, 2, [False, True, False]),
+            (3, 3, [False, True, False]),
+        ]
+        for control, delay, blended in cases:
+            words = start_words()
+            pad_to(words, 100)
+            words += frame_words(8, 4)
+            pad_to(words, 200)
+            words += frame_words(8, 4, value=300)[:delay]
+            words += frame_words(8, 4, value=600)
+            traces = []
+            outcome = model.expected(words, setup_writes(8, 4, control=control), traces=traces)
+            start = 200 + delay
+            self.assertEqual(outcome.frames[-1].start, start)
+            self.assertEqual([frame.blended for frame in outcome.frames], blended)
+
+            # stale 32 from the edge ending start + 4, so discards run from start + 6
+            for trace in traces:
+                ready = [item for item in trace if item[1] or item[2]]
+                self.assertEqual([cycle for cycle, *rest in ready], list(range(start + 6, start + 38)), (control, delay))
+                self.assertFalse(any(item[1] for item in ready))
+                self.assertEqual(ready[0][4:], (32, 32))
+                self.assertEqual(ready[-1][4:], (1, 1))
+            self.assertEqual(outcome.ready_cycles, (32, 32))
+            self.assertEqual(outcome.prev_transfers, (32, 32))
+            self.assertEqual(outcome.store_entries, list(range(32 * len(blended) - 32, 32 * len(blended))))
+
 
 class ShortLines(unittest.TestCase):
 
@@ -454,6 +563,40 @@ class ShortLines(unittest.TestCase):
         self.assertTrue(all(word & model.ENTRY_MARK for word in outcome.transfers[:48]))
         self.assertEqual(outcome.mattes[2], blended_with(outcome, outcome.frames[2], 1))
 
+    def test_start_cuts_collided_frame(self):
+        # row 4 of 6 ends at column 3, row 5 collides at 136, starts at 158 and 159
+        words = start_words()
+        pad_to(words, 100)
+        frame = frame_words(8, 6)
+        short = frame[32:36]
+        short[-1] |= model.GUIDE_LAST | model.KEY_LAST
+        words += frame[:32] + short + frame[40:41]
+        pad_to(words, 158)
+        words += [pixel(300, user=True)]
+        words += frame_words(8, 6, value=600)
+        writes = setup_writes(8, 6)
+        outcome = model.expected(words, writes)
+        self.assertEqual([frame.fate for frame in outcome.frames], ["collision", "abandoned", "complete"])
+        self.assertEqual([frame.blended for frame in outcome.frames], [False, False, False])
+        self.assertEqual(outcome.status, model.SHORT_LINE | model.STRAY | model.EARLY_SOF)
+
+        # the start at 158 follows the collision, so only 159 is early
+        stream = model.StreamInput(words, writes).run()
+        before = model.final_status(stream, stream.events, (), stream.end_cycle, until=159)
+        after = model.final_status(stream, stream.events, (), stream.end_cycle, until=160)
+        self.assertEqual(before, model.SHORT_LINE | model.STRAY)
+        self.assertEqual(after, model.SHORT_LINE | model.STRAY | model.EARLY_SOF)
+
+        # of the ten at 155 + k, 158 is the last certain and 160 the last possible
+        first = sent_transfers(outcome, 0)
+        self.assertEqual([(index, cycle) for index, cycle, word in first], [(k, 155 + k) for k in range(6)])
+        self.assertEqual([bool(word & model.ENTRY_OPTIONAL) for index, cycle, word in first], [False] * 4 + [True] * 2)
+        self.assertEqual(sent_transfers(outcome, 1), [])
+
+        later = [item for item in matte_stream(outcome) if item[0] > 160]
+        self.assertEqual([(cycle, number, index) for cycle, number, index, word in later], [(159 + 55 + k, 2, k) for k in range(48)])
+        self.assertEqual([bool(word & model.ENTRY_USER) for cycle, number, index, word in later], [True] + [False] * 47)
+
     def test_pixel_during_last_row_padding(self):
         words = start_words()
         pad_to(words, 100)
@@ -475,6 +618,57 @@ class ShortLines(unittest.TestCase):
         for handshake, expected in ((100, model.KEY_MISMATCH), (101, 0), (99, model.KEY_MISMATCH)):
             outcome = model.expected(words, setup_writes(8, 4), clears=[(handshake, model.KEY_MISMATCH)])
             self.assertEqual(outcome.status, expected, handshake)
+
+
+class GuideKeyCheck(unittest.TestCase):
+
+    def test_key_mismatch(self):
+        # 8x4 from 100 with gaps of four, so pixel (3, 1) at 115 and an idle cycle at 108
+        inside = pixel(503)
+        cases = [
+            (115, inside & ~model.KEY_VALID, model.KEY_MISMATCH),
+            (115, inside | model.KEY_USER, model.KEY_MISMATCH),
+            (115, inside | model.KEY_LAST, model.KEY_MISMATCH),
+            (119, pixel(507, last=True) & ~model.KEY_LAST, model.KEY_MISMATCH),
+            (100, pixel(500, user=True) & ~model.KEY_USER, model.KEY_MISMATCH),
+            (108, model.KEY_VALID, model.KEY_MISMATCH),
+            (115, pixel(503, key=100), 0),
+            (108, model.GUIDE_USER, 0),
+            (108, model.GUIDE_LAST, 0),
+            (108, model.KEY_USER | model.KEY_LAST, 0),
+            (108, 700 | model.GUIDE_USER | model.GUIDE_LAST | model.KEY_LAST, 0),
+        ]
+        writes = setup_writes(8, 4)
+        for cycle, word, status in cases:
+            words = start_words()
+            pad_to(words, 100)
+            words += frame_words(8, 4, line_gap=4)
+            words[cycle] = word
+            outcome = model.expected(words, writes)
+            self.assertEqual(outcome.status, status, (cycle, hex(word)))
+            self.assertEqual([frame.fate for frame in outcome.frames], ["complete"], (cycle, hex(word)))
+
+            # set at the edge that ends the cycle after the offer
+            stream = model.StreamInput(words, writes).run()
+            edges = [model.final_status(stream, stream.events, (), stream.end_cycle, until=cycle + step) for step in (0, 1)]
+            self.assertEqual(edges, [0, status], (cycle, hex(word)))
+
+        # the key's data stands, whatever its flags
+        words = start_words()
+        pad_to(words, 100)
+        words += frame_words(8, 4, line_gap=4)
+        words[115] = pixel(503, key=100) & ~model.KEY_VALID
+        frame = model.StreamInput(words, writes).run().frames[0]
+        self.assertEqual((frame.guide[1][3], frame.key[1][3]), (503, 100))
+
+    def test_key_mismatch_while_disabled(self):
+        for word, status in ((model.KEY_VALID, model.KEY_MISMATCH), (model.GUIDE_USER | model.KEY_LAST, 0)):
+            words = start_words()
+            pad_to(words, 100)
+            words += [word]
+            pad_to(words, 150)
+            outcome = model.expected(words, setup_writes(8, 4, control=0))
+            self.assertEqual(outcome.status, status, hex(word))
 
 
 if __name__ == "__main__":

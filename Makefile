@@ -30,9 +30,9 @@ signoff: model-test proof xcheck xcheck-bad backend route-png scan-sim scan-sim-
 	signoff run signoff/kmr.toml -j 6 $(SIGNOFF_FLAGS) > build/kmr.signoff.log 2>&1 & kmr_pid=$$!; \
 	{ $(MAKE) eco-src && $(MAKE) $(ECO_BUILD)/patch.tcl; } > build/eco.make.log 2>&1 || status=1; \
 	( $(MAKE) eco-layout eco-scan-sim >> build/eco.make.log 2>&1 && \
-	  signoff run signoff/kmr_eco.toml -j 6 $(SIGNOFF_FLAGS) > build/eco.signoff.log 2>&1; echo $$? > build/eco.status ) & \
+	  signoff run signoff/kmr_eco.toml -j 6 $(ECO_SIGNOFF_FLAGS) $(SIGNOFF_FLAGS) > build/eco.signoff.log 2>&1; echo $$? > build/eco.status ) & \
 	( $(MAKE) eco-metal-layout eco-metal-scan-sim > build/meco.make.log 2>&1 && \
-	  signoff run signoff/kmr_meco.toml -j 6 $(SIGNOFF_FLAGS) > build/meco.signoff.log 2>&1; echo $$? > build/meco.status ) & \
+	  signoff run signoff/kmr_meco.toml -j 6 $(MECO_SIGNOFF_FLAGS) $(SIGNOFF_FLAGS) > build/meco.signoff.log 2>&1; echo $$? > build/meco.status ) & \
 	wait $$kmr_pid || status=1; \
 	wait; \
 	cat build/kmr.signoff.log build/eco.make.log build/eco.signoff.log build/meco.make.log build/meco.signoff.log; \
@@ -61,7 +61,8 @@ tb:
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= -D build=$(ECO_BUILD) -D base=$(FLOW_BUILD)
+MECO_SIGNOFF_FLAGS ?= -D build=$(MECO_BUILD) -D eco=$(ECO_BUILD) -D base=$(FLOW_BUILD)
 
 .PHONY: eco-src eco-model-test eco-ci eco-function eco-proof
 

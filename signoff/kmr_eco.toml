@@ -1,12 +1,13 @@
 # Clip-snap revision: an ECO on the base's routed database, from the patched
 # copy that make eco-src builds
-include = ["signoff/kmr.limits.toml", "build/eco/frozen.toml"]
-design = "build/eco/kmr_eco.json"
+include = ["signoff/kmr.limits.toml", "$build/frozen.toml"]
+design = "$build/kmr_eco.json"
 patience = 4
 related_clocks = [["clk", "ctl_clk"]]
 
 [vars]
 build = "build/eco"
+base = "build/flow"
 
 [files]
 synth = "$build/synth.v"
@@ -15,11 +16,11 @@ gds = "$build/final.gds"
 
 # The floorplan, macros, pins, power grid and clock tree are frozen. The
 # names that the patch adds or removes are written by the ECO stage into the
-# included list (build/eco/frozen.toml): the nine new flops, each on an
+# included list ($build/frozen.toml): the nine new flops, each on an
 # existing clock leaf, the synthesized cells that drove the changed nets and
 # the spare pool, which the stage removes.
 [frozen]
-start = "build/flow/final.odb"
+start = "$base/final.odb"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 layers = ["met5"]
 reason = "the new flops are the snap field, its shadow copy and a read-data bit that the field separates from another; the removed cells are the old clamp and read-back logic that the patch replaces, and the spare pool, which a revision on a new set of every mask does not need and whose room beside the blur loop the patch takes"
@@ -43,7 +44,7 @@ sdc = ["constraints/kmr.sdc"]
 # protects the nets into the macro.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/eco/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_lb_*.u_ram_*.u_macro/addr0*", "u_lb_*.u_ram_*.u_macro/wmask0*", "u_lb_*.u_ram_*.u_macro/addr1*"]

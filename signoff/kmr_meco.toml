@@ -1,22 +1,24 @@
 # Clip-snap revision as a metal-only ECO: the cell revision's function, bound
 # to the base's spare pool on the base's routed database
-include = ["signoff/kmr.limits.toml", "build/meco/frozen.toml"]
-design = "build/eco/kmr_eco.json"
+include = ["signoff/kmr.limits.toml", "$build/frozen.toml"]
+design = "$eco/kmr_eco.json"
 patience = 4
 related_clocks = [["clk", "ctl_clk"]]
 
 [vars]
 build = "build/meco"
+eco = "build/eco"
+base = "build/flow"
 
 [files]
-synth = "build/eco/synth.v"
+synth = "$eco/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
 # Only metal and via layers change. The pool's flops sit on clock leaves in
 # the base, so the tree keeps its sinks, and the snap's new flops are spares.
 [frozen]
-start = "build/flow/final.odb"
+start = "$base/final.odb"
 keep = ["outline", "pins", "pin_order", "clock_tree", "base_layers"]
 layers = ["met5"]
 reason = "a metal-only revision: every cell, fill and tap stays where the base placed it, the snap's logic and flops are spare cells of the base connected by metal, and the logic that the snap replaces stays in place with its inputs tied"
@@ -43,7 +45,7 @@ sdc = ["constraints/kmr.sdc"]
 # protects the nets into the macro.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/meco/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_lb_*.u_ram_*.u_macro/addr0*", "u_lb_*.u_ram_*.u_macro/wmask0*", "u_lb_*.u_ram_*.u_macro/addr1*"]

@@ -791,12 +791,19 @@ class Schedule:
     requests: dict
 
 
-def schedule_frame(frame, base, options):
+def schedule_frame(frame, base, options, reset_cycles=()):
     states = refine(filled(frame.guide), filled(frame.key), frame.shadow, options.entries)
     cycles = {}
     certain = set()
     optional = set()
     requests = {}
+
+    # A core reset inside the grace cycles of a start ends them.
+    grace_end = frame.cut + ABANDON_GRACE
+    for cycle in sorted(reset_cycles):
+        if frame.cut < cycle <= grace_end:
+            grace_end = cycle
+            break
     for row in range(frame.height):
         for column in range(frame.width):
             cycle = transfer_cycle(frame, row, column)
@@ -805,7 +812,7 @@ def schedule_frame(frame, base, options):
             cycles[(row, column)] = cycle
             if frame.cut < 0 or cycle <= frame.cut:
                 certain.add((row, column))
-            elif frame.cut_by == "start" and cycle <= frame.cut + ABANDON_GRACE:
+            elif frame.cut_by == "start" and cycle <= grace_end:
                 optional.add((row, column))
             if frame.blended:
                 request = cycle - REQUEST_LEAD
@@ -944,7 +951,7 @@ def expected(stimulus, writes, clears=(), store=(), options=None, drain=None, tr
     schedules = []
     base = 0
     for frame in stream.frames:
-        schedules.append(schedule_frame(frame, base, options))
+        schedules.append(schedule_frame(frame, base, options, stream.reset_cycles))
         base += frame.width * frame.height
 
     # Counts depend on whether the optional transfers are sent, so they are

@@ -291,6 +291,24 @@ class StreamTiming(unittest.TestCase):
             self.assertEqual([(cycle, number, index) for cycle, number, index, word in later], [(last_start + 55 + k, run, k) for k in range(32)], run)
             self.assertEqual([bool(word & model.ENTRY_USER) for cycle, number, index, word in later], [True] + [False] * 31)
 
+    def test_reset_in_grace_cycles(self):
+        # B cuts A at 160 and a core reset follows in cycle 160 + after
+        for after, last in ((1, 161), (2, 162), (3, 162)):
+            words = start_words()
+            pad_to(words, 100)
+            words += frame_words(8, 4)
+            pad_to(words, 160)
+            words += frame_words(8, 4, value=300)[:4]
+            words[160 + after - model.SYNC_DELAY] |= model.CORE_RESET
+            pad_to(words, 200)
+            outcome = model.expected(words, setup_writes(8, 4))
+            self.assertEqual([frame.fate for frame in outcome.frames][:2], ["abandoned", "reset"], after)
+
+            # A certain up to 160, optional after it up to the reset
+            first = sent_transfers(outcome, 0)
+            self.assertEqual([cycle for index, cycle, word in first], list(range(155, last + 1)), after)
+            self.assertEqual([bool(word & model.ENTRY_OPTIONAL) for index, cycle, word in first], [False] * 6 + [True] * (last - 160), after)
+
     def test_start_after_early_start(self):
         # B cuts A at 160, C cuts B two cycles later or in B's drain at 220
         for second_start, certain in ((162, 0), (220, 6)):

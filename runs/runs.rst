@@ -353,6 +353,16 @@ Area is standard cells without taps or fill.
      - not read
      - 355,913
      - +1.998
+   * - full-20
+     - clean checkout of f05d04d (repaired RTL, tree leaves held by slew and port arrival)
+     - routed, GDS, sign-off, release
+     - +0.461 (sign-off)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 356,765
+     - +1.935
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.
@@ -370,6 +380,7 @@ pool-2 to pool-4 are the development bases of the plan's second pool, built from
 full-18 is the run of the second pool plan at 73afbb7 (``runs/full-18.rst``); its base databases equal pool-4's byte for byte.
 full-19 is the layout of the repaired RTL at 212c5ad (``runs/full-19.rst``); its make run stopped at the pool check, and the rest of its recipe was run by hand on the same build.
 pool-5 is the development base of the pool and tree changes after full-19, built from full-19's scan database at six threads; its figures are the flow's final report.
+full-20 is the run of f05d04d (``runs/full-20.rst``). Its make run ended at the sign-off commands, which refuse ``--record`` and ``--release`` together, and each level was then signed off by hand in the same clone, with ``--record`` and then ``--release``.
 
 Clip-snap revision
 ==================
@@ -543,3 +554,11 @@ The revision's loop slack, from the state register back to itself at ss, in each
      - full-19
      - not read
      - the metal-only stage of 212c5ad on full-19's base; setup -1.260 ns at global route, -0.508 and -1.116 ns after the first two routed mending rounds; the stage had not ended when this row was written, and no sign-off ran
+   * - full-20
+     - full-20
+     - +1.158
+     - the cell revision of f05d04d; SIGNOFF PASS with ``--record`` (30 checks) and with ``--release`` (31 checks); setup +0.0023 ns at ss, hold +0.0293 ns at ff, 238 cells added or moved
+   * - meco full-20
+     - full-20
+     - +1.314
+     - the metal-only stage of f05d04d; SIGNOFF PASS with ``--record`` (30 checks) and with ``--release`` (31 checks); setup +0.3383 ns at ss, hold +0.0500 ns at ff, no cell changed, 429 nets rerouted by the stage

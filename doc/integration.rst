@@ -30,13 +30,12 @@ The block's timing models keep only port arcs, so the register paths between the
 =====================================  ==================================================  ================================
 Skew at the pins                       Limiting paths                                      Tolerated
 =====================================  ==================================================  ================================
-``ctl_clk`` later than ``clk``         ``STATUS`` into the read data, hold at ff           at most 0.069 ns
-``ctl_clk`` earlier than ``clk``       control registers into the status clear or the      at most 0.350 ns
-                                       shadow, hold at ff
+``ctl_clk`` later than ``clk``         ``STATUS`` into the read data, hold at ff           at most 0.132 ns
+``ctl_clk`` earlier than ``clk``       control registers into the shadow, hold at ff       at most 0.248 ns
 =====================================  ==================================================  ================================
 
-These are the worst hold slacks of the two directions at ff, read with the constraints' 0.05 ns hold uncertainty kept, and setup leaves far more room at ss (``make clock-pins`` on run full-19, the smaller of the base and the cell revision).
-A divider that gives ``ctl_clk`` 0.1 ns after ``clk``, for example, fails hold on the read-data paths.
+These are the worst hold slacks of the two directions at ff, read with the constraints' 0.05 ns hold uncertainty kept, and setup leaves far more room at ss (``make clock-pins`` on run full-20, the smallest of the three revisions).
+A divider that gives ``ctl_clk`` 0.15 ns after ``clk``, for example, fails hold on the read-data paths.
 
 In test mode the chip's clock unit must bypass its divider, so that ``ctl_clk`` carries the tester's shift clock at 25 MHz in phase with ``clk``.
 The control-domain chain is short enough to shift correctly at half rate as well, but the capture clocks must then be the same as in shift.
@@ -102,13 +101,14 @@ Four hold the field on ``ctl_clk`` and four its shadow copy on ``clk``, and the 
 After the snap the metal-only form leaves most of the pool for further changes: every generic island whole, and in the blur loop's clusters and the control, read-back and shadow islands what the snap did not take.
 The pool and its use are listed in ``runs/pool.rst``.
 
-Release 1.2 (run full-14) stays the released design. Release 1.3's runs full-17 (first pool) and full-18 (second pool) sign off ``kmr`` and ``kmr_eco``; ``kmr_meco`` is not signed off by a release run: in full-18 it changes no cell and meets setup, but 68 pins break the slew limit at ss, and the later stage that clears them on the same base (trial meco-22) has had no release run. Until a release run signs it off, a late approval of the snap still needs the cell form and a new set of every mask.
+Release 1.3 is run full-20, in which all three revisions pass sign-off with its release bars, so a late approval of the snap can take the metal-only form.
 
 The blur loop's setup slack at ss, from the state register back to itself, is the design's closest structural margin.
 In the base it was +2.479 ns in run full-6, +2.014 ns in full-7, +1.864 ns in full-8, +1.963 ns in full-9 and +1.693 ns in full-11 and full-13, the runs of releases 1.0 and 1.1, against the plan's reserve of 1.0 ns (set from full-11's measured cost of the snap, 0.58 ns, in the plan's budget section).
 The clip-snap revision takes a further 0.61 ns of it (+1.080 ns in full-13, +1.109 ns in full-11), and the weight stage's paths into the same registers become the revision's worst paths.
-In release 1.3 (run full-17), with the first spare pool, the base read +1.597 ns, the cell form +1.075 ns and the metal-only form -1.158 ns, so a metal-only snap with that pool needed a reserve of about 2.8 ns, which the base did not have.
+With the first spare pool (run full-17), the base read +1.597 ns, the cell form +1.075 ns and the metal-only form -1.158 ns, so a metal-only snap with that pool needed a reserve of about 2.8 ns, which the base did not have.
 The plan's second pool puts the loop's spares among the loop's cells and builds the snap for the spare kinds; its base (run full-18) reads +1.667 ns on the loop and +0.824 ns at the state registers from every start point. The metal-only form with the stage of 73afbb7 read +0.956 ns and +0.156 ns (full-18, sign-off +0.1556 ns), and with the later stage +1.558 ns and +0.834 ns (trial meco-22, flow's final report), so the later metal-only snap costs that base's state registers nothing and its loop about 0.11 ns (``runs/full-18.rst``, ``runs/pool.rst``).
+In release 1.3 (run full-20, the repaired RTL) the base reads +1.935 ns on the loop and +0.904 ns at the state registers, the cell form +1.158 ns and +0.002 ns, and the metal-only form +1.314 ns and +0.338 ns (sign-off +0.3383 ns) (``runs/full-20.rst``).
 Every run's figure is in the run table and the ECO record.
 
 Port timing
@@ -139,7 +139,7 @@ Timing views
 ============
 
 ``make views`` writes, for each revision, the GDS, a LEF abstract, a Liberty model of the ``func`` mode and one of the ``shift`` mode at ss, tt and ff (each written with only its own corner loaded, so the fast model keeps the fast clock-to-output), the netlist with and without supply pins, SPEF at each corner and the SDC of each mode, and reads each view back.
-The views of release 1.3, the shift models and those of ``kmr_meco`` among them, were written and read back from the databases of run full-17; run full-18 wrote none. No port of a model has a driving cell, so the chip adds its own drivers, clock and data.
+The views of release 1.3, the shift models and those of ``kmr_meco`` among them, were written and read back from the databases of run full-20. No port of a model has a driving cell, so the chip adds its own drivers, clock and data.
 The ``shift`` models time the scan ports with both clocks at 40 ns, so that the chip can time its scan paths to and from the block; the ``func`` models leave the scan ports untimed.
 The SRAMs have only a typical Liberty view, so every figure that rests on the SRAM timing is an estimate, in the block's models as in its sign-off.
 The sign-off timing applies a 10% derate to those instances on top of the 5% OCV on everything else.

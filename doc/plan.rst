@@ -446,8 +446,10 @@ The heads then reach their feeds within about 0.1 ns of one another.
 
 The tree is legalised and then levelled on the sinks' arrival, with one target for the whole tree, the latest leaf's.
 Each gate buffer, and then each leaf, whose sinks are reached more than 50 ps before the target steps to the next slower cell of its kind, one step a round, with a new wire estimate after each round.
-A cell steps back where its sinks pass the target or where the slew at the pins it drives passes 0.21 ns at ss, which reads about 150 ps at tt on the same estimate.
+A cell steps back where its sinks pass the target or where the slew at the pins it drives passes 0.19 ns at ss on the estimate. Routed, a leaf estimated at 0.21 ns reached 154 ps at tt, against the 150 ps limit, so the estimate is read with about 10% to spare.
 A lightly loaded buffer is no slower when weaker, so the steps go on from clkbuf_2 to the kit's delay buffers (clkdlybuf4s15_2 to clkdlybuf4s50_2), which take the buffer's place and add no cell.
+The port budgets count from the mean arrival, so a leaf that drives a port register then steps back towards the mean until its port registers are within 0.3 ns of it on the estimate, which read 0.26 ns at sign-off in run full-20 (limit 0.5 ns).
+The port registers are the registers of ``clk`` that an input reaches or that reach an output, apart from the clocks, the resets and the scan ports (57 of them).
 
 ``ctl_clk`` is aligned with ``clk``, since the two are synchronous and timed together.
 Its registers sit in one place, so its tree is a port buffer, a gate-level pair and four leaves, about 1.25 ns at ss.
@@ -490,7 +492,7 @@ It reached 4.068 to 4.851 ns at ss routed, with 780 clkbuf_16 and 135 delay cell
 The flow now builds the tree above (``flow/cts_levels.tcl``), and its trials are recorded in ``runs/tree.rst``.
 Release 1.2 (run full-14) was signed off with it: ``clk`` at 2.985 to 3.920 ns at ss routed, 0.935 ns of skew, 484 tree cells and 8.62 mW of clock power.
 The latest pin, the skew, the cell count and the launch-to-capture difference of the worst paths miss their targets and are listed in ``signoff/pending``.
-With the spare pool (runs pool-1, full-15 and full-17, release 1.3) the tree took 56 more sinks and gave 3.084 to 3.859 ns, 0.775 ns of skew and 478 cells, still over the targets.
+With the first spare pool (runs pool-1, full-15 and full-17) the tree took 56 more sinks and gave 3.084 to 3.859 ns, 0.775 ns of skew and 478 cells, still over the targets.
 With the second pool (run full-18) it gave 3.145 to 3.904 ns, 0.759 ns of skew and 497 cells.
 
 Spare cells
@@ -498,7 +500,7 @@ Spare cells
 
 The base carries a pool of spare cells, so that a change found after its layers are released can be made in metal and vias alone.
 The pool is generic: its kinds are the cells that late fixes usually need, and it is sized from the one late change that is known, the clip snap.
-Release 1.3's first pool put the blur loop's spares in one island at the centroid of the loop's cells, and its metal-only snap missed setup by 2.27 ns (run full-17).
+The first pool put the blur loop's spares in one island at the centroid of the loop's cells, and its metal-only snap missed setup by 2.27 ns (run full-17).
 This section is the plan that replaced it: spares among the loop's own cells, in two drives, and a snap built for the spare kinds.
 
 Kinds
@@ -715,7 +717,7 @@ Blur loop                at least 1.0 ns of setup slack at ss in the base revisi
 Metal-only reserve       at least 0.3 ns of setup slack at ss at the blur state registers' data pins, from every start point
 Latency                  3T + 31 cycles, limit 3T + 32
 Throughput               one pixel a cycle, 1,280-pixel lines back to back
-Cells                    about 37,000 planned; 33,916 synthesized in run full-19, with ``RECIP_ENTRIES`` at its largest
+Cells                    about 37,000 planned; 33,916 synthesized in runs full-19 and full-20, with ``RECIP_ENTRIES`` at its largest
 IR drop                  3% of 1.8 V on each rail, with 6 mW for each SRAM
 =======================  ==============================================================================
 

@@ -51,7 +51,7 @@ Closed:
 - The size limit at the planned 37,000 cells: sign-off's `size` passes at all three levels.
 
 Open:
-- Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending with full-20's figures. Holding the port registers' leaves near the mean put the worst setup path's launch leaf 0.787 ns after its capture.
+- Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending with full-20's figures. The worst setup path's launch (`u_apply.flags_out[1]`, 4.177 ns) is 0.787 ns after its capture.
 - The cell revision meets setup by 2 ps (+0.0023 ns, `u_blur.retain_q[1]` to `u_blur.state_q[8]` through 15 cells of the snap and the clamp), since the tree puts `retain_q[1]` 0.299 ns after the state registers.
 - Weaknesses of the bench: a blended frame cut by a pad collision and then a start is not covered, since the model calls a blended frame stopped after its matte began ambiguous; no bench case has a core reset inside a start's grace cycles, since the model calls `STATUS` ambiguous within four cycles of a reset and every start cut sets a status bit.
 - Two equivalent surviving mutants (`runs/mutants.rst`); flat timing across a hierarchy does not apply to this flat block.

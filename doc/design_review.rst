@@ -57,7 +57,7 @@ The last column names the test or run that covers the finding; a finding whose t
    * - R8
      - After reset the frame store held nothing from this block, so frame 0 underflowed on every pixel or blended stale memory.
      - medium
-     - After reset, enabling, a size change or an abandoned frame, one frame is not blended and its matte is the blur output. How the frame store is brought back in step is finding R14.
+     - After reset, enabling, a size change or an abandoned frame, the next frame is not blended and its matte is the blur output. How the frame store is brought back in step is finding R14.
      - bench runs ``first_frame`` and ``size_change``
    * - R9
      - With input in cycles 0, 2 and 3, a line-buffer enable one register late took A, skipped B and took C, so every later pixel sat one column early.
@@ -87,7 +87,7 @@ The last column names the test or run that covers the finding; a finding whose t
    * - R14
      - The frame store is a FIFO of the block's own matte. While a frame was not blended, ``prev_tready`` stayed low, so after a resize the old frame stayed at the head and every later blend used the wrong frame. After a disable and enable every blend used a matte one frame too old.
      - high
-     - The block counts what the store holds. Three cycles after the start of a frame that is not blended, everything held is marked stale and discarded during that frame, so the next frame blends with this one. The store is emptied by ``rst_n``.
+     - The block counts what the store holds. At the edge that ends the fourth cycle after the first pixel of a frame that is not blended is offered, everything held is marked stale and is discarded from then on, one pixel a cycle without a request. The next frame blends with this one once they have gone, which takes at least as many cycles as the store held pixels. The store is emptied by ``rst_n``.
      - bench run ``size_change`` (its second part), with the bench's frame store fed from the block's own matte
    * - R15
      - After one underflow the missed pixel was still next in the store, so every later position blended with its left neighbour's pixel, across frames, and each further underflow added to the offset.

@@ -105,8 +105,9 @@ No enable net crosses more than one unit.
 Every position carries flags: ``pix`` (the position carries row data), ``sol`` and ``eol`` (first and last column), ``row_first`` and ``row_last``, ``beyond`` (a drain row below the frame, whose data is replaced by replication) and ``start`` (the position made by a frame start).
 Only positions with ``pix`` set and ``beyond`` clear make output transfers, so reset state and unwritten SRAM words never leave the block.
 Every position leaves the pixel pipeline exactly 26 cycles after it is made, in order.
-The stream output counts the frame starts whose ``start`` position has not yet reached it (at most 26) and drops every position that arrives while that count is above zero.
-No position of an earlier frame is therefore sent, whatever the number and spacing of the starts after it.
+The stream output counts the frame starts whose ``start`` position has not yet reached it (at most 26) and drops every position that arrives while that count is above zero, which is every position made up to and including the latest start.
+No window unit hands a centre on from a ``start`` position to a later position (see Window stages), so the matte of an earlier frame only travels on positions made up to and including the start that ends it.
+No position or centre of an earlier frame is therefore sent, whatever the number and spacing of the starts after it.
 
 Window stages
 -------------
@@ -114,6 +115,8 @@ Window stages
 Each of the three window units (moment, apply, shrink/grow) keeps two rows of its input in its line buffer and a three-column window in registers.
 When it takes column ``x`` of input row ``r``, it emits the centre ``(x-1, r-1)``.
 It emits a line's last centre ``(W-1, r-1)`` one position after it takes that line's last column, whether that position is a flush position or the next line's first column, which has no centre of its own.
+The one exception is a last column that arrives on a ``start`` position, which only happens past the moment unit and only for the frame before the start, because the moment unit's own start position is the new frame's first pixel.
+That centre is not emitted at all.
 So every window unit delays its stream by one row and one position.
 
 Edges are replicated.

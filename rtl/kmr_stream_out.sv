@@ -2,10 +2,11 @@
 //
 // Every position leaves the pixel pipeline a fixed 26 cycles after it is made,
 // in the order in which it was made, and the position made by a frame start
-// carries FLAG_START. The count of frame starts whose position has not yet
-// arrived here is therefore at most 26, and a position with a count above zero
-// was made before the latest start, so it belongs to an abandoned frame and is
-// dropped, however many starts came after it.
+// carries FLAG_START. No window hands a centre on from a position with
+// FLAG_START to a later one, so an older frame's matte only arrives on
+// positions made up to and including the latest start. We count the starts
+// whose position has not yet arrived here (at most 26) and drop every position
+// that arrives while the count is above zero, however many starts came after it.
 module kmr_stream_out (
   input  logic clk,
   input  logic rst_n,

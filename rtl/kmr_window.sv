@@ -4,7 +4,9 @@
 // of a row one position after the row's last column. The flags of the row
 // being centred are kept from the start of each row, the start mark stays with
 // its own position, and the four copy controls tell the datapath which edge
-// row or column to replicate.
+// row or column to replicate. A position with the start mark never leaves a
+// last centre for the next position, because past the moment unit whatever it
+// carries belongs to the frame before the start.
 module kmr_window
   import kmr_pkg::*;
 (
@@ -59,7 +61,7 @@ module kmr_window
       row_current_q <= '0;
       row_centre_q <= '0;
     end else if (en) begin
-      pending_q <= pixel & flags_in[FLAG_EOL] & ~flags_in[FLAG_ROW_FIRST];
+      pending_q <= pixel & flags_in[FLAG_EOL] & ~flags_in[FLAG_ROW_FIRST] & ~flags_in[FLAG_START];
       after_start_q <= start;
       if (start) begin
         row_current_q <= flags_in & ROW_MASK;

@@ -553,6 +553,8 @@ state registers'     2 each of inv_4, nand2_4, nor2_4, a21oi_2, xor2_2, mux2_4, 
 
 With 14 tiles the loop holds 390 spares.
 The clusters are placed by the spare stage with every other cell held, like the islands below, so no cell of the placed design moves and no whitespace is kept in advance.
+Their cells go straight onto free sites rather than through the legaliser. The clusters take turns, and each takes the free site nearest its own centre for its next cell, widest cells first, so two clusters whose centres lie a few microns apart (the state cluster and the tile beside it) share the free sites between them.
+Legalised together in one pass, the cluster beside the state cluster lost its nearest sites and spread to 43 um from its centroid, past the 40 um that the pool check allows.
 Their cost to the base is the room they take in the loop's box: the 390 spares and their 45 ties take 3,470 um2 of its 18,800 um2, where the placed cells took 43%, which the tree, the repair and the router then work around.
 It is measured as the base's loop slack and state-register slack against run full-17 (the first pool) and run full-14 (no pool).
 The cell revision removes the whole pool before it places its cells, so the room that the plan keeps beside the loop for the cell revision is not taken from it.

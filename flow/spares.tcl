@@ -47,10 +47,7 @@ set islands [list \
 # holds loop cells takes a cluster of one mix at their centroid. One cluster
 # of strong cells sits at the centroid of the ten state registers.
 # The mix holds the common kinds at drives 2 and 4, so that a new net in the
-# loop needs no mending buffer. The clusters start three sites a cell apart,
-# so that the legaliser fills the free sites nearest each centre on every
-# side. At six sites, crowded clusters beside the state cluster spread to
-# 43 um, past the plan's 40 um.
+# loop needs no mending buffer.
 set loop_pitch 30.0
 set loop_kinds {
   inv_2 1 inv_4 1 nand2_2 5 nand2_4 1 nor2_2 3 nor2_4 1 a21oi_2 2 o21ai_2 4
@@ -160,6 +157,7 @@ set tie_count 0
 # chain of mixed kinds can stay short, started in a square of cells with a
 # step of the given sites and rows for the legaliser to spread.
 set groups {}
+set group_centres [dict create]
 proc make_group {island clock centre_x centre_y kind_counts step_sites step_rows} {
   global block db tie_master tie_group site_width row_height created tie_count
   set clock_net [[$block findBTerm $clock] getNet]
@@ -218,6 +216,7 @@ proc make_group {island clock centre_x centre_y kind_counts step_sites step_rows
   }
   lappend created {*}$members
   lappend ::groups $island
+  dict set ::group_centres $island [list $centre_x $centre_y]
   puts [format "group %-9s at %7.1f %7.1f um: %d cells" $island [um $centre_x] [um $centre_y] [llength $members]]
 }
 
@@ -272,6 +271,133 @@ foreach inst $state_registers {
 }
 make_group state clk [expr {round($state_x / [llength $state_registers])}] [expr {round($state_y / [llength $state_registers])}] $state_kinds 3 1
 
+# Free sites of the rows in a box, as runs of site indices per row. Placed
+# cells and hard blockages take their sites, and a tie cell one more on each
+# side. Spares still to be legalised are left out.
+proc free_rows {x0 y0 x1 y1} {
+  set taken {}
+  foreach inst [$::block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    set pad [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? $::site_width : 0}]
+    lappend taken [list [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]]
+  }
+  foreach blockage [$::block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set rows {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set origin [lindex [$row getOrigin] 0]
+    set first [expr {max(0, int(ceil(double($x0 - $origin) / $::site_width)))}]
+    set last [expr {min([$row getSiteCount], int(floor(double($x1 - $origin) / $::site_width)))}]
+    set used {}
+    foreach item $taken {
+      lassign $item left bottom right top
+      if {$top <= [$box yMin] || $bottom >= [$box yMax]} continue
+      lappend used [list [expr {int(floor(double($left - $origin) / $::site_width))}] \
+        [expr {int(ceil(double($right - $origin) / $::site_width))}]]
+    }
+    set runs {}
+    set start $first
+    foreach span [lsort -integer -index 0 $used] {
+      lassign $span low high
+      if {$low > $start} {
+        lappend runs [list $start [expr {min($low, $last)}]]
+      }
+      set start [expr {max($start, $high)}]
+    }
+    if {$start < $last} {
+      lappend runs [list $start $last]
+    }
+    lappend rows [list [$box yMin] [$box yMax] $origin [$row getOrient] $runs]
+  }
+  return $rows
+}
+
+# The loop's clusters and the state cluster go straight onto free sites. Each
+# cluster in turn takes the free site nearest its own centre for its next
+# cell, widest cells first, so that clusters whose centres lie close together
+# share the free sites between them. Legalised together by the placer, the
+# cluster beside the state cluster lost its nearest sites to it and spread to
+# 43 um, past the plan's 40 um.
+set cluster_groups [lsearch -all -inline -glob $groups loop_*]
+lappend cluster_groups state
+set margin [dbu 80.0]
+set rows [free_rows [expr {$loop_x0 - $margin}] [expr {$loop_y0 - $margin}] [expr {$loop_x1 + $margin}] [expr {$loop_y1 + $margin}]]
+set queues [dict create]
+foreach group $cluster_groups {
+  set members {}
+  foreach inst $created {
+    if {[string match spare_${group}_* [$inst getName]] && ![string match spare_${group}_tie_* [$inst getName]]} {
+      lappend members [list $inst [[$inst getMaster] getWidth]]
+    }
+  }
+  dict set queues $group [lmap item [lsort -integer -decreasing -index 1 $members] {lindex $item 0}]
+}
+set placed_spares {}
+while {[dict size $queues]} {
+  foreach group $cluster_groups {
+    if {![dict exists $queues $group]} continue
+    set queue [dict get $queues $group]
+    set inst [lindex $queue 0]
+    if {[llength $queue] > 1} {
+      dict set queues $group [lrange $queue 1 end]
+    } else {
+      dict unset queues $group
+    }
+    lassign [dict get $group_centres $group] centre_x centre_y
+    set width [expr {[[$inst getMaster] getWidth] / $site_width}]
+    set best {}
+    set best_distance inf
+    set index 0
+    foreach row $rows {
+      lassign $row bottom top origin orient runs
+      set distance_y [expr {abs(($bottom + $top) / 2.0 - $centre_y)}]
+      if {$distance_y < $best_distance} {
+        set wanted [expr {round(($centre_x - $origin) / $site_width - $width / 2.0)}]
+        set run_index 0
+        foreach run $runs {
+          lassign $run low high
+          if {$high - $low >= $width} {
+            set start [expr {min(max($wanted, $low), $high - $width)}]
+            set distance [expr {abs($origin + ($start + $width / 2.0) * $site_width - $centre_x) + $distance_y}]
+            if {$distance < $best_distance} {
+              set best_distance $distance
+              set best [list $index $run_index $start]
+            }
+          }
+          incr run_index
+        }
+      }
+      incr index
+    }
+    if {![llength $best]} {
+      error "no free site for [$inst getName]"
+    }
+    lassign $best index run_index start
+    lassign [lindex $rows $index] bottom top origin orient runs
+    lassign [lindex $runs $run_index] low high
+    set pieces {}
+    if {$start > $low} {
+      lappend pieces [list $low $start]
+    }
+    if {$start + $width < $high} {
+      lappend pieces [list [expr {$start + $width}] $high]
+    }
+    lset rows $index 4 [lreplace $runs $run_index $run_index {*}$pieces]
+    $inst setOrient $orient
+    $inst setLocation [expr {$origin + $start * $site_width}] $bottom
+    $inst setPlacementStatus LOCKED
+    lappend placed_spares $inst
+  }
+}
+puts "loop and state clusters: [llength $placed_spares] spares on free sites"
+
 global_connect
 
 # Ties need a site of room on each side (npc.2 beside some cells).
@@ -281,6 +407,9 @@ check_placement -verbose
 
 foreach {inst status} $held {
   $inst setPlacementStatus $status
+}
+foreach inst $placed_spares {
+  $inst setPlacementStatus PLACED
 }
 
 # Repair leaves the pool alone. Flops stay free, since the tree builder

@@ -30,12 +30,12 @@ The block's timing models keep only port arcs, so the register paths between the
 =====================================  ==================================================  ================================
 Skew at the pins                       Limiting paths                                      Tolerated
 =====================================  ==================================================  ================================
-``ctl_clk`` later than ``clk``         ``STATUS`` into the read data, hold at ff           at most 0.132 ns
-``ctl_clk`` earlier than ``clk``       control registers into the shadow, hold at ff       at most 0.248 ns
+``ctl_clk`` later than ``clk``         ``STATUS`` into the read data, hold at ff           at most 0.089 ns
+``ctl_clk`` earlier than ``clk``       control registers into the shadow, hold at ff       at most 0.303 ns
 =====================================  ==================================================  ================================
 
-These are the worst hold slacks of the two directions at ff, read with the constraints' 0.05 ns hold uncertainty kept, and setup leaves far more room at ss (``make clock-pins`` on run full-20, the smallest of the three revisions).
-A divider that gives ``ctl_clk`` 0.15 ns after ``clk``, for example, fails hold on the read-data paths.
+These are the worst hold slacks of the two directions at ff, read with the constraints' 0.05 ns hold uncertainty kept, and setup leaves far more room at ss (``make clock-pins`` on run full-21, the smallest of the three revisions).
+A divider that gives ``ctl_clk`` 0.1 ns after ``clk``, for example, fails hold on the read-data paths.
 
 In test mode the chip's clock unit must bypass its divider, so that ``ctl_clk`` carries the tester's shift clock at 25 MHz in phase with ``clk``.
 The control-domain chain is short enough to shift correctly at half rate as well, but the capture clocks must then be the same as in shift.

@@ -538,7 +538,7 @@ The loop's clusters
 The cells that the snap connects to in the loop are the drivers of the carry-save pair (``loop_sum`` and ``loop_carry``), the final adder, the clamp, and the state registers with their data gates.
 Their box is cut into tiles at a pitch of 30 um, and each tile that holds any of these cells takes one cluster, placed at the centroid of the loop cells in it.
 The state registers take one more cluster of stronger cells at their own centroid.
-On the scan database of the flow the box is 160.5 by 117.0 um (the cells' centres), 14 of its 24 tiles hold loop cells, and the 177 loop cells lie 1 to 11 um on average (21 um at most) from the centroid of the nearest cluster (``make spare-check``).
+On the scan database of run full-21 the box is 155.0 by 122.4 um (the cells' centres), 14 of its 30 tiles hold loop cells, and the 177 loop cells lie 7 to 14 um on average (21 um at most) from the centroid of the nearest cluster (``make spare-check``).
 
 Every cluster holds the same mix, which serves any small fix in the loop as well as the snap:
 

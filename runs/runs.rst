@@ -363,6 +363,26 @@ Area is standard cells without taps or fill.
      - 0
      - 356,765
      - +1.935
+   * - full-21, first start
+     - clean checkout of 4b8eaf2 (windows repaired)
+     - detailed routing, stopped: the pool check failed on its placement
+     - -0.098 (global route, after repair, flow mode)
+     - -0.569
+     - +0.053
+     - not read
+     - not routed
+     - not read
+     - not read
+   * - full-21
+     - clean checkout of 0bcbd35 (windows repaired, loop clusters on free sites)
+     - routed, GDS, sign-off
+     - +0.075 (sign-off)
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 357,380
+     - +1.211
 
 place-5 is the reference placement of the committed RTL and flow (``make place``, four threads).
 Its worst paths are the shrink/grow window columns (+0.37 ns) and the blur weight stage (+0.51 ns), and its utilization is 44.6% of the core, with 0.33 mm2 of cells, 0.07 mm2 of taps and 2.85 mm2 of SRAM.
@@ -381,6 +401,7 @@ full-18 is the run of the second pool plan at 73afbb7 (``runs/full-18.rst``); it
 full-19 is the layout of the repaired RTL at 212c5ad (``runs/full-19.rst``); its make run stopped at the pool check, and the rest of its recipe was run by hand on the same build.
 pool-5 is the development base of the pool and tree changes after full-19, built from full-19's scan database at six threads; its figures are the flow's final report.
 full-20 is the run of f05d04d (``runs/full-20.rst``). Its make run ended at the sign-off commands, which refuse ``--record`` and ``--release`` together, and each level was then signed off by hand in the same clone, with ``--record`` and then ``--release``.
+full-21 is the run of 0bcbd35 (``runs/full-21.rst``). Its first start, a clean checkout of 4b8eaf2, was stopped in detailed routing once CI had shown that its placement failed the pool check.
 
 Clip-snap revision
 ==================
@@ -562,3 +583,11 @@ The revision's loop slack, from the state register back to itself at ss, in each
      - full-20
      - +1.314
      - the metal-only stage of f05d04d; SIGNOFF PASS with ``--record`` (30 checks) and with ``--release`` (31 checks); setup +0.3383 ns at ss, hold +0.0500 ns at ff, no cell changed, 429 nets rerouted by the stage
+   * - full-21
+     - full-21
+     - +0.724
+     - the cell revision of 0bcbd35 (windows repaired); SIGNOFF PASS with ``--record`` (30 checks), no ``--release`` run; setup +0.0725 ns at ss, hold +0.0472 ns at ff, 238 cells added or moved, state registers +0.205 ns
+   * - meco full-21
+     - full-21
+     - +0.946
+     - the metal-only stage of 0bcbd35; setup +0.075 ns at ss (final report, func), hold +0.053 ns at ff, no cell changed, 425 nets rerouted by the stage; its sign-off had not ended when this row was written

@@ -6,54 +6,54 @@ It is one flat sky130hd block (level `kmr`, top module `kmr_top`) with ten 512x3
 
 ![Routed kmr block](runs/route.png)
 
-The routed base `kmr` of the repaired RTL, as drawn by run full-20 of f05d04d.
+The routed base `kmr`, as drawn by run full-21 of 0bcbd35.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the chip-level requirements in [doc/integration.rst](doc/integration.rst) and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The figures below come from run full-20 on a fresh clone of f05d04d with an empty build folder and an empty home (`runs/full-20.rst`): sign-off where marked, the flow's final report otherwise.
-It was one `make signoff FLOW_THREADS=8`, with every level then signed off in the same clone, first with `--record` and then with `--release`, since sign-off refuses the two flags in one run.
-The RTL is that of 212c5ad, which holds three repairs: an abandoned frame no longer sends matte after two or more later frame starts, a blended start cut off within three cycles no longer loads the stale count, and TUSER and TLAST set `KEY_MISMATCH` only while TVALID is high.
-All three revisions give SIGNOFF PASS, `--release` included, so run full-20 is release 1.3: the base, the cell revision and the metal-only revision on the plan's second spare pool.
-Later commits change only the model's grace rule and self-test, the sign-off configurations' folder names and the documents; CI runs their function checks.
+The figures below come from run full-21, one `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of 0bcbd35 with an empty build folder and an empty home (`runs/full-21.rst`): sign-off where marked, the flow's final report otherwise.
+The RTL is that of 4b8eaf2, in which a frame start at a line edge no longer sends the old frame's last matte pixels of a row, and the spare stage is that of 0bcbd35, which puts the loop's clusters onto free sites.
+The base gives SIGNOFF PASS with `--record` (29 checks) and with `--release` (30 checks), and the cell revision SIGNOFF PASS with `--record` (30 checks). Its `--release` run was not made. The metal-only revision's sign-off had not ended when this README was written, so its column holds the flow's final report.
+Later commits change only the run records and the documents.
 
 | Target | Limit | Base `kmr` | Cell ECO `kmr_eco` | Metal-only `kmr_meco` |
 |---|---|---|---|---|
-| Setup at ss, 75 MHz, every mode and corner | at least 0 | +0.461 ns (sign-off) | +0.002 ns (sign-off, +0.0023) | +0.338 ns (sign-off) |
-| Hold at ff | at least 0 | +0.050 ns (sign-off) | +0.029 ns (sign-off) | +0.050 ns (sign-off) |
-| Blur loop slack at ss | base at least +1.0 ns; state registers 0.3 ns | +1.935 ns; +0.904 ns | +1.158 ns; +0.002 ns | +1.314 ns; +0.338 ns |
-| Size | about 37,000 cells planned (sign-off allows 1.5 times) | 32,933 (sign-off `size`, buffers and ties aside; 33,916 synthesized), plus a pool of 1,091; below the plan with `RECIP_ENTRIES` at its largest | 33,115 (sign-off `size`; 34,103 synthesized) | 33,115 (sign-off `size`) |
-| Cells changed | `kmr_eco` at most 250 added or moved; `kmr_meco` none | - | 238 added or moved (sign-off `goals`) | 0 (sign-off `goals`), 220 spares bound |
-| Slew, capacitance, antennas at ss | none over | none (sign-off) | none (sign-off) | none (sign-off) |
-| Clock network power | at most 11.3 mW | 9.21 mW of 111.67 mW (sign-off) | 9.09 mW of 111.47 mW (sign-off) | 9.21 mW of 111.72 mW (sign-off) |
-| `clk` insertion and skew at ss | 3.5 ns and 0.40 ns | 3.124 to 4.230 ns, 1.106 ns (pending) | 3.048 to 4.229 ns, 1.181 ns | the base's tree |
-| Tree cells | at most 460 | 532 (pending) | 525 | 532 |
-| Launch minus capture, three worst setup paths | at most +0.15 ns | +0.787, +0.295, +0.735 ns (pending) | +0.299, +0.299, +0.299 ns | +0.274, +0.273, +0.273 ns |
-| Utilization | 46% | 45.84% with the pool, 45.73% without | 45.75% | the base's 45.84% |
-| IR drop, clock slew at tt | 3%, 150 ps | 8.71 mV, 134.0 ps (sign-off) | 8.69 mV, 134.0 ps (sign-off) | 8.71 mV, 134.0 ps (sign-off) |
-| Skew between the `clk` and `ctl_clk` pins that the block tolerates | stated in the integration notes | `ctl_clk` up to 0.134 ns later, 0.248 ns earlier | 0.135 ns later, 0.249 ns earlier | 0.132 ns later, 0.249 ns earlier |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 31 checks with `--release` | SIGNOFF PASS, 31 checks with `--release` |
+| Setup at ss, 75 MHz, every mode and corner | at least 0 | +0.075 ns (sign-off, +0.0749) | +0.073 ns (sign-off, +0.0725) | +0.075 ns (final report) |
+| Hold at ff | at least 0 | +0.053 ns (sign-off) | +0.047 ns (sign-off) | +0.053 ns (final report) |
+| Blur loop slack at ss | base at least +1.0 ns; state registers 0.3 ns | +1.211 ns; +0.835 ns | +0.724 ns; +0.205 ns | +0.946 ns; +0.589 ns |
+| Size | about 37,000 cells planned (sign-off allows 1.5 times) | 32,933 (sign-off `size`, buffers and ties aside; 33,916 synthesized), plus a pool of 1,062; below the plan with `RECIP_ENTRIES` at its largest | 33,115 (sign-off `size`; 34,103 synthesized) | not read (sign-off not ended) |
+| Cells changed | `kmr_eco` at most 250 added or moved; `kmr_meco` none | - | 238 added or moved (sign-off `goals`) | 0 in the stage's summary, 220 spares bound |
+| Slew, capacitance, antennas at ss | none over | none (sign-off) | none (sign-off) | none on the stage's last routed round |
+| Clock network power | at most 11.3 mW | 9.02 mW of 111.61 mW (sign-off) | 8.90 mW of 111.42 mW (sign-off) | not read (sign-off not ended) |
+| `clk` insertion and skew at ss | 3.5 ns and 0.40 ns | 3.196 to 4.210 ns, 1.015 ns (pending) | 3.162 to 4.209 ns, 1.047 ns | the base's tree |
+| Tree cells | at most 460 | 535 (pending) | 527 | 535 |
+| Launch minus capture, three worst setup paths | at most +0.15 ns | +0.480, +0.458, +0.459 ns (pending) | +0.482, +0.461, +0.462 ns | +0.480, +0.459, +0.460 ns |
+| Utilization | 46% | 45.85% with the pool, 45.74% without | 45.76% | the base's 45.85% |
+| IR drop, clock slew at tt | 3%, 150 ps | 8.70 mV, 129.2 ps (sign-off) | 8.69 mV, 124.7 ps (sign-off) | not read (sign-off not ended) |
+| Skew between the `clk` and `ctl_clk` pins that the block tolerates | stated in the integration notes | `ctl_clk` up to 0.093 ns later, 0.378 ns earlier | 0.089 ns later, 0.303 ns earlier | 0.095 ns later, 0.376 ns earlier |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 30 checks with `--record` | running when this was written |
 
 Previous releases:
+- Release 1.3, run full-20 of f05d04d: the three revisions on the repaired RTL of 212c5ad, setup +0.461 ns, the cell revision at +0.0023 ns; all three signed off.
 - Release 1.2, run full-14 of ae29638: tree of levels, setup +0.158 ns, clock power 8.62 mW; both revisions signed off.
 - Release 1.1, run full-13 of d23f740: release 1.0's base with the ECO stage reworked; both revisions signed off.
 - Release 1.0, run full-11 of f764a77: the first signed-off base and clip-snap revision.
 
 Closed:
-- Specification, interface, integration notes and design review (R1 to R48), reference model, cases and bench, with the tests of the three repairs (`frame_errors`, `size_change`, `key_mismatch`, `core_reset`), each seen to fail on the RTL before 212c5ad. The model self-test covers the cut of abandoned frames, the stale-load edge, the key check and a core reset inside a start's grace cycles, each seen to fail on a model with its rule broken.
+- Specification, interface, integration notes and design review (R1 to R48), reference model, cases and bench, with the tests of the four repairs (`frame_errors`, `size_change`, `key_mismatch`, `core_reset`), each seen to fail on the RTL before its repair (212c5ad and 4b8eaf2). The model self-test covers the cut of abandoned frames, the stale-load edge, the key check and a core reset inside a start's grace cycles, each seen to fail on a model with its rule broken.
 - RTL with the blur loop and clock-gate reset proofs; scan chains with their shift simulation; the four-state check.
-- The flow to GDS on the locked outline, the tree of levels, whose leaves are held to the tt slew limit and whose port registers stay near the mean arrival, and the spare pool of the plan's second version, with the loop's clusters, held to the plan in CI (`make spare-check`, with its negative case).
+- The flow to GDS on the locked outline, the tree of levels, whose leaves are held to the tt slew limit and whose port registers stay near the mean arrival, and the spare pool of the plan's second version, with the loop's clusters on free sites, held to the plan in CI (`make spare-check`, with its negative case).
 - The loop snap's gate netlist of spare kinds, its generator and its proof in CI (`make snap-check`, with its negative case), and its timing estimate (`make snap-timing`).
-- The cell and metal-only ECO stages (`make eco`, `make eco-metal`) with their repeat and scan checks on full-20 (`make eco-repeat` and `make eco-metal-repeat` pass); every ECO script and patch in the tree is used by the revisions of this layout.
-- `make views` for all three revisions of full-20, each Liberty model written with its own corner alone.
-- The report of the register paths between the two clocks (`make clock-pins`) and the skew window in the integration notes, from full-20.
-- The size limit at the planned 37,000 cells: sign-off's `size` passes at all three levels.
+- The cell and metal-only ECO stages (`make eco`, `make eco-metal`) with their scan checks on full-21; `make eco-repeat` and `make eco-metal-repeat` last passed on full-20 and were not run on full-21. Every ECO script and patch in the tree is used by the revisions of this layout, so none is kept aside.
+- `make views` for the base and the cell revision of full-21, each Liberty model written with its own corner alone; the metal-only revision's views were being written when this README was.
+- The report of the register paths between the two clocks (`make clock-pins`) and the skew window in the integration notes, from full-21.
+- The size limit at the planned 37,000 cells: sign-off's `size` passes at the base and the cell revision of full-21, and passed at all three levels of full-20.
 
 Open:
-- Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending with full-20's figures. The worst setup path's launch (`u_apply.flags_out[1]`, 4.177 ns) is 0.787 ns after its capture.
-- The cell revision meets setup by 2 ps (+0.0023 ns, `u_blur.retain_q[1]` to `u_blur.state_q[8]` through 15 cells of the snap and the clamp), since the tree puts `retain_q[1]` 0.299 ns after the state registers.
-- Weaknesses of the bench: a blended frame cut by a pad collision and then a start is not covered, since the model calls a blended frame stopped after its matte began ambiguous; no bench case has a core reset inside a start's grace cycles, since the model calls `STATUS` ambiguous within four cycles of a reset and every start cut sets a status bit.
+- The metal-only revision's sign-off on full-21 had not ended when this README was written, so that revision is not yet signed off on this layout.
+- Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending with full-21's figures. The worst setup path's launch (`u_apply.flags_out[1]`, 3.881 ns) is 0.480 ns after its capture.
+- Weaknesses of the bench: a blended frame cut by a pad collision or by a start after its matte began is not covered, since the model calls it ambiguous; no bench case has a core reset inside a start's grace cycles, since the model calls `STATUS` ambiguous within four cycles of a reset and every start cut sets a status bit. The line-edge starts of `frame_errors` cut a 12x6 frame only, and only their cuts after the last row leave a non-empty prefix of the old frame; the RTL always sends the optional last transfers, so a bench run in which they are left out has not been seen.
 - Two equivalent surviving mutants (`runs/mutants.rst`); flat timing across a hierarchy does not apply to this flat block.
 
 ## Running it

@@ -39,15 +39,16 @@ On the same database every pool check passes, with the widest loop cluster at 23
 Verdicts
 --------
 
-The last line of each sign-off run that had ended when this record was written, the one with ``--release`` marked:
+The last line of each sign-off run, the one with ``--release`` marked:
 
 .. code-block:: text
 
    SIGNOFF PASS kmr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS kmr: 30 passed; not applicable: frozen, rebuilt, levels, faults                (--release)
    SIGNOFF PASS kmr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS kmr_meco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The base's ``--release`` run was started by hand in the clone as soon as its ``--record`` run had ended. No ``--release`` run was made of the cell revision, and the metal-only revision's ``--record`` run, which the make run started at 07:15, had not ended.
+The base's ``--release`` run was started by hand in the clone as soon as its ``--record`` run had ended. The make run ended at 08:16 with status 0. No ``--release`` run was made of the two revisions, since the metal-only revision's ``--record`` run ended only then.
 Sign-off's figures for the base: setup +0.0749 ns at ss, hold +0.0528 ns at ff, 32,933 cells (``size``, buffers and ties aside; 33,916 synthesized), clock power 9.02 mW of 111.61 mW, IR drop 8.70 mV, clock slew 129.2 ps at tt, and the port register furthest from the mean 0.211 ns (``u_stream_in.guide_data_q[6]``, func at ss).
 ``mutants`` passes at both levels with the two equivalent line-buffer survivors (``runs/mutants.rst``).
 
@@ -93,6 +94,7 @@ Metal-only revision
 The metal-only stage (``build/meco/eco.log``) bound 220 spares, upsized 4, used 32 spare buffers, 1 port buffer and 2 spare diodes, retired 35 cells and emptied 1 tie net, changed no cell and rerouted 425 nets, in 7,028 s at four threads (3,719 s in full-20). Its fourth routed round found no changed net over the slew or capacitance limit.
 Its final report in func mode reads setup +0.075 ns at ss on the base's worst path, hold +0.053 ns at ff, the loop at +0.946 ns and the state registers at +0.589 ns. The loop's chain after the final adder is four cells on 220.0 um of routed wire (``make loop-chain``), against 14 cells on 730.7 um in the cell form and four on 158.0 um in the base.
 The flow mode's own -0.356 ns is again a path that sign-off's modes do not time at the functional period.
+Sign-off (``--record``): setup +0.0747 ns at ss, hold +0.0526 ns at ff, 33,115 cells, 0 cells changed (``goals``), ``frozen`` passing with the outline, pins and clock tree unchanged, no slew, capacitance or fan-out violation, clock power 9.02 mW of 111.66 mW and IR drop 8.71 mV.
 Its scan shift simulation passed at both clock ratios (``make eco-metal-scan-sim``, in the recipe).
 
 Clock pins and views
@@ -107,5 +109,5 @@ Clock pins and views
    metal-only revision  ctl_clk pin later than clk pin by up to 0.095 ns, earlier by up to 0.376 ns
 
 The integration notes now give the smallest: ``ctl_clk`` at most 0.089 ns later than ``clk`` and at most 0.303 ns earlier (full-20: 0.132 and 0.248 ns).
-``make views-kmr`` and ``make views-kmr_eco`` wrote and read back the views of the base and the cell revision (15 readback lines each), each Liberty model in a session of its own corner.
+``make views-kmr``, ``make views-kmr_eco`` and ``make views-kmr_meco`` wrote and read back the views of the three revisions (15 readback lines each), each Liberty model in a session of its own corner.
 ``make eco-repeat`` and ``make eco-metal-repeat`` were not run on this layout.

@@ -590,4 +590,4 @@ The revision's loop slack, from the state register back to itself at ss, in each
    * - meco full-21
      - full-21
      - +0.946
-     - the metal-only stage of 0bcbd35; setup +0.075 ns at ss (final report, func), hold +0.053 ns at ff, no cell changed, 425 nets rerouted by the stage; its sign-off had not ended when this row was written
+     - the metal-only stage of 0bcbd35; SIGNOFF PASS with ``--record`` (30 checks), no ``--release`` run; setup +0.0747 ns at ss, hold +0.0526 ns at ff, no cell changed, 425 nets rerouted by the stage

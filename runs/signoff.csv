@@ -44,18 +44,18 @@ kmr_meco,bench_activity_start_ns,2139.9
 kmr_meco,bench_cycles,43472
 kmr_meco,bench_latency_extra_cycles,31
 kmr_meco,bench_pixels_per_cycle,1
-kmr_meco,cell_area_um2,356765
+kmr_meco,cell_area_um2,357380
 kmr_meco,core_area_um2,7.13374e+06
 kmr_meco,die_area_um2,7.19694e+06
-kmr_meco,excepted_endpoints,1812
+kmr_meco,excepted_endpoints,1862
 kmr_meco,exceptions,14
-kmr_meco,hold_slack_ns,0.050046
+kmr_meco,hold_slack_ns,0.052551
 kmr_meco,max_delays_ns,39.9995
 kmr_meco,meco_cells_changed,0
-kmr_meco,meco_nets_rerouted,452
+kmr_meco,meco_nets_rerouted,510
 kmr_meco,period_ns,13.333
-kmr_meco,power_mw,111.716
-kmr_meco,setup_slack_ns,0.338316
+kmr_meco,power_mw,111.657
+kmr_meco,setup_slack_ns,0.074685
 kmr_meco,synth_cells,34103
-kmr_meco,timed_endpoints,16097
-kmr_meco,wire_length_um,1.52892e+06
+kmr_meco,timed_endpoints,16122
+kmr_meco,wire_length_um,1.54236e+06

@@ -14,25 +14,25 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The figures below come from run full-21, one `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of 0bcbd35 with an empty build folder and an empty home (`runs/full-21.rst`): sign-off where marked, the flow's final report otherwise.
 The RTL is that of 4b8eaf2, in which a frame start at a line edge no longer sends the old frame's last matte pixels of a row, and the spare stage is that of 0bcbd35, which puts the loop's clusters onto free sites.
-The base gives SIGNOFF PASS with `--record` (29 checks) and with `--release` (30 checks), and the cell revision SIGNOFF PASS with `--record` (30 checks). Its `--release` run was not made. The metal-only revision's sign-off had not ended when this README was written, so its column holds the flow's final report.
+The make run ended with status 0, and all three revisions give SIGNOFF PASS with `--record`: the base with 29 checks, the cell and metal-only revisions with 30 each. The base was also signed off with `--release` (30 checks). No `--release` run was made of the two revisions, so full-21 is not called a release.
 Later commits change only the run records and the documents.
 
 | Target | Limit | Base `kmr` | Cell ECO `kmr_eco` | Metal-only `kmr_meco` |
 |---|---|---|---|---|
-| Setup at ss, 75 MHz, every mode and corner | at least 0 | +0.075 ns (sign-off, +0.0749) | +0.073 ns (sign-off, +0.0725) | +0.075 ns (final report) |
-| Hold at ff | at least 0 | +0.053 ns (sign-off) | +0.047 ns (sign-off) | +0.053 ns (final report) |
+| Setup at ss, 75 MHz, every mode and corner | at least 0 | +0.075 ns (sign-off, +0.0749) | +0.073 ns (sign-off, +0.0725) | +0.075 ns (sign-off, +0.0747) |
+| Hold at ff | at least 0 | +0.053 ns (sign-off) | +0.047 ns (sign-off) | +0.053 ns (sign-off) |
 | Blur loop slack at ss | base at least +1.0 ns; state registers 0.3 ns | +1.211 ns; +0.835 ns | +0.724 ns; +0.205 ns | +0.946 ns; +0.589 ns |
-| Size | about 37,000 cells planned (sign-off allows 1.5 times) | 32,933 (sign-off `size`, buffers and ties aside; 33,916 synthesized), plus a pool of 1,062; below the plan with `RECIP_ENTRIES` at its largest | 33,115 (sign-off `size`; 34,103 synthesized) | not read (sign-off not ended) |
-| Cells changed | `kmr_eco` at most 250 added or moved; `kmr_meco` none | - | 238 added or moved (sign-off `goals`) | 0 in the stage's summary, 220 spares bound |
-| Slew, capacitance, antennas at ss | none over | none (sign-off) | none (sign-off) | none on the stage's last routed round |
-| Clock network power | at most 11.3 mW | 9.02 mW of 111.61 mW (sign-off) | 8.90 mW of 111.42 mW (sign-off) | not read (sign-off not ended) |
+| Size | about 37,000 cells planned (sign-off allows 1.5 times) | 32,933 (sign-off `size`, buffers and ties aside; 33,916 synthesized), plus a pool of 1,062; below the plan with `RECIP_ENTRIES` at its largest | 33,115 (sign-off `size`; 34,103 synthesized) | 33,115 (sign-off `size`) |
+| Cells changed | `kmr_eco` at most 250 added or moved; `kmr_meco` none | - | 238 added or moved (sign-off `goals`) | 0 (sign-off `goals`), 220 spares bound |
+| Slew, capacitance, antennas at ss | none over | none (sign-off) | none (sign-off) | none (sign-off) |
+| Clock network power | at most 11.3 mW | 9.02 mW of 111.61 mW (sign-off) | 8.90 mW of 111.42 mW (sign-off) | 9.02 mW of 111.66 mW (sign-off) |
 | `clk` insertion and skew at ss | 3.5 ns and 0.40 ns | 3.196 to 4.210 ns, 1.015 ns (pending) | 3.162 to 4.209 ns, 1.047 ns | the base's tree |
 | Tree cells | at most 460 | 535 (pending) | 527 | 535 |
 | Launch minus capture, three worst setup paths | at most +0.15 ns | +0.480, +0.458, +0.459 ns (pending) | +0.482, +0.461, +0.462 ns | +0.480, +0.459, +0.460 ns |
 | Utilization | 46% | 45.85% with the pool, 45.74% without | 45.76% | the base's 45.85% |
-| IR drop, clock slew at tt | 3%, 150 ps | 8.70 mV, 129.2 ps (sign-off) | 8.69 mV, 124.7 ps (sign-off) | not read (sign-off not ended) |
+| IR drop, clock slew at tt | 3%, 150 ps | 8.70 mV, 129.2 ps (sign-off) | 8.69 mV, 124.7 ps (sign-off) | 8.71 mV, 129.9 ps (sign-off) |
 | Skew between the `clk` and `ctl_clk` pins that the block tolerates | stated in the integration notes | `ctl_clk` up to 0.093 ns later, 0.378 ns earlier | 0.089 ns later, 0.303 ns earlier | 0.095 ns later, 0.376 ns earlier |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 30 checks with `--record` | running when this was written |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 30 checks with `--record` | SIGNOFF PASS, 30 checks with `--record` |
 
 Previous releases:
 - Release 1.3, run full-20 of f05d04d: the three revisions on the repaired RTL of 212c5ad, setup +0.461 ns, the cell revision at +0.0023 ns; all three signed off.
@@ -46,12 +46,11 @@ Closed:
 - The flow to GDS on the locked outline, the tree of levels, whose leaves are held to the tt slew limit and whose port registers stay near the mean arrival, and the spare pool of the plan's second version, with the loop's clusters on free sites, held to the plan in CI (`make spare-check`, with its negative case).
 - The loop snap's gate netlist of spare kinds, its generator and its proof in CI (`make snap-check`, with its negative case), and its timing estimate (`make snap-timing`).
 - The cell and metal-only ECO stages (`make eco`, `make eco-metal`) with their scan checks on full-21; `make eco-repeat` and `make eco-metal-repeat` last passed on full-20 and were not run on full-21. Every ECO script and patch in the tree is used by the revisions of this layout, so none is kept aside.
-- `make views` for the base and the cell revision of full-21, each Liberty model written with its own corner alone; the metal-only revision's views were being written when this README was.
+- `make views` for all three revisions of full-21, each Liberty model written with its own corner alone.
 - The report of the register paths between the two clocks (`make clock-pins`) and the skew window in the integration notes, from full-21.
-- The size limit at the planned 37,000 cells: sign-off's `size` passes at the base and the cell revision of full-21, and passed at all three levels of full-20.
+- The size limit at the planned 37,000 cells: sign-off's `size` passes at all three levels.
 
 Open:
-- The metal-only revision's sign-off on full-21 had not ended when this README was written, so that revision is not yet signed off on this layout.
 - Four tree targets (insertion, skew, tree cells and launch-to-capture) stay pending with full-21's figures. The worst setup path's launch (`u_apply.flags_out[1]`, 3.881 ns) is 0.480 ns after its capture.
 - Weaknesses of the bench: a blended frame cut by a pad collision or by a start after its matte began is not covered, since the model calls it ambiguous; no bench case has a core reset inside a start's grace cycles, since the model calls `STATUS` ambiguous within four cycles of a reset and every start cut sets a status bit. The line-edge starts of `frame_errors` cut a 12x6 frame only, and only their cuts after the last row leave a non-empty prefix of the old frame; the RTL always sends the optional last transfers, so a bench run in which they are left out has not been seen.
 - Two equivalent surviving mutants (`runs/mutants.rst`); flat timing across a hierarchy does not apply to this flat block.
